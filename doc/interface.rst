@@ -1,0 +1,254 @@
+=====================
+CLIC interfaces
+=====================
+
+All stream ports are AXI4-Stream on ``clk``. A beat is transferred in a cycle
+where TVALID and TREADY are both high at the rising edge. The cancelled lanes
+have no TREADY, because the equalizer accepts every beat.
+
+Ports
+=====
+
+================== ===== ======= ========== ==============================================
+port               dir   width   clock      use
+================== ===== ======= ========== ==============================================
+clk                in    1                  core clock, 1.0 GHz
+rst_n              in    1       async      core reset, active low
+xch_tvalid         in    1       clk        exchange stream
+xch_tready         out   1       clk
+xch_tdata          in    64      clk        record beat
+xch_tlast          in    1       clk        last beat of a record
+rx0_tvalid         in    1       clk        received lane 0
+rx0_tready         out   1       clk
+rx0_tdata          in    32      clk        {Q[15:0], I[15:0]}
+rx0_tuser          in    13      clk        {symbol tag[7:0], antenna[4:0]}
+rx0_tlast          in    1       clk        subcarrier 1,535
+cx0_tvalid         out   1       clk        cancelled lane 0
+cx0_tdata          out   32      clk        {Q[15:0], I[15:0]}
+cx0_tuser          out   17      clk        {flags[3:0], symbol tag[7:0], antenna[4:0]}
+cx0_tlast          out   1       clk
+rx1_*, cx1_*                                lane 1, as lane 0
+ring_clk           in    1                  register ring clock, 100 MHz
+ring_rst_n         in    1       async      ring reset, active low
+ring_in_valid      in    1       ring_clk
+ring_in_data       in    16      ring_clk
+ring_out_valid     out   1       ring_clk
+ring_out_data      out   16      ring_clk
+scan_en            in    1       static     scan shift enable
+test_mode          in    1       static     test mode
+scan_in            in    8       clk        chains 0 to 6 on clk, chain 7 on ring_clk
+scan_out           out   8       clk        low until the chains are stitched
+================== ===== ======= ========== ==============================================
+
+The symbol tag is {slot count[3:0], symbol[3:0]}. The slot count is
+free-running modulo 16 and only orders records. The DMRS sequence takes the
+slot number through each run's ``c_init``.
+
+Received lanes
+==============
+
+Both lanes must carry beats in the same cycles, with the same tag, the same
+subcarrier and TLAST on subcarrier 1,535. TUSER must be constant within a
+sweep. Gaps are allowed anywhere. ``rx0_tready`` and ``rx1_tready`` are the same
+signal, low during a core reset and for at most four cycles after it, and high
+otherwise.
+
+Cancelled lanes
+===============
+
+Each accepted beat leaves on its lane exactly 71 cycles after it was accepted,
+with its TLAST and TUSER, and the flags below in ``cxN_tuser[16:13]``. Nothing
+else is ever valid on a cancelled lane. During a core reset TVALID is low.
+
+===== ================ ============================================================
+bit   flag             set when
+===== ================ ============================================================
+13    ``bypass``       the RE left uncancelled, for any of the reasons below or
+                       because cancellation is disabled (``control.enable`` = 0)
+14    ``late``         the symbol's exchange record was late, missing, stale or
+                       dropped
+15    ``no_estimate``  the slot has no estimates, the antenna was not validly swept
+                       in the slot's DMRS symbol, an active layer of the RE has no
+                       usable anchor, or in the DMRS symbol the bundle's anchors
+                       were not delivered in time
+16    ``lane_error``   the beat lies between a lane error and the next sweep that
+                       both lanes start together
+===== ================ ============================================================
+
+An RE that no layer occupies is cancelled by zero: it leaves with its received
+value and no flag.
+
+Exchange record
+===============
+
+One record per symbol, a header beat, one beat per run, and the coded bits.
+Reserved fields must be zero and are not checked.
+
+Header beat
+-----------
+
+======= ============= =====================================================
+bits    field         meaning
+======= ============= =====================================================
+7:0     ``tag``       symbol tag of the symbol the record belongs to
+8       ``dmrs``      this is the slot's DMRS symbol
+13:9    ``runs``      number of runs, 0 to 16
+22:14   ``start_crb`` CRB of the subband's first PRB, counted from CRB 0
+31:23               reserved
+47:32   ``beats``     beats of the whole record, header included
+63:48               reserved
+======= ============= =====================================================
+
+Run beat
+--------
+
+======= ============= =====================================================
+bits    field         meaning
+======= ============= =====================================================
+6:0     ``first``     first PRB of the run
+13:7    ``last``      last PRB of the run, inclusive
+17:14   ``ports``     bit *l* set when DMRS port 1000 + *l* (layer *l*) is in
+                      the run
+25:18   ``mod``       modulation of port *l* in bits [19+2l:18+2l]: 0 QPSK,
+                      1 16QAM, 2 64QAM, 3 256QAM
+26      ``nd2``       two DMRS CDM groups without data (else one)
+57:27   ``c_init``    DMRS scrambling initialization of the run
+63:58               reserved
+======= ============= =====================================================
+
+Runs must be sorted and must not overlap: first ≤ last ≤ 127 and each run's
+first is greater than the previous run's last. Ports of layers at or above
+``NUM_LAYERS`` are ignored.
+
+Coded bits
+----------
+
+The coded bits follow the runs, packed LSB first into consecutive beats, the
+last beat padded with zeros. They are taken in the order the grid is built:
+subcarrier by subcarrier from 0 to 1,535, and within a subcarrier layer by
+layer from 0, one QAM symbol (2, 4, 6 or 8 bits, *b0* first) for each layer
+that carries data at that RE. A layer carries data at an RE of its run except
+on DMRS REs of the DMRS symbol (its own group's, and the other group's when
+``nd2`` is set).
+
+Checks
+------
+
+A record is dropped, and its symbol is late, when:
+
+* TLAST comes on a beat other than the header's ``beats``, or ``beats`` passes
+  without TLAST (the parser then discards up to and including the next TLAST);
+* ``runs`` is over 16, or the runs are not sorted or overlap;
+* the number of coded-bit beats differs from the number the allocation needs.
+
+Every dropped record sets the ``record_error`` status bit. A record whose tag
+is not after the input's current symbol is read and discarded, and sets
+``stale_record``. The parser holds ``xch_tready`` low while it waits for an
+empty grid slot and while the regenerator's bit buffer is full, and high
+otherwise, except in reset.
+
+Timing of a record
+------------------
+
+A symbol is on time when its record has been completely written to a grid
+slot before the symbol's first beat is accepted. A full record (770 beats)
+takes about 1,600 cycles to regenerate, plus about 270 cycles for each run in
+a DMRS symbol, to advance its Gold sequence to the subband. A record may
+arrive as soon as a slot is empty, which is at the latest about 70 cycles after
+the previous symbol's first beat.
+
+Register ring
+=============
+
+The ring is a daisy chain of nodes on ``ring_clk``. Each node forwards every
+frame two ``ring_clk`` cycles after it arrives. A frame is two consecutive
+words with ``ring_in_valid`` high on both.
+
+========= ======= =========================================================
+word      bits    field
+========= ======= =========================================================
+header    15      1 for a write, 0 for a read
+header    14:8    hop count
+header    7:0     register address
+data      15:0    write data, or read data on the way back
+========= ======= =========================================================
+
+A node that receives a hop count of 0 executes the frame and forwards it with
+the hop count set to 127, with the write data unchanged or the read data in
+place. A node forwards a frame with hop count 127 unchanged and any other
+frame with the hop count less one. A frame that starts while the node is in
+reset is not forwarded. ``ring_in_valid`` high for one word only, or for more
+than two, is a framing error: the node drops the words and waits for
+``ring_in_valid`` to be low for one cycle.
+
+Registers
+---------
+
+======= ================== ====== ======== ========================================
+addr    name               access reset    meaning
+======= ================== ====== ======== ========================================
+0x00    ``id``             RO     0xC11C   block identifier
+0x01    ``control``        RW     0x0001   bit 0 ``enable``: cancel; 0 passes every
+                                           RE uncancelled with ``bypass``
+0x02    ``theta``          RW     0x0000   phase step θ per subcarrier, in units of
+                                           2π/65536
+0x03    ``gate_threshold`` RW     0x0DD1   gate factor *T* in units of 1/256
+0x04    ``commit``         WO     0        any write commits the shadow set
+0x05    ``status``         W1C    0        sticky status, below
+0x06    ``commit_status``  RO     0        bit 0: a transfer to the core is open or
+                                           pending
+0x07    ``active_theta``   RO     0        θ in use at the core's input side
+======= ================== ====== ======== ========================================
+
+Reads of undefined addresses return 0 and writes to them are ignored. RW
+registers are shadows: a read returns the last value written.
+
+Status bits: 0 ``lane_error``, 1 ``late_symbol``, 2 ``record_error``, 3
+``stale_record``, 4 ``anchor_late`` (a DMRS bundle whose anchors came too
+late), 5 ``no_estimate`` (an RE passed for lack of an estimate). The core sets
+a bit on each event and sends its status set to the ring node whenever the
+core-to-ring handshake is idle, so the ring's copy lags the core by a few
+``ring_clk`` cycles.
+
+Commit and clear
+----------------
+
+A write to ``commit`` copies the shadow registers into the committed set. The
+node sends the committed set to the core from a holding copy taken when the
+transfer starts, so the data stays stable while the core captures it. A
+commit that arrives while a transfer is open is remembered, and the latest
+committed set is sent when that transfer ends: the last commit wins. The core
+applies the set at the next slot boundary (``doc/plan.rst``, Configuration).
+
+A write of ones to ``status`` sends a clear mask to the core in the same
+transfer scheme, merged with any clear still pending. The clear acts in the
+core as soon as it arrives. An event in the same core cycle as the clear wins,
+so the bit stays set. The ring's copy of ``status`` shows the cleared bit only
+after the next status transfer.
+
+After a core reset the core's status transfer asks for the committed set, and
+the node sends it as if committed again.
+
+Meeting points
+==============
+
+============================================ =====================================
+requests that meet                           outcome
+============================================ =====================================
+grid SRAM: two readers in one cycle          the reader not served last goes
+                                             first, the other one cycle later;
+                                             both still deliver on time
+grid SRAM: reader and regenerator write      the read goes first, the write
+                                             waits in a two-word queue
+anchor SRAM: estimator write and canceller   the order is free: in legal traffic
+read                                         they never meet on one address
+late record against its symbol's first beat  the symbol is late if the record's
+                                             last grid word was not written by
+                                             the cycle before; the record then
+                                             completes and its slot is emptied
+ring commit during an open transfer          remembered; the latest committed set
+                                             is sent when the transfer ends
+status clear and a new event in one cycle    the event wins
+configuration arrival and slot boundary in   the set applies at the next slot
+one cycle                                    boundary
+============================================ =====================================

@@ -1,0 +1,563 @@
+=============================
+CLIC design specification
+=============================
+
+The cross-link interference canceller (``clic``) removes a neighboring gNB's
+downlink from our uplink subband in SBFD slots. For each received resource
+element (RE) at antenna *a* and subcarrier *k* it outputs
+
+.. math::
+
+   z[a,k] = y[a,k] - e^{j\theta k} \sum_l H_l[a,k]\, x_l[k]
+
+where *x_l* is the neighbor's layer-*l* transmit symbol, rebuilt from the
+exchanged schedule and coded bits, *H_l* is the channel from that layer to
+antenna *a*, estimated from the neighbor's type-1 PDSCH DMRS, and θ is the
+phase step per subcarrier that the propagation delay from the neighbor's site
+adds. The block is hardened flat as one level on ASAP7 at 1.0 GHz. This
+document is the specification: sizes, arithmetic, units, memories, clocks,
+resets, latency and floorplan. Ports, the exchange record, the register ring
+and the registers are specified in ``doc/interface.rst``.
+
+Numbers
+=======
+
+=============================== ==============================================
+item                            value
+=============================== ==============================================
+subband                         128 PRB, 1,536 subcarriers
+receive antennas                32, 16 on each lane
+anchors                         64 per antenna and layer, one per two PRBs
+precoding bundles               32 of 4 PRBs (48 subcarriers)
+interfering layers              ``NUM_LAYERS`` (2 to 4), layer *l* is DMRS
+                                port 1000 + *l*
+symbol                          16 antenna sweeps of 1,536 cycles, 24,576
+                                cycles (69% of a 35.7 us symbol)
+received RE                     16-bit I and Q, two's complement
+anchor                          18-bit I and Q, gate flag, presence bit
+grid entry                      8 bits per layer and RE
+latency                         fixed for every RE, at most 72 cycles
+=============================== ==============================================
+
+The uplink subband starts on a multiple of four CRBs of the carrier grid, so
+precoding bundles are aligned to the subband's first PRB. This is an
+integration rule.
+
+Data flow
+=========
+
+The two received lanes advance together. In every cycle with valid data,
+lane 0 and lane 1 carry the same symbol and subcarrier for two different
+antennas. Each lane sweeps one antenna from subcarrier 0 to 1,535 (TLAST on
+the last), then the next antenna. The regenerated grid is common to all
+antennas, so one grid read serves both lanes.
+
+Every unit advances only on valid beats, except the output side, which runs a
+fixed number of cycles behind the input. A received beat is written into the
+delay line together with its sideband, and it leaves the canceller exactly
+*L* cycles after it was accepted, whether it was cancelled or not.
+
+The input side (sequencer, estimator and the estimator's grid reader) works in
+the cycle after a beat is accepted. The output side (scaled symbols,
+interpolators, canceller lanes) works on the beat as it leaves the delay line,
+and reads the grid store and the anchor store a few cycles ahead of it
+through a lookahead tap of the sideband.
+
+Units
+-----
+
+========================= =====================================================
+unit                      function
+========================= =====================================================
+exchange parser           Frames exchange records, checks their length and
+                          run list, claims a grid slot and feeds the coded bits
+                          to the regenerator.
+grid regenerator          Maps coded bits to QAM levels, inserts the DMRS from
+                          each run's Gold sequence and writes grid words.
+grid store                Three 256x128 SRAMs, two symbol slots, two readers
+                          and a port arbiter.
+allocation table          The run list of each slot in flops, with a lookup
+                          port for each reader.
+sequencer                 Lane counters, lane errors, symbol starts, slot
+                          claims, late and no-estimate decisions, estimate
+                          validity, configuration switching, status events.
+DMRS estimator            Derotation, least-squares despreading per anchor,
+                          residual power and the gate. DMRS symbol only.
+anchor store              ``NUM_LAYERS`` 2048x39 SRAMs, written in the DMRS
+                          symbol, read in later symbols of the slot.
+scaled symbols            Each layer's level times its scale for the RE, zero
+                          where the port is not active. Shared by both lanes.
+interpolators             One per lane and layer. Linear within a bundle, hold
+                          at its edges and at allocation boundaries.
+canceller lanes           Complex multiply, layer sum, rotation, subtract,
+                          round and saturate.
+delay line                One 64x64 two-port register file for both lanes'
+                          received REs, with the per-beat sideband in flops.
+register ring node        Ring clock domain. Registers, commit and status
+                          transfers to and from the core.
+========================= =====================================================
+
+Arithmetic
+==========
+
+Every operation below is exact integer arithmetic. ``>>`` is an arithmetic
+shift (floor), "round" means add half an LSB and then shift, and "saturate to
+*n* bits" clamps to the two's complement range of *n* bits. The reference model
+in ``model/`` implements these definitions bit for bit.
+
+QAM levels
+----------
+
+The regenerator maps the coded bits *b0, b1, ...* of each QAM symbol to odd
+integer levels on each axis, as in 3GPP TS 38.211 section 5.1, without the
+normalization:
+
+========= ===================================================================
+scheme    I level (Q takes b1, b3, b5, b7 in the same places)
+========= ===================================================================
+QPSK      (1-2b0)
+16QAM     (1-2b0)(2-(1-2b2))
+64QAM     (1-2b0)(4-(1-2b2)(2-(1-2b4)))
+256QAM    (1-2b0)(8-(1-2b2)(4-(1-2b4)(2-(1-2b6))))
+========= ===================================================================
+
+A grid entry holds the I level in bits [3:0] and the Q level in bits [7:4],
+each coded as (level + 15) / 2, so levels -15 to 15 use codes 0 to 15. An
+entry of a layer that is not active at the RE is written as zero and never
+read.
+
+DMRS values
+-----------
+
+Layer *l* uses DMRS port 1000 + *l*, in CDM group *g* = *l* >> 1. Group 0
+occupies the even subcarriers of the DMRS symbol and group 1 the odd ones. The
+DMRS entry of port *l* at subcarrier *k* of the subband is
+
+.. math::
+
+   (1 - 2c(2m)) \cdot w + j (1 - 2c(2m+1)) \cdot w
+
+with *k*\ :sub:`abs` = 12 × (``start_crb`` + PRB) + (*k* mod 12), *n* = ⌊*k*\
+:sub:`abs`/4⌋, *k'* = ((*k*\ :sub:`abs` − *g*) mod 4) / 2, *m* = 2\ *n* + *k'*,
+and the cover code *w* = (−1)\ :sup:`k'` for ports 1001 and 1003, +1 for ports
+1000 and 1002. *c* is the Gold sequence of TS 38.211 section 5.2.1
+(*N*\ :sub:`c` = 1600) started from the run's ``c_init``. The sequence is
+counted from CRB 0, so the first DMRS value of a subband that starts at CRB 72
+is *r*\ (432), from Gold bits 864 and 865. Each PRB takes 12 Gold bits, and
+both CDM groups use the same *r*\ (*m*).
+
+The record says how many CDM groups carry no data (``nd2``). With two, the
+REs of the other group are empty for port *l*. With one, only group 0 carries
+DMRS: the odd REs carry data for every active port, and ports 1002 and 1003
+have no DMRS and their anchors are absent.
+
+Scaled symbols
+--------------
+
+The scaled symbol of layer *l* at an RE is *x* = level × *s*, on each axis,
+with the scale *s* in units of 1/2048. The channel estimate is counted per
+unit DMRS symbol (±1 ± j), so the DMRS scale is 2048, and the data scale is
+the modulation's amplitude relative to the DMRS amplitude:
+
+============ ======= ======= ======= ========
+``nd2``      QPSK    16QAM   64QAM   256QAM
+============ ======= ======= ======= ========
+0 (1 group)  2048    916     447     222
+1 (2 groups) 1448    648     316     157
+============ ======= ======= ======= ========
+
+These are round(2048 × √2 / √E) and round(2048 / √E), with *E* = 2, 10, 42
+and 170. *x* is zero where the port is not in the RE's run, and on the other
+group's DMRS REs when ``nd2`` = 1. *x* fits 13 bits signed (largest 15 × 222 =
+3,330).
+
+Phase rotation
+--------------
+
+θ is a 16-bit register, a fraction of 2π. The phase of subcarrier *k* is
+*p* = θ·*k* mod 2\ :sup:`16`, accumulated by adding θ on every valid beat of a
+sweep, starting from 0 at subcarrier 0. The rotator turns *p* into *w* =
+(*w*\ :sub:`c`, *w*\ :sub:`s`) ≈ 16384 · e\ :sup:`j2πp/65536`:
+
+1. *q* = *p*\ [15:14], *i* = *p*\ [13:8], *f* = *p*\ [7:0].
+2. *c*\ :sub:`0` = round(16384 cos(2π*i*/256)), *s*\ :sub:`0` = round(16384
+   sin(2π*i*/256)), from a 64-entry table.
+3. *d* = (*f* × 25736) >> 12, the fine angle in units of 2\ :sup:`-16` rad.
+4. *c*\ :sub:`1` = *c*\ :sub:`0` − ((*s*\ :sub:`0` × *d*) >> 16), *s*\ :sub:`1`
+   = *s*\ :sub:`0` + ((*c*\ :sub:`0` × *d*) >> 16).
+5. By quadrant *q* = 0, 1, 2, 3: *w* = (*c*\ :sub:`1`, *s*\ :sub:`1`),
+   (−*s*\ :sub:`1`, *c*\ :sub:`1`), (−*c*\ :sub:`1`, −*s*\ :sub:`1`),
+   (*s*\ :sub:`1`, −*c*\ :sub:`1`).
+
+*w*\ :sub:`c` and *w*\ :sub:`s` fit 16 bits signed. The first-order fine step
+leaves a magnitude error under 0.03%, far below the cancellation depth that
+16-bit data allows.
+
+Estimation
+----------
+
+In the DMRS symbol the estimator derotates each lane's *y* by *w*:
+
+.. math::
+
+   y'_I = (y_I w_c + y_Q w_s) >> 14, \quad y'_Q = (y_Q w_c - y_I w_s) >> 14
+
+Anchor *j* of layer *l* covers PRBs 2\ *j* and 2\ *j* + 1 (subcarriers 24\ *j*
+to 24\ *j* + 23). It is present when both PRBs lie in one run of the symbol's
+allocation list, the run has port *l*, and port *l* has DMRS in this symbol.
+An anchor is built from one run's PRBs only, so a present anchor always has 12
+DMRS REs of its group. For each lane and present layer, an add/subtract
+correlator sums over those 12 REs, with (*s*\ :sub:`I`, *s*\ :sub:`Q`) the
+signs of the layer's DMRS entry:
+
+.. math::
+
+   A_I = \sum s_I y'_I + s_Q y'_Q, \quad A_Q = \sum s_I y'_Q - s_Q y'_I
+
+This is the add/subtract form of "Real-time implementation of an efficient
+Golay correlator (EGC)" (section 2, Proposed algorithm), applied to
+the ±1 cover and QPSK signs, so no multiplier is needed. The estimate is *G* =
+*A* / 24 per unit DMRS symbol, kept with two fractional bits as *G*\ :sub:`18`
+= (*A* × 43691 + 2\ :sup:`17`) >> 18, saturated to 18 bits, on each axis.
+
+The gate follows the noise-scaled threshold step of "Hardware Implementation
+of Proposed CAMP algorithm for Pulsed Radar" (section 3, where the threshold
+estimation follows the noise estimation, at the false-alarm probability of
+10\ :sup:`-6` used in section 4). For each lane, anchor and CDM group *g*:
+
+* *E* = Σ (*y'*\ :sub:`I`\ ² + *y'*\ :sub:`Q`\ ²) over the group's 12 REs in
+  the anchor, exact.
+* *S*\ :sub:`l` = *G*\ :sub:`18,I`\ ² + *G*\ :sub:`18,Q`\ ² for each present
+  layer of the group.
+* The energy that the estimates explain is Σ\ :sub:`l` (3 *S*\ :sub:`l`) >> 1,
+  and the residual *R* = max(*E* − explained, 0).
+* With *n* present layers in the group, layer *l* passes the gate when
+  ((12 − *n*) × 3 × *S*\ :sub:`l`) × 128 > *T* × *R*, with *T* the 16-bit
+  ``gate_threshold`` register in units of 1/256.
+
+The test compares 24\|*G*\|\ ² with *T* times the noise variance *R* / (12 −
+*n*). Under noise alone 24\|*G*\|\ ² / σ² is exponential with mean 1, so the
+false-alarm probability is e\ :sup:`−T`, and the default *T* = 3537/256 = 13.82
+= ln 10\ :sup:`6` gives 10\ :sup:`−6`. Where *S* and *R* are both zero the
+anchor fails.
+
+The anchor word is {0, present, gate, *G*\ :sub:`Q`\ [17:0], *G*\ :sub:`I`\
+[17:0]}, 39 bits. An absent anchor is written with present = 0, gate = 0 and
+zero values.
+
+Interpolation
+-------------
+
+Bundle *b* holds anchors 2\ *b* and 2\ *b* + 1 and subcarriers 48\ *b* to
+48\ *b* + 47. For an RE at position *m* in its bundle, in PRB *p* of run *r*
+(the current symbol's run that holds *p*), and for layer *l* of that run:
+
+* anchor *i* of the bundle is usable when its word is present and run *r*
+  covers both of its PRBs;
+* both usable: *H* = *H*\ :sub:`0` for *m* < 12, the ramp for 12 ≤ *m* < 36,
+  *H*\ :sub:`1` for *m* ≥ 36;
+* one usable: *H* is that anchor's value for the whole bundle;
+* none usable: the RE passes uncancelled, flagged ``no_estimate``.
+
+The ramp uses Δ = ((*H*\ :sub:`1` − *H*\ :sub:`0`) × 2731) >> 10 on each axis,
+in units of 2\ :sup:`-6` of *H*. The accumulator starts at (*H*\ :sub:`0` << 6)
++ (Δ >> 1) for *m* = 12 and adds Δ on every later valid beat of the bundle,
+and the ramp value is (acc + 32) >> 6. Written out, the ramp at *m* is
+((*H*\ :sub:`0` << 6) + (Δ >> 1) + (*m* − 12)Δ + 32) >> 6.
+
+The bundle flag of layer *l* at the RE is the OR of the gate flags of its
+usable anchors: a bundle is dropped only when every usable anchor failed the
+gate, and a kept bundle uses the values of both usable anchors, a failed one
+included. A dropped layer contributes zero.
+
+Cancellation
+------------
+
+For each lane and RE:
+
+1. *P*\ :sub:`l` = *H*\ :sub:`l` × *x*\ :sub:`l` (complex, 18 × 13 bits), in
+   units of 2\ :sup:`-13` of *y*; zero for a dropped or inactive layer.
+2. *S* = Σ\ :sub:`l` *P*\ :sub:`l`, then *S*\ :sub:`t` = *S* >> 9, saturated
+   to 24 bits (units of 2\ :sup:`-4`).
+3. *Z* = *S*\ :sub:`t` × *w*, complex, then *Z*\ :sub:`t` = *Z* >> 14.
+4. *out* = ((*y* << 4) − *Z*\ :sub:`t` + 8) >> 4, saturated to 16 bits.
+
+An RE that passes uncancelled takes *Z*\ :sub:`t` = 0, so it leaves with
+exactly its received value.
+
+Timing of the DMRS symbol
+=========================
+
+In the DMRS symbol each anchor is used as soon as it is estimated. Let A(*k*)
+be the cycle in which subcarrier *k* of a sweep is accepted. The canceller's
+first stage holds subcarrier *k* in cycle A(*k*) + 63, and the interpolators
+load the anchors of bundle *b* at the end of cycle A(48\ *b*) + 61. The
+estimator delivers anchor *j* (value, gate flag and presence) in cycle
+A(24\ *j* + 23) + 14 exactly, because its pipeline runs every cycle once the
+anchor's last RE is in. Without gaps, A(48\ *b* + 47) + 14 = A(48\ *b*)
++ 61, so every anchor arrives in time.
+
+A gap (TVALID low) inside a sweep delays the anchors but not the output. A
+bundle whose anchors have not been delivered when the interpolators load it
+passes uncancelled and flagged ``no_estimate`` in the DMRS symbol only. The
+estimator still finishes those anchors and writes them to the anchor store as
+usual, so later symbols use them.
+
+The flag chain from subcarrier 47's acceptance to the bundle flag at canceller
+stage C3 has 19 cycles: 14 in the estimator, 2 in the interpolator load and 3
+in the canceller.
+
+Per-symbol state
+================
+
+Every per-symbol state (grid slot, allocation list, estimate validity,
+configuration) belongs to the REs that use it. Near a symbol boundary the
+pipeline holds the tail of one symbol and the head of the next, so a grid slot
+is freed only when the first beat of a later symbol leaves the canceller.
+
+Grid slots
+----------
+
+Each slot holds 384 grid words of one symbol, with its allocation list, tag
+and DMRS flag. A slot is empty, filling, ready or in use.
+
+* A record header whose tag is not after the input's current symbol is stale:
+  the record is read and discarded. Otherwise the parser waits for an empty
+  slot and fills it.
+* When the first beat of a new symbol is accepted, the sequencer looks for a
+  ready slot with that tag. If there is one, the symbol is on time and the slot
+  becomes in use. Otherwise the symbol is late. Ready or filling slots whose
+  tag is now behind the input are emptied, and a filling slot whose record
+  later completes with such a tag is emptied at once.
+* A slot in use is emptied when the output side sees a valid beat that no
+  longer uses it.
+
+Tags are compared as 8-bit numbers {slot count, symbol}: a tag is after
+another when their difference modulo 256, read as a signed 8-bit number, is
+positive. This orders records up to eight slots apart across the wrap of the
+slot count.
+
+Estimate validity
+-----------------
+
+Estimates belong to the slot whose DMRS symbol produced them. The sequencer
+keeps the slot count of the last on-time DMRS symbol and a bit per antenna,
+cleared at the start of every on-time DMRS symbol and set at the end of each
+sweep of that symbol that had no lane error. A beat of a later symbol uses
+estimates only when its slot count matches and its antenna's bit is set.
+Otherwise it passes uncancelled and flagged ``no_estimate``. A late DMRS
+symbol leaves its whole slot without estimates. After a core reset no slot has
+estimates.
+
+In every on-time DMRS symbol the estimator writes all 64 anchors of every
+swept antenna and layer, absent ones with the presence bit clear, so a later
+symbol can never use a channel left from an earlier slot.
+
+Lane errors
+-----------
+
+Each lane counts its own subcarriers from its last TLAST. A beat where the
+lanes disagree (TVALID, symbol tag, TLAST or subcarrier count), or a TLAST at
+any subcarrier but 1,535, or subcarrier 1,535 without TLAST, is a lane error.
+From a lane error until both lanes start a sweep in the same cycle, both lanes
+pass uncancelled and flagged ``lane_error``, and the ``lane_error`` status bit
+is set. In the DMRS symbol the estimator writes the pair's remaining anchors of
+that sweep as absent, and the sweep does not set the antennas' validity bits.
+
+Configuration
+-------------
+
+The ring node sends a committed register set to the core by a four-phase
+handshake. The core holds it as pending and applies it at the next slot
+boundary, the first beat whose slot count differs from the previous beat's.
+The input side switches at that beat, and the output side switches when that
+beat reaches it, so every RE is processed with one set throughout.
+
+Memories
+========
+
+================ ===================== ======= ==============================
+instance         kit macro             count   use
+================ ===================== ======= ==============================
+anchor store     fakeram7_2048x39      NL      address {antenna, anchor}
+grid store       fakeram_256x128       3       slot *s* word *w* at linear
+                                               address 384\ *s* + *w*
+delay line       fakeregfile_64x64     1       both lanes' *y*, 62 deep
+================ ===================== ======= ==============================
+
+Port bandwidth
+--------------
+
+Grid store. A reader needs one 128-bit word per four beats (4 subcarriers ×
+4 layers × 8 bits). The estimator reader and the canceller reader together take
+at most two of every four cycles of one SRAM, and the regenerator writes one
+word per four cycles, so each SRAM port is at most 75% busy. Readers have
+priority, and when both readers ask for the same SRAM in one cycle the one that
+was not served last goes first. Each reader returns an RE's entries a fixed
+four cycles after it is asked, which covers one lost arbitration.
+
+Anchor store. Per layer, the DMRS symbol writes two anchors (one per lane)
+every 24 cycles, and later symbols read four anchors (two per lane and
+bundle) every 48 cycles: two accesses per 24 cycles. Writes and reads of one
+symbol never meet, and at a symbol boundary they meet on different antennas,
+so the order of a read and a write in the same cycle is free.
+
+Delay line. One write and one read every cycle, on separate ports. The kit's
+Verilog model of fakeregfile_64x64 has the wrong ports, so ``sim/`` holds the
+project's model. Every macro view is typical-only: timing through the macros
+carries a 10% derate and every figure that rests on them is an estimate.
+
+Latency
+=======
+
+=============== ==============================================================
+cycle           stage
+=============== ==============================================================
+A               the beat is accepted
+A + 1           input register
+A + 2           sequencer decision, the beat bus
+A + 55          lookahead tap of the sideband
+A + 63          delay line output, canceller stage C0 (y, x and H of the RE)
+A + 64 to A+70  canceller stages C1 to C7
+A + 71          output register, the cancelled beat is valid
+=============== ==============================================================
+
+This gives L = 71 for every RE, with D = 61 cycles from the beat bus to the
+delay line output. The sideband (valid, TLAST, tags, flags and
+slot) runs beside the delay line in flops, one entry per beat, so any
+sequence of sweeps, short ones included, leaves with its own tags. The
+output side reads the sideband at the tap, eight cycles ahead of stage C0, to
+fetch grid entries and anchors.
+
+Clocks, resets and modes
+========================
+
+=========== ========================= ===========================================
+clock       period                    domain
+=========== ========================= ===========================================
+clk         1.0 ns (func), 10 ns      all datapath and control
+            (shift)
+ring_clk    10 ns                     ring node and its side of the crossings
+=========== ========================= ===========================================
+
+The two clocks are asynchronous. Each reset is synchronized into its own domain
+by two flip-flops and then used synchronously, because ASAP7's scan flip-flops
+have no asynchronous reset. Only control state is reset. ``test_mode`` holds
+both synchronized resets inactive, so scan capture controls every flop.
+
+Core reset
+----------
+
+``rst_n`` must stay low for at least 16 ``clk`` cycles with ``clk`` running. A
+core reset alone clears every valid bit of the pipeline and the sideband,
+empties both grid slots, invalidates the estimates, clears the pending
+configuration and the sticky status, and holds every TREADY and TVALID low.
+TREADY rises no later than the fourth cycle after the synchronized reset ends.
+After a core reset the exchange parser discards beats up to and including the
+first TLAST. The ring node keeps its registers: the core asks for the
+committed set in its next status transfer, and applies it at the next slot
+boundary. Until then the core uses the register defaults.
+
+Ring reset
+----------
+
+``ring_rst_n`` must stay low for at least 8 ``ring_clk`` cycles with
+``ring_clk`` running. A ring reset alone returns the registers to their
+defaults and commits them to the core as an ordinary update. A transfer that
+was open is abandoned on the ring side; the core side completes it with the
+data it holds, because the handshake returns to idle from either end.
+
+The 16-cycle and 8-cycle minimums cover the two-flop synchronizer, one cycle
+of synchronous clear, and a margin for the other domain's view through its own
+synchronizer, which is not needed for correctness because both handshakes
+return to idle from either side.
+
+Modes
+-----
+
+======= ======== ========== ==========================================
+mode    clk      ring_clk   held by case analysis at sign-off
+======= ======== ========== ==========================================
+func    1.0 ns   10 ns      scan_en = 0, test_mode = 0
+shift   10 ns    10 ns      scan_en = 1, test_mode = 1
+======= ======== ========== ==========================================
+
+The flow's shift constraints leave ``scan_en`` free and hold only
+``test_mode``, because OpenSTA passes no clock edge through an ICG whose test
+enable is held at 1, and the flow would then leave the gated flops' shift hold
+unrepaired.
+
+Cell list, scan and clock gating
+================================
+
+``scripts/cell_list.py`` derives the approved list from the installed Liberty
+at build time: no fractional drive (names with ``xp`` or ``x1p``, ``x2p67`` and
+so on), no latch but the ICG cells, no AND-OR or OR-AND gate of more than four
+inputs, and SLVT at most 25% of instances. The same script checks the
+synthesized and routed netlists.
+
+Synthesis maps flops to DFFHQN only, and an odb pass swaps them for SDFH and
+stitches chains by location. Chains 0 to 6 hold ``clk`` flops and chain 7 the
+``ring_clk`` flops, because lockup latches are not on the list. Clock gates are
+ICG cells, explicit in the estimator and the regenerator and inserted by
+synthesis elsewhere, with their test enable on ``scan_en``. The reset
+synchronizers' first stages are not on a chain, and no chain ends on a
+synchronizer's first stage.
+
+Size
+====
+
+At four layers we expect roughly 14k cells in the canceller lanes, 8k in the
+interpolators, 7k in the estimator with its derotation, 6k in the regenerator
+and allocation state, 3k in the store controls, 3k in the sequencer and
+sideband, 2k in the ring node, and 7k of hold, clock and repair buffers:
+about 50k. The first synthesis counts the real figure and sets ``NUM_LAYERS``;
+the count and the choice are recorded in ``runs/``.
+
+Floorplan
+=========
+
+The die is a rectangle 1.6 times as tall as wide, sized for 53% starting
+utilization: standard cells of the floorplanned netlist (scan flops included)
+plus macros, over the core area. With *C* um² of cells and *M* um² of macros
+the core area is (*C* + *M*) / 0.53 and its width is √(area / 1.6), before the
+margin for the power ring. At about 7,500 um² of cells and 18,000 um² of
+macros this is near 173 × 277 um. The floorplan script computes the outline
+from the synthesized netlist and prints it.
+
+* South band: all logic that runs every cycle. The exchange parser and
+  regenerator sit at the west end behind the exchange pins, lane 0 in the
+  middle behind its pins, lane 1 to the east. The delay line macro sits
+  between the lanes, clear of the pin edge. The band is sized by area for a
+  local density of at most about 60%.
+* North band: the large macros, upright, pins facing shared channels. At the
+  west, G0 over G1 (MY) face G2 (N) across a channel that holds the grid
+  store's port registers. Further east, A0 (MY) faces A1 (N) and A2 (MY) faces
+  A3 (N), each pair across a channel that holds its port registers and hold
+  buffers. With fewer than four layers, the columns freed by the missing
+  anchors take logic.
+* Pins: the streams on the south edge, west to east, LSB first: exchange, lane
+  0 in, lane 0 out, lane 1 in, lane 1 out (265 pins on about 170 um, one every
+  0.64 um, well within the M5 track pitch). Clocks, resets, ring and test
+  ports on the north edge.
+
+Every path between a macro and the south band is registered at both ends. The
+macros need about 55 ps of hold at their inputs, and the fractional delay
+cells are off the list, so about 3,500 approved buffers are budgeted for hold
+in the channels.
+
+Power grid
+==========
+
+Followpins on M1 and M2, a mesh on M8 and M9, and only the via stacks and
+short straps needed to join them and to reach the macros' M4 pins. Signals use
+M1 to M7. The grid is fed by bumps: each rail on a 50 um pitch, the two rails
+offset by half a pitch, each bump a set of points on the M9 straps under a
+16 um pad.
+
+The static drop must stay within 2% of the supply on each rail: 14 mV at the
+typical corner's 0.7 V. At about 30 mW of macro power (4 × 5 + 3 × 3 + 1.5 mW)
+and a similar amount of logic power on about 0.05 mm², a 50 um bump pitch
+gives each bump about 3 mW, which the M9 and M8 mesh carries with a few mV of
+drop. Flat timing across a hierarchy does not apply, because ``clic`` is one
+flat level.
