@@ -1,0 +1,404 @@
+"""Beat-level model of the whole block."""
+import math
+from dataclasses import dataclass, field
+
+import numpy as np
+
+from . import exchange
+from .canceller import cancel
+from .casefile import expect_word, lane_fields
+from .estimator import Anchors, estimate
+from .exchange import CaseError, SymbolStart
+from .fixed import ANCHOR_DELIVERY, BUNDLE_LOAD, LAST_SUBCARRIER, LATENCY, SUBCARRIERS
+from .interpolator import channel
+from .record import INACTIVE
+from .ring import DEFAULTS, Ring
+from .rotator import rotate, sweep_phase
+
+BYPASS, LATE, NO_ESTIMATE, LANE_ERROR = 1, 2, 4, 8
+RESTART_GAP = 600
+OUTPUT_GUARD = (4, 8)
+
+
+@dataclass
+class LaneBeat:
+    cycle: int
+    k: int
+    data: int
+    last: int
+    user: int
+    lane_error: bool
+    symbol: int
+    sweep: int
+    settings: object
+    estimates: bool
+
+
+@dataclass
+class Result:
+    expect: list
+    reads: dict
+    events: list
+    symbols: list
+    records: list
+    symbol_records: list
+    accepted: list
+    flags: dict = field(default_factory=dict)
+
+
+def accepted_cycles(case, resets):
+    """Accepted beats of each lane, after the core-reset rules."""
+    cycles = len(case.rx0)
+    valid0 = (case.rx0 >> 46) & 1
+    valid1 = (case.rx1 >> 46) & 1
+    ready = np.ones(cycles, dtype=bool)
+    for reset, length in resets:
+        stop = min(cycles, reset + length + RESTART_GAP)
+        busy = np.nonzero((valid0[reset:stop] | valid1[reset:stop]) != 0)[0] + reset
+        if any(cycle != reset + length for cycle in busy):
+            raise CaseError(f"received beats within {RESTART_GAP} cycles of the core reset at {reset}")
+        ready[reset:min(cycles, reset + length + exchange.READY_LATE + 1)] = False
+
+    accepted = [np.nonzero((valid0 != 0) & ready)[0], np.nonzero((valid1 != 0) & ready)[0]]
+    for reset, _ in resets:
+        for lane in accepted:
+            out = lane + LATENCY
+            near = (out >= reset - OUTPUT_GUARD[0]) & (out <= reset + OUTPUT_GUARD[1])
+            if near.any():
+                raise CaseError(f"a beat leaves near the core reset at {reset}")
+    return accepted
+
+
+def lost(cycle, resets):
+    return any(cycle < reset <= cycle + LATENCY for reset, _ in resets)
+
+
+class Model:
+    def __init__(self, case, layers):
+        self.case = case
+        self.layers = layers
+        self.ring = Ring(case.events)
+        self.resets = sorted(self.ring.core_resets)
+        self.events = []
+        self.theta_changes = [(-math.inf, DEFAULTS.theta)]
+
+    def cycles_with_beats(self):
+        accepted = accepted_cycles(self.case, self.resets)
+        cycles = sorted(set(accepted[0].tolist()) | set(accepted[1].tolist()))
+        flags = {0: set(accepted[0].tolist()), 1: set(accepted[1].tolist())}
+        return accepted, cycles, flags
+
+    def lane(self, number, cycle):
+        word = (self.case.rx0 if number == 0 else self.case.rx1)[cycle]
+        return lane_fields(word)
+
+    def symbol_starts(self, cycles, flags):
+        symbols = []
+        current = None
+        resets = iter(self.resets + [(math.inf, 0)])
+        reset = next(resets)
+        for cycle in cycles:
+            while reset[0] <= cycle:
+                current = None
+                reset = next(resets)
+            tag = self.beat_tag(cycle, flags)
+            if current is None or tag != current:
+                symbols.append(SymbolStart(cycle, tag))
+                current = tag
+        for first, second in zip(symbols, symbols[1:]):
+            first.next_cycle = second.cycle
+        return symbols
+
+    def beat_tag(self, cycle, flags):
+        lane = 0 if cycle in flags[0] else 1
+        return self.lane(lane, cycle)[2] >> 5
+
+    def run(self):
+        accepted, cycles, flags = self.cycles_with_beats()
+        symbols = self.symbol_starts(cycles, flags)
+        traffic = exchange.analyse(self.case.xch, symbols, self.resets, self.layers)
+        if self.ring.end is None or traffic.last_accept + 100 > self.ring.end:
+            raise CaseError("exchange beats may still wait at the end of traffic")
+        for name, low, high in traffic.events:
+            self.events.append((name, low, high))
+        for index, symbol in enumerate(symbols):
+            if traffic.symbol_records[index] is None:
+                self.events.append(("late_symbol", symbol.cycle, symbol.cycle + 4))
+
+        beats, sweep_errors = self.sequence(cycles, flags, symbols, traffic.symbol_records)
+        expect, flag_counts = self.outputs(beats, sweep_errors, traffic.symbol_records)
+        reads = self.reads()
+        return Result(expect, reads, self.events, symbols, traffic.records,
+                      traffic.symbol_records, accepted, flag_counts)
+
+    # input side
+
+    def sequence(self, cycles, flags, symbols, symbol_records):
+        beats = [[], []]
+        sweep_errors = {}
+        count = [0, 0]
+        error_state = False
+        sweep = 0
+        sweep_error = False
+        symbol = -1
+        previous_slot = None
+        settings = DEFAULTS
+        applied_at = -math.inf
+        pending = True
+        estimate_slot = None
+        valid = [False] * 32
+        symbol_iter = iter(enumerate(symbols))
+        next_symbol = next(symbol_iter, None)
+        reset_list = self.resets + [(math.inf, 0)]
+        reset_index = 0
+
+        for cycle in cycles:
+            while reset_list[reset_index][0] <= cycle:
+                reset_cycle = reset_list[reset_index][0]
+                count = [0, 0]
+                error_state = False
+                sweep += 1
+                sweep_error = False
+                previous_slot = None
+                settings = DEFAULTS
+                self.theta_changes.append((reset_cycle, DEFAULTS.theta))
+                estimate_slot = None
+                valid = [False] * 32
+                reset_index += 1
+
+            lanes = [self.lane(0, cycle) if cycle in flags[0] else None,
+                     self.lane(1, cycle) if cycle in flags[1] else None]
+            k = list(count)
+
+            # lane errors
+            error = lanes[0] is None or lanes[1] is None
+            if not error:
+                error = (lanes[0][2] >> 5 != lanes[1][2] >> 5 or lanes[0][1] != lanes[1][1]
+                         or k[0] != k[1])
+            for number in (0, 1):
+                if lanes[number] is not None and lanes[number][1] != (k[number] == LAST_SUBCARRIER):
+                    error = True
+            if lanes[0] is not None and lanes[1] is not None and k[0] == 0 and k[1] == 0:
+                error_state = False
+                sweep += 1
+                sweep_error = False
+            if error:
+                error_state = True
+                self.events.append(("lane_error", cycle, cycle + 4))
+                sweep_errors.setdefault(sweep, cycle)
+            sweep_error = sweep_error or error_state
+
+            # symbol start
+            tag = self.beat_tag(cycle, flags)
+            if next_symbol is not None and next_symbol[1].cycle == cycle:
+                symbol = next_symbol[0]
+                next_symbol = next(symbol_iter, None)
+                record = symbol_records[symbol]
+                if record is not None and record.header.dmrs:
+                    estimate_slot = tag >> 4
+                    valid = [False] * 32
+
+            # slot boundary
+            slot = tag >> 4
+            if previous_slot is None or slot != previous_slot:
+                self.ring.check_boundary(cycle)
+                if pending or self.ring.pending_since(applied_at, cycle):
+                    new = self.ring.committed(cycle)
+                    if new.theta != settings.theta:
+                        self.theta_changes.append((cycle, new.theta))
+                    settings = new
+                    applied_at = cycle
+                    pending = False
+            previous_slot = slot
+
+            record = symbol_records[symbol]
+            for number in (0, 1):
+                if lanes[number] is None:
+                    continue
+                _, last, user, data = lanes[number]
+                beat_slot = user >> 9
+                usable = (estimate_slot is not None and estimate_slot == beat_slot
+                          and valid[user & 31])
+                beats[number].append(LaneBeat(cycle, k[number], data, last, user, error_state,
+                                              symbol, sweep, settings, usable))
+                count[number] = 0 if last else k[number] + 1
+
+            # end of a clean DMRS sweep
+            if (record is not None and record.header.dmrs and not sweep_error
+                    and lanes[0] is not None and lanes[1] is not None and lanes[0][1] and lanes[1][1]):
+                valid[lanes[0][2] & 31] = True
+                valid[lanes[1][2] & 31] = True
+        return beats, sweep_errors
+
+    # output side
+
+    def outputs(self, beats, sweep_errors, symbol_records):
+        segments = []
+        for number in (0, 1):
+            start = 0
+            lane = beats[number]
+            for index in range(1, len(lane) + 1):
+                if index == len(lane) or (lane[index].sweep, lane[index].symbol) != (
+                        lane[start].sweep, lane[start].symbol):
+                    segments.append((lane[start].cycle, number, lane[start:index]))
+                    start = index
+        segments.sort(key=lambda item: (item[0], item[1]))
+
+        store = {}
+        words = {0: {}, 1: {}}
+        counts = {"bypass": 0, "late": 0, "no_estimate": 0, "lane_error": 0}
+        for _, number, segment in segments:
+            record = symbol_records[segment[0].symbol] if segment[0].symbol >= 0 else None
+            result = self.segment(number, segment, record, store, sweep_errors)
+            for beat, flag, data in zip(segment, *result):
+                if lost(beat.cycle, self.resets):
+                    continue
+                user = (int(flag) << 13) | beat.user
+                words[number][beat.cycle] = expect_word(beat.last, user, int(data))
+                for name, bit in (("bypass", BYPASS), ("late", LATE),
+                                  ("no_estimate", NO_ESTIMATE), ("lane_error", LANE_ERROR)):
+                    if flag & bit:
+                        counts[name] += 1
+        expect = [[words[number][cycle] for cycle in sorted(words[number])] for number in (0, 1)]
+        return expect, counts
+
+    def segment(self, number, segment, record, store, sweep_errors):
+        cycles = np.array([beat.cycle for beat in segment], dtype=np.int64)
+        k = np.array([beat.k for beat in segment], dtype=np.int64)
+        data = np.array([beat.data for beat in segment], dtype=np.int64)
+        y_i = ((data & 0xFFFF) ^ 0x8000) - 0x8000
+        y_q = (((data >> 16) & 0xFFFF) ^ 0x8000) - 0x8000
+        error = np.array([beat.lane_error for beat in segment])
+        settings = segment[0].settings
+        if any(beat.settings != settings for beat in segment):
+            raise CaseError(f"configuration changes inside a sweep at cycle {segment[0].cycle}")
+
+        flags = np.where(error, LANE_ERROR | BYPASS, 0)
+        if record is None:
+            flags |= LATE | BYPASS
+        if not settings.enable:
+            flags |= BYPASS
+        out_i, out_q = y_i.copy(), y_q.copy()
+
+        antenna = segment[0].user & 31
+        grid = record.grid if record is not None else None
+        if grid is not None and grid.dmrs:
+            anchors, bundle_late, ambiguous = self.dmrs_sweep(number, segment, cycles, k, y_i, y_q,
+                                                              error, grid, settings, sweep_errors)
+            store[antenna] = anchors
+        live = flags == 0
+        if grid is None or not live.any():
+            return flags, pack(out_i, out_q)
+
+        # REs with at least one active layer
+        kk = np.minimum(k, LAST_SUBCARRIER)
+        active = grid.kind[:, kk] != INACTIVE
+        occupied = active.any(axis=0)
+        if grid.dmrs:
+            late_bundle = bundle_late[kk // 48]
+            if np.any(live & occupied & ambiguous[kk // 48]):
+                raise CaseError(f"lane error at cycle {segment[0].cycle}+ leaves a DMRS bundle "
+                                "without one reading")
+        else:
+            usable_slot = np.array([beat.estimates for beat in segment])
+            anchors = store.get(antenna) if usable_slot.any() else None
+            if anchors is None:
+                anchors = Anchors.absent(self.layers)
+            late_bundle = ~usable_slot
+
+        h_i, h_q, usable, kept = channel(anchors, grid, kk)
+        missing = (active & ~usable).any(axis=0)
+        no_estimate = live & occupied & (late_bundle | missing)
+        flags = np.where(no_estimate, NO_ESTIMATE | BYPASS, flags)
+        # a beat lost in a core reset raises no status event after it
+        leaving = np.array([not lost(int(cycle), self.resets) for cycle in cycles])
+        if grid.dmrs:
+            for cycle in cycles[no_estimate & late_bundle & leaving]:
+                self.events.append(("anchor_late", int(cycle) + 55, int(cycle) + LATENCY + 4))
+        for cycle in cycles[no_estimate & leaving]:
+            self.events.append(("no_estimate", int(cycle) + 55, int(cycle) + LATENCY + 4))
+
+        work = live & occupied & ~no_estimate
+        if work.any():
+            x_i, x_q = grid.x()
+            take = active & kept
+            xi = np.where(take, x_i[:, kk], 0)[:, work]
+            xq = np.where(take, x_q[:, kk], 0)[:, work]
+            w_c, w_s = rotate(sweep_phase(settings.theta, kk[work]))
+            ci, cq = cancel(y_i[work], y_q[work], h_i[:, work], h_q[:, work], xi, xq, w_c, w_s)
+            out_i[work] = ci
+            out_q[work] = cq
+        return flags, pack(out_i, out_q)
+
+    def dmrs_sweep(self, number, segment, cycles, k, y_i, y_q, error, grid, settings, sweep_errors):
+        """Anchors of one lane's DMRS sweep and the bundles that load too late."""
+        error_cycle = sweep_errors.get(segment[0].sweep, math.inf)
+        arrival = np.full(SUBCARRIERS, math.inf)
+        full_i = np.zeros(SUBCARRIERS, dtype=np.int64)
+        full_q = np.zeros(SUBCARRIERS, dtype=np.int64)
+        clean = (cycles < error_cycle) & (k <= LAST_SUBCARRIER)
+        if segment[0].k != 0:
+            clean[:] = False
+        arrival[k[clean]] = cycles[clean]
+        full_i[k[clean]] = y_i[clean]
+        full_q[k[clean]] = y_q[clean]
+
+        last_re = arrival[23::24]
+        complete = last_re < error_cycle
+        delivered = last_re + ANCHOR_DELIVERY
+
+        # an anchor finished but not yet delivered at the error, or one cut by it,
+        # has no single reading, so no live RE may depend on it
+        doubtful = complete & (delivered >= error_cycle)
+        present = grid.anchor_present() & complete[None, :]
+        anchors = estimate(full_i, full_q, settings.theta, settings.threshold, grid, present)
+
+        load = arrival[0::48] + BUNDLE_LOAD
+        bundle_late = (delivered[0::2] > load) | (delivered[1::2] > load)
+        started = arrival[0::48] < error_cycle
+        cut = ~(complete[0::2] & complete[1::2])
+        ambiguous = doubtful[0::2] | doubtful[1::2]
+        if error_cycle < math.inf:
+            ambiguous |= started & cut
+        return anchors, np.where(started, bundle_late, True), ambiguous
+
+    # ring reads
+
+    def reads(self):
+        values = {}
+        for read in self.ring.reads:
+            if read.address == 0x05:
+                read.value = self.ring.status_value(self.events, read)
+            elif read.address == 0x07:
+                read.value = self.theta_at(read)
+            elif read.address == 0x06:
+                read.value = self.commit_idle(read)
+            values[read.index] = read.value
+        return values
+
+    def theta_at(self, read):
+        value = DEFAULTS.theta
+        for cycle, theta in sorted(self.theta_changes):
+            if cycle > read.high + 10:
+                break
+            if theta == value:
+                continue
+            if read.low - 10 <= cycle <= read.high + 10:
+                raise CaseError(f"active_theta changes during the read at {read.low}..{read.high}")
+            if cycle < read.low:
+                value = theta
+        return value
+
+    def commit_idle(self, read):
+        for start, stop, _ in self.ring.commits:
+            if start <= read.high and stop >= read.low:
+                raise CaseError(f"commit_status read at {read.low} meets a transfer")
+        return 0
+
+
+def pack(out_i, out_q):
+    return ((out_q & 0xFFFF) << 16) | (out_i & 0xFFFF)
+
+
+def simulate(case, layers):
+    return Model(case, layers).run()

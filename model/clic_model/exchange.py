@@ -1,0 +1,318 @@
+"""Exchange parser, grid slots and the timing bounds of the exchange stream."""
+import math
+from dataclasses import dataclass, field
+
+import numpy as np
+
+from .fixed import SUBCARRIERS, LATENCY, OUT_CYCLE, tag_after
+from .record import Grid, Header, Run, bit_beats, runs_valid, unpack_bits
+
+# on-time rule of the cases
+OFFER_MARGIN = 4000
+COMPLETE_MARGIN = 1500
+
+# pessimistic regeneration, a little slower than the specification's figures
+CYCLES_PER_SUBCARRIER = 1.1
+GOLD_CYCLES = 300
+REGEN_OVERHEAD = 60
+
+# the core's TREADY after a core reset, in cycles after the reset ends
+READY_EARLY = 2
+READY_LATE = 6
+RESET_GUARD = 3
+
+
+class CaseError(Exception):
+    """The case does not have one outcome under the specification's timing."""
+
+
+@dataclass
+class SymbolStart:
+    cycle: int
+    tag: int
+    next_cycle: float = math.inf
+
+
+@dataclass
+class Trace:
+    """One record as one pass saw it."""
+    first_beat: int
+    header: Header = None
+    words: list = field(default_factory=list)
+    header_cycle: int = 0
+    claim_cycle: float = 0
+    last_cycle: int = 0
+    outcome: str = "open"
+    reason: str = ""
+    detect_cycle: int = 0
+    complete_cycle: float = 0
+    regen_start: float = 0
+    grid: Grid = None
+    slot: int = -1
+    symbol: int = -1
+    consumption: np.ndarray = None
+
+
+def gold_cycles(header):
+    return GOLD_CYCLES + (12 * header.start_crb) // 20
+
+
+def regen_cycles(header, runs):
+    gold = gold_cycles(header) * len(runs) if header.dmrs else 0
+    return CYCLES_PER_SUBCARRIER * SUBCARRIERS + gold + REGEN_OVERHEAD
+
+
+class Pass:
+    def __init__(self, xch, symbols, resets, num_layers, late):
+        self.xch = xch
+        self.symbols = symbols
+        self.resets = resets
+        self.layers = num_layers
+        self.late = late
+        self.traces = []
+        self.events = []
+        self.post_reset = []
+
+    # symbol lookups
+
+    def current_tag(self, cycle):
+        last_reset = max([c for c, _ in self.resets if c <= cycle], default=-math.inf)
+        tag = None
+        for symbol in self.symbols:
+            if last_reset <= symbol.cycle < cycle:
+                tag = symbol.tag
+        return tag
+
+    def next_reset(self, cycle):
+        return min([c for c, _ in self.resets if c > cycle], default=math.inf)
+
+    def stale(self, tag, cycle):
+        answers = {self.current_tag(cycle - 8), self.current_tag(cycle + 8)}
+        if len(answers) != 1:
+            raise CaseError(f"record header at cycle {cycle} too close to a symbol start")
+        current = answers.pop()
+        return current is not None and not tag_after(tag, current)
+
+    def ready(self, trace, start):
+        if self.late:
+            return (trace.complete_cycle + COMPLETE_MARGIN <= start
+                    and trace.last_cycle + OFFER_MARGIN <= start)
+        return trace.complete_cycle < start
+
+    def fate(self, trace):
+        """Symbol that uses the record and the cycle its slot is emptied."""
+        reset = self.next_reset(trace.header_cycle)
+        for index, symbol in enumerate(self.symbols):
+            if symbol.cycle <= trace.header_cycle or symbol.cycle >= reset:
+                continue
+            if tag_after(trace.header.tag, symbol.tag):
+                continue
+            if symbol.tag == trace.header.tag and self.ready(trace, symbol.cycle):
+                release = symbol.next_cycle + (LATENCY + 4 if self.late else OUT_CYCLE)
+                return index, min(release, reset)
+            if self.late:
+                return -1, min(max(symbol.cycle, trace.complete_cycle) + 1, reset)
+            return -1, symbol.cycle
+        return -1, reset
+
+    # the stream
+
+    def run(self):
+        slots = [-math.inf, -math.inf]
+        regen_end = -math.inf
+        state = "discard"
+        trace = None
+        wait_until = -math.inf
+        previous = -1
+        applied = set()
+
+        for index, (not_before, last, data) in enumerate(self.xch):
+            offer = max(not_before, previous + 1)
+            accept = max(offer, wait_until)
+            if self.late and trace is not None and trace.consumption is not None:
+                bit_index = len(trace.words) - 1 - trace.header.runs
+                if 0 <= bit_index < len(trace.consumption):
+                    accept = max(accept, trace.consumption[bit_index])
+
+            # core resets between the previous beat and this one
+            after = False
+            for number, (cycle, length) in enumerate(self.resets):
+                if number in applied or cycle > accept + RESET_GUARD:
+                    continue
+                if cycle - RESET_GUARD <= offer <= cycle + RESET_GUARD:
+                    raise CaseError(f"exchange beat {index} offered at the core reset of cycle {cycle}")
+                if cycle - RESET_GUARD <= accept <= cycle + RESET_GUARD:
+                    raise CaseError(f"exchange beat {index} may be accepted at the core reset of cycle {cycle}")
+                applied.add(number)
+                accept = max(offer, cycle + length + (READY_LATE if self.late else READY_EARLY))
+                slots = [min(slot, cycle) for slot in slots]
+                regen_end = cycle + length
+                if trace is not None and trace.outcome == "open":
+                    trace.outcome = "abandoned"
+                    self.traces.append(trace)
+                trace = None
+                state = "discard"
+                wait_until = -math.inf
+                after = True
+            self.post_reset.append(after)
+            previous = accept
+
+            if state == "discard":
+                if last:
+                    state = "header"
+                continue
+
+            if state == "header":
+                header = Header.from_word(data)
+                trace = Trace(index, header, [data], accept)
+                trace.last_cycle = accept
+                wait_until = -math.inf
+                if self.stale(header.tag, accept):
+                    trace.outcome = "stale"
+                    self.events.append(("stale_record", accept))
+                else:
+                    slot = int(np.argmin(slots))
+                    trace.slot = slot
+                    trace.claim_cycle = max(accept, slots[slot])
+                    slots[slot] = math.inf
+                    wait_until = trace.claim_cycle
+                    trace.regen_start = max(trace.claim_cycle + header.runs + 2, regen_end)
+                state = "body"
+            else:
+                trace.words.append(data)
+                trace.last_cycle = accept
+
+            count = len(trace.words)
+            header = trace.header
+
+            # run list complete: build the grid for the bit pacing
+            if trace.outcome == "open" and count == 1 + header.runs and header.runs <= 16:
+                runs = [Run.from_word(word) for word in trace.words[1:]]
+                if runs_valid(runs):
+                    trace.grid = Grid(bool(header.dmrs), header.start_crb, runs, self.layers)
+                    trace.consumption = self.consumption(trace)
+
+            if last or count == header.beats:
+                self.finish(trace, index, accept, last)
+                if trace.slot >= 0 and trace.outcome == "dropped":
+                    slots[trace.slot] = accept + (100 if self.late else 1)
+                elif trace.slot >= 0:
+                    slots[trace.slot] = self.fate(trace)[1]
+                if trace.outcome == "good" and self.late:
+                    regen_end = trace.complete_cycle
+                elif trace.outcome == "dropped" and self.late and trace.slot >= 0:
+                    regen_end = max(regen_end, accept + 100)
+                self.traces.append(trace)
+                state = "discard" if (trace.reason == "overlong" and not last) else "header"
+                trace = None
+                wait_until = -math.inf
+
+        if trace is not None:
+            trace.outcome = "unfinished"
+            self.traces.append(trace)
+        self.last_accept = previous
+        return self
+
+    def consumption(self, trace):
+        """Latest cycle at which each coded-bit beat can be accepted."""
+        grid = trace.grid
+        beats = bit_beats(grid.bits_needed)
+        k_of, layer_of = grid.data_positions
+        width = 2 * (grid.modulation[layer_of, k_of] + 1)
+        end_bit = np.cumsum(width)
+        gold = np.zeros(SUBCARRIERS)
+        if trace.header.dmrs:
+            for run in grid.runs:
+                gold[12 * run.first:] += gold_cycles(trace.header)
+        cycles = np.zeros(beats)
+        for beat in range(1, beats):
+            position = int(np.searchsorted(end_bit, 64 * beat, side="left"))
+            position = min(position, len(k_of) - 1)
+            k = int(k_of[position])
+            cycles[beat] = gold[k] + CYCLES_PER_SUBCARRIER * k + 20
+        return trace.regen_start + cycles
+
+    def finish(self, trace, index, cycle, last):
+        header = trace.header
+        count = len(trace.words)
+        if trace.outcome == "stale":
+            if not (last and count == header.beats):
+                raise CaseError(f"stale record at beat {trace.first_beat} is not well framed")
+            return
+        trace.detect_cycle = cycle
+        if last and count != header.beats:
+            trace.outcome, trace.reason = "dropped", "truncated"
+        elif not last:
+            trace.outcome, trace.reason = "dropped", "overlong"
+        elif header.runs > 16 or trace.grid is None:
+            trace.outcome, trace.reason = "dropped", "runs"
+        elif count - 1 - header.runs != bit_beats(trace.grid.bits_needed):
+            trace.outcome, trace.reason = "dropped", "bit count"
+        else:
+            trace.outcome = "good"
+            bits = unpack_bits(trace.words[1 + header.runs:])
+            trace.grid.fill_data(bits)
+        if trace.outcome == "dropped":
+            # the parser may see a bad run list before the last beat
+            self.events.append(("record_error", cycle if self.late else trace.header_cycle))
+            return
+        if self.late:
+            trace.complete_cycle = max(trace.regen_start + regen_cycles(header, trace.grid.runs),
+                                       cycle + 50)
+        else:
+            trace.complete_cycle = cycle + 1
+
+
+@dataclass
+class Exchange:
+    records: list
+    symbol_records: list
+    events: list
+    last_accept: float
+
+
+def analyse(xch, symbols, resets, num_layers):
+    """Fate of every record and the record of every symbol start."""
+    # Acceptance times depend on the RTL's regeneration speed, so we run the stream as early as
+    # the rules allow and again with pessimistic times, and take only fates that both agree on.
+    early = Pass(xch, symbols, resets, num_layers, late=False).run()
+    late = Pass(xch, symbols, resets, num_layers, late=True).run()
+
+    if early.post_reset != late.post_reset:
+        index = next(i for i, (a, b) in enumerate(zip(early.post_reset, late.post_reset)) if a != b)
+        raise CaseError(f"exchange beat {index} is not on one side of a core reset")
+    if len(early.traces) != len(late.traces):
+        raise CaseError("exchange framing differs between the timing bounds")
+
+    records = []
+    for first, second in zip(early.traces, late.traces):
+        if (first.first_beat, first.outcome, first.reason) != (second.first_beat, second.outcome, second.reason):
+            raise CaseError(f"record at exchange beat {first.first_beat}: {first.outcome} "
+                            f"or {second.outcome} depending on timing")
+        records.append((first, second))
+
+    symbol_records = [None] * len(symbols)
+    for first, second in records:
+        if first.outcome != "good":
+            continue
+        early_use, _ = early.fate(first)
+        late_use, _ = late.fate(second)
+        if early_use != late_use:
+            tag = first.header.tag
+            raise CaseError(f"record for tag {tag:#04x} at exchange beat {first.first_beat} "
+                            f"is neither surely on time nor surely late")
+        if early_use >= 0:
+            if symbol_records[early_use] is not None:
+                raise CaseError(f"two records for the symbol at cycle {symbols[early_use].cycle}")
+            symbol_records[early_use] = second
+            first.symbol = second.symbol = early_use
+
+    # status events as windows between the bounds
+    events = []
+    if len(early.events) != len(late.events):
+        raise CaseError("exchange status events differ between the timing bounds")
+    for (name, low), (other, high) in zip(early.events, late.events):
+        if name != other:
+            raise CaseError("exchange status events differ between the timing bounds")
+        events.append((name, low, high + 4))
+    return Exchange([second for _, second in records], symbol_records, events, late.last_accept)

@@ -1,0 +1,147 @@
+"""Register ring, configuration sets and sticky status as the bench sees them."""
+import math
+from dataclasses import dataclass
+
+from .fixed import CONTROL_DEFAULT, THETA_DEFAULT, THRESHOLD_DEFAULT, ID_VALUE
+from .exchange import CaseError
+
+CORE_RESET, RING_RESET, WRITE, COMMIT, READ, END = 1, 2, 3, 4, 5, 6
+
+STATUS_BITS = {"lane_error": 0, "late_symbol": 1, "record_error": 2,
+               "stale_record": 3, "anchor_late": 4, "no_estimate": 5}
+
+# bench frame timing, in core cycles, with slack
+FRAME_START = 11
+FRAME_CYCLES = 30
+DELIVERY = 600
+RING_RESET_CYCLES = 100
+READ_LAG = 250
+READ_LEAD = 50
+CLEAR_DELAY = 400
+SETUP = -10 ** 9
+
+
+@dataclass(frozen=True)
+class Settings:
+    control: int = CONTROL_DEFAULT
+    theta: int = THETA_DEFAULT
+    threshold: int = THRESHOLD_DEFAULT
+
+    @property
+    def enable(self):
+        return self.control & 1
+
+
+DEFAULTS = Settings()
+
+
+@dataclass
+class Read:
+    index: int
+    address: int
+    low: int
+    high: int
+    value: int = None
+
+
+class Ring:
+    def __init__(self, events):
+        self.core_resets = []
+        self.ring_resets = []
+        self.commits = []
+        self.clears = []
+        self.reads = []
+        self.frames = []
+        self.end = None
+
+        shadow = {1: CONTROL_DEFAULT, 2: THETA_DEFAULT, 3: THRESHOLD_DEFAULT}
+        frame_end = SETUP
+        for index, (cycle, kind, arg) in enumerate(events):
+            setup = cycle == 0 and kind in (WRITE, COMMIT, READ)
+            if kind == CORE_RESET:
+                self.core_resets.append((cycle, arg))
+                continue
+            if kind == END:
+                self.end = cycle
+                continue
+            if kind == RING_RESET:
+                shadow = {1: CONTROL_DEFAULT, 2: THETA_DEFAULT, 3: THRESHOLD_DEFAULT}
+                self.ring_resets.append((cycle, arg))
+                self.commits.append((cycle, cycle + 10 * arg + DELIVERY, DEFAULTS))
+                continue
+
+            start = SETUP if setup else max(cycle + FRAME_START, frame_end)
+            frame_end = SETUP if setup else start + FRAME_CYCLES
+            self.frames.append((start, frame_end))
+            address = (arg >> 16) & 0xFF
+            data = arg & 0xFFFF
+            if kind == COMMIT or (kind == WRITE and address == 0x04):
+                settings = Settings(shadow[1], shadow[2], shadow[3])
+                self.commits.append((start, frame_end + DELIVERY, settings))
+            elif kind == WRITE and address in shadow:
+                shadow[address] = data
+            elif kind == WRITE and address == 0x05:
+                self.clears.append((start, frame_end + CLEAR_DELAY, data))
+            elif kind == READ:
+                read = Read(index, address, start - READ_LAG, frame_end + READ_LEAD)
+                if address == 0x00:
+                    read.value = ID_VALUE
+                elif address in shadow:
+                    read.value = shadow[address]
+                elif address not in (0x05, 0x06, 0x07):
+                    read.value = 0
+                self.reads.append(read)
+
+        for cycle, length in self.ring_resets:
+            low, high = cycle, cycle + 10 * length + 20
+            for start, stop in self.frames:
+                if start != SETUP and start - 20 <= high and stop + 20 >= low:
+                    raise CaseError(f"ring frame at cycle {start} meets the ring reset of cycle {cycle}")
+
+    # configuration
+
+    def committed(self, cycle):
+        settings = DEFAULTS
+        for start, _, value in self.commits:
+            if start <= cycle:
+                settings = value
+        return settings
+
+    def check_boundary(self, cycle):
+        for start, stop, _ in self.commits:
+            if start <= cycle <= stop and start != SETUP:
+                raise CaseError(f"slot boundary at cycle {cycle} meets a configuration transfer")
+        for reset, length in self.core_resets:
+            if reset <= cycle <= reset + length + DELIVERY:
+                raise CaseError(f"slot boundary at cycle {cycle} within {DELIVERY} cycles of a core reset")
+
+    def pending_since(self, low, high):
+        """A set reached the core after low and before high."""
+        return (any(low < start <= high for start, _, _ in self.commits)
+                or any(low < reset <= high for reset, _ in self.core_resets))
+
+    # status
+
+    def status_value(self, events, read):
+        """Sticky status seen by a read, or CaseError when timing decides it."""
+        low, high = read.low, read.high
+        resets = [reset for reset, _ in self.core_resets]
+        for reset, length in self.core_resets:
+            if low - length <= reset <= high:
+                raise CaseError(f"status read at {low}..{high} meets a core reset")
+        last_reset = max([reset for reset in resets if reset < low], default=-math.inf)
+        value = 0
+        for name, bit in STATUS_BITS.items():
+            marks = [(a, b) for event, a, b in events if event == name and a >= last_reset]
+            clears = [(a, b) for a, b, mask in self.clears if (mask >> bit) & 1 and a >= last_reset]
+            if any(a <= high and b >= low for a, b in clears):
+                raise CaseError(f"status clear overlaps the read at {low}..{high}")
+            settled = [(a, b) for a, b in marks if b < low]
+            surely_set = any(all(cb <= a or ca > high for ca, cb in clears) for a, b in settled)
+            surely_clear = all(a > high or any(ca > b and cb < low for ca, cb in clears)
+                               for a, b in marks)
+            if surely_set:
+                value |= 1 << bit
+            elif not surely_clear:
+                raise CaseError(f"status bit {name} is not settled for the read at {low}..{high}")
+        return value

@@ -1,0 +1,653 @@
+#!/usr/bin/env python3
+"""Generates every file under tests/cases/, which nothing else writes."""
+import argparse
+import math
+import sys
+import time
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from clic_model import qam  # noqa: E402
+from clic_model.casefile import Case, lane_word, pack_iq  # noqa: E402
+from clic_model import exchange  # noqa: E402
+from clic_model.core import simulate  # noqa: E402
+from clic_model.fixed import ROOT, SUBCARRIERS, num_layers  # noqa: E402
+from clic_model.record import DMRS, DATA, Grid, Header, Run, record_words  # noqa: E402
+from clic_model.ring import CORE_RESET, RING_RESET, WRITE, COMMIT, READ, END  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+THETA_1US = 1966
+THETA_2US5 = 4915
+
+
+def tag(slot, symbol):
+    return ((slot & 0xF) << 4) | (symbol & 0xF)
+
+
+class Channel:
+    """Neighbor-to-antenna channel per layer, smooth over subcarriers."""
+
+    def __init__(self, rng, layers, amplitude=1500.0, weak=0.0, correlation=0.97):
+        self.layers = layers
+        centers = 48 * np.arange(32) + 23.5
+        k = np.arange(SUBCARRIERS)
+        self.response = np.zeros((32, layers, SUBCARRIERS), dtype=complex)
+        for antenna in range(32):
+            for layer in range(layers):
+                walk = np.zeros(32, dtype=complex)
+                value = complex(*rng.normal(0, 1, 2))
+                for bundle in range(32):
+                    step = complex(*rng.normal(0, 1, 2))
+                    value = correlation * value + math.sqrt(1 - correlation ** 2) * step
+                    walk[bundle] = value
+                scale = amplitude / math.sqrt(2)
+                weak_bundles = rng.random(32) < weak
+                walk = np.where(weak_bundles, walk * 0.004, walk)
+                self.response[antenna, layer] = scale * (np.interp(k, centers, walk.real)
+                                                         + 1j * np.interp(k, centers, walk.imag))
+
+    def set(self, antennas, layer, first, stop, value):
+        for antenna in antennas:
+            self.response[antenna, layer, first:stop] = value
+
+
+def transmit(grid):
+    """Transmitted symbols per layer in DMRS units, from the record's levels."""
+    x = np.zeros((grid.num_layers, SUBCARRIERS), dtype=complex)
+    run_of_k = np.repeat(grid.run_of_prb, 12)
+    nd2 = np.array([grid.runs[r].nd2 if r >= 0 else 1 for r in run_of_k])
+    for layer in range(grid.num_layers):
+        energy = np.array(qam.ENERGY)[grid.modulation[layer]]
+        amplitude = np.where(nd2 == 0, np.sqrt(2.0 / energy), np.sqrt(1.0 / energy))
+        amplitude = np.where(grid.kind[layer] == DATA, amplitude, np.where(grid.kind[layer] == DMRS, 1.0, 0.0))
+        x[layer] = (grid.level_i[layer] + 1j * grid.level_q[layer]) * amplitude
+    return x
+
+
+class Traffic:
+    def __init__(self, name, layers, seed):
+        self.name = name
+        self.layers = layers
+        self.rng = np.random.default_rng(seed)
+        self.rx = [dict(), dict()]
+        self.xch = []
+        self.events = []
+        self.starts = []
+
+    # ring
+
+    def write(self, cycle, address, data):
+        self.events.append((cycle, WRITE, (address << 16) | (data & 0xFFFF)))
+
+    def commit(self, cycle):
+        self.events.append((cycle, COMMIT, (0x04 << 16) | 1))
+
+    def read(self, cycle, address):
+        self.events.append((cycle, READ, address << 16))
+
+    def settings(self, cycle, theta=None, threshold=None, control=None):
+        if control is not None:
+            self.write(cycle, 0x01, control)
+        if theta is not None:
+            self.write(cycle, 0x02, theta)
+        if threshold is not None:
+            self.write(cycle, 0x03, threshold)
+        self.commit(cycle)
+
+    def core_reset(self, cycle, length=16):
+        self.events.append((cycle, CORE_RESET, length))
+
+    def ring_reset(self, cycle, length=8):
+        self.events.append((cycle, RING_RESET, length))
+
+    # exchange
+
+    def throwaway(self, not_before=0):
+        self.xch.append((not_before, 1, 0))
+
+    def record(self, tag_value, dmrs, runs, start_crb=0, not_before=0, split=None):
+        """Appends a good record and returns its grid. split = (beat, not_before of the rest)."""
+        grid = Grid(bool(dmrs), start_crb, runs, self.layers)
+        bits = self.rng.integers(0, 2, grid.bits_needed)
+        grid.fill_data(bits)
+        words = record_words(tag_value, dmrs, start_crb, runs, bits)
+        self.append_words(words, not_before, split)
+        return grid
+
+    def append_words(self, words, not_before, split=None, last_index=None):
+        last_index = len(words) - 1 if last_index is None else last_index
+        for index, word in enumerate(words):
+            before = not_before
+            if split is not None and index >= split[0]:
+                before = split[1]
+            self.xch.append((before, int(index == last_index), word))
+
+    # received lanes
+
+    def place(self, lane, cycle, user, value, last):
+        if cycle in self.rx[lane]:
+            raise ValueError(f"{self.name}: lane {lane} cycle {cycle} used twice")
+        i = int(np.clip(np.round(value.real), -32768, 32767))
+        q = int(np.clip(np.round(value.imag), -32768, 32767))
+        self.rx[lane][cycle] = lane_word(1, last, user, pack_iq(i, q))
+
+    def received(self, grid, channel, antenna, theta, noise=16.0):
+        k = np.arange(SUBCARRIERS)
+        if grid is None:
+            values = self.rng.normal(0, 3000, SUBCARRIERS) + 1j * self.rng.normal(0, 3000, SUBCARRIERS)
+        else:
+            values = (channel.response[antenna] * transmit(grid)).sum(axis=0)
+            values = values * np.exp(2j * np.pi * theta * k / 65536)
+        return values + self.rng.normal(0, noise, SUBCARRIERS) + 1j * self.rng.normal(0, noise, SUBCARRIERS)
+
+    def sweep(self, start, tag_value, antennas, values, gaps=None, lane_gaps=None, length=SUBCARRIERS,
+              last_at=None):
+        """Places one sweep per lane; gaps[k] idle cycles before subcarrier k. Returns the next free cycle."""
+        gaps = gaps or {}
+        lane_gaps = lane_gaps or {}
+        last_at = length - 1 if last_at is None else last_at
+        end = start
+        for lane in (0, 1):
+            cycle = start
+            extra = lane_gaps.get(lane, {})
+            user = (tag_value << 5) | antennas[lane]
+            for k in range(length):
+                cycle += gaps.get(k, 0) + extra.get(k, 0)
+                self.place(lane, cycle, user, values[lane][k], k == last_at)
+                cycle += 1
+            end = max(end, cycle)
+        return end
+
+    def ready(self, tag_value):
+        """Earliest first-beat cycle at which the record for tag_value is surely on time."""
+        starts = [exchange.SymbolStart(cycle, value) for cycle, value in self.starts]
+        for first, second in zip(starts, starts[1:]):
+            first.next_cycle = second.cycle
+        resets = sorted((cycle, arg) for cycle, kind, arg in self.events if kind == CORE_RESET)
+        late = exchange.Pass(self.xch, starts, resets, self.layers, late=True).run()
+        for trace in late.traces:
+            if trace.outcome == "good" and trace.header.tag == tag_value:
+                ready = max(trace.complete_cycle + exchange.COMPLETE_MARGIN,
+                            trace.last_cycle + exchange.OFFER_MARGIN)
+                return int(math.ceil(ready)) + 1
+        raise ValueError(f"{self.name}: no record for tag {tag_value:#04x}")
+
+    def symbol(self, start, tag_value, grid, channel, theta, pairs, noise=16.0, **options):
+        self.starts.append((start, tag_value))
+        cycle = start
+        for pair in pairs:
+            values = [self.received(grid, channel, antenna, theta, noise) for antenna in pair]
+            cycle = self.sweep(cycle, tag_value, pair, values, **options)
+        return cycle
+
+    def idle_beat(self, cycle, tag_value, antennas=(0, 16)):
+        for lane in (0, 1):
+            self.rx[lane][cycle] = lane_word(1, 0, (tag_value << 5) | antennas[lane], 0)
+
+    # output
+
+    def finish(self, reads=(0x05,), margin=400):
+        last_rx = max(max(lane) for lane in self.rx if lane)
+        last_event = max([cycle for cycle, _, _ in self.events], default=0)
+        cycle = max(last_rx + 100, last_event + 100)
+        for address in reads:
+            self.read(cycle, address)
+            cycle += 60
+        self.events.append((cycle + margin, END, 0))
+
+    def case(self):
+        length = max(max(lane) for lane in self.rx if lane) + 1
+        rx = [np.zeros(length, dtype=np.int64), np.zeros(length, dtype=np.int64)]
+        for lane in (0, 1):
+            for cycle, word in self.rx[lane].items():
+                rx[lane][cycle] = word
+        events = sorted(self.events, key=lambda event: event[0])
+        return Case(self.name, rx[0], rx[1], list(self.xch), events)
+
+
+def full_runs(layers, rng, sizes, first=0, nd2=1, mods=None):
+    """Consecutive runs of the given PRB sizes, every layer present."""
+    ports = (1 << layers) - 1
+    runs = []
+    prb = first
+    for index, size in enumerate(sizes):
+        if mods is None:
+            modulation = tuple(int(m) for m in rng.integers(0, 4, 4))
+        else:
+            modulation = mods[index]
+        runs.append(Run(prb, prb + size - 1, ports, modulation, nd2, int(rng.integers(0, 1 << 31))))
+        prb += size
+    return runs
+
+
+# runs
+
+
+def ports(layers, *wanted):
+    mask = 0
+    for port in wanted:
+        if port < layers:
+            mask |= 1 << port
+    return mask
+
+
+def every_port(layers):
+    return (1 << layers) - 1
+
+
+def seed(name):
+    return sum((index + 1) * ord(char) for index, char in enumerate(name))
+
+
+def sweep_pairs(count):
+    return [(antenna, antenna + 16) for antenna in range(count)]
+
+
+def workload(layers):
+    traffic = Traffic("workload", layers, seed("workload"))
+    rng = traffic.rng
+    channel = Channel(rng, layers, weak=0.06)
+    traffic.settings(0, theta=THETA_1US)
+    traffic.throwaway()
+    runs = full_runs(layers, rng, [32, 40, 36])
+    runs.append(Run(112, 127, every_port(layers), (0, 0, 0, 0), 1, int(rng.integers(0, 1 << 31))))
+    dmrs = traffic.record(tag(1, 0), 1, runs)
+
+    # data symbols: other run boundaries, every modulation, one run in PRBs without anchors
+    first = full_runs(layers, rng, [10, 30, 16, 24, 18, 10],
+                      mods=[(0, 1, 2, 3), (3, 2, 1, 0), (1, 1, 3, 3), (2, 0, 2, 0), (3, 3, 3, 3),
+                            (0, 0, 1, 1)])
+    first.append(Run(112, 119, ports(layers, 0, 1), (2, 3, 0, 0), 0, 11))
+    first.append(Run(120, 127, every_port(layers), (1, 2, 3, 0), 1, 12))
+    second = full_runs(layers, rng, [6, 42, 26, 34])
+    second.append(Run(108, 113, every_port(layers), (3, 1, 0, 2), 1, 13))
+    second.append(Run(114, 127, ports(layers, 2, 3, 0), (2, 2, 1, 3), 1, 14))
+    grids = [dmrs, traffic.record(tag(1, 1), 0, first), traffic.record(tag(1, 2), 0, second)]
+
+    cycle = traffic.ready(tag(1, 0))
+    for symbol, grid in enumerate(grids):
+        if symbol == 2 and traffic.ready(tag(1, 2)) > cycle:
+            raise ValueError("workload: third record is not on time")
+        cycle = traffic.symbol(cycle, tag(1, symbol), grid, channel, THETA_1US, sweep_pairs(16))
+    traffic.finish()
+    return traffic
+
+
+def late(layers):
+    traffic = Traffic("late", layers, seed("late"))
+    rng = traffic.rng
+    channel = Channel(rng, layers)
+    traffic.throwaway()
+    runs = full_runs(layers, rng, [16, 24, 32], first=8)
+    dmrs = traffic.record(tag(2, 0), 1, runs)
+
+    # three broken records for symbol 2
+    words = record_words(tag(2, 2), 0, 0, runs[:1], rng.integers(0, 2, 900))
+    traffic.append_words(words[:-4], 0)
+    words = record_words(tag(2, 2), 0, 0, runs[:1], rng.integers(0, 2, 900))
+    header = Header.from_word(words[0])
+    words[0] = Header(header.tag, 0, header.runs, 0, header.beats - 3).word()
+    traffic.append_words(words, 0)
+    overlap = [Run(0, 10, 1, (0, 0, 0, 0), 1, 5), Run(8, 20, 1, (0, 0, 0, 0), 1, 6)]
+    words = [Header(tag(2, 2), 0, 2, 0, 8).word()] + [run.word() for run in overlap] + [0] * 5
+    traffic.append_words(words, 0)
+
+    start = traffic.ready(tag(2, 0))
+    one = start + SUBCARRIERS
+
+    # symbol 1: header before its first beat, the rest after it
+    traffic.record(tag(2, 1), 0, full_runs(layers, rng, [8], first=8), not_before=one - 300,
+                   split=(1, one + 50))
+    future = traffic.record(tag(2, 4), 0, full_runs(layers, rng, [8, 16], first=8), not_before=one + 100)
+
+    cycle = traffic.symbol(start, tag(2, 0), dmrs, channel, 0, sweep_pairs(1))
+    cycle = traffic.symbol(cycle, tag(2, 1), None, channel, 0, sweep_pairs(1))
+    cycle = traffic.symbol(cycle, tag(2, 2), None, channel, 0, sweep_pairs(1))
+    three = cycle
+    cycle = traffic.symbol(cycle, tag(2, 3), None, channel, 0, sweep_pairs(1))
+
+    # stale: a record for symbol 1 while symbol 3 is under way
+    traffic.record(tag(2, 1), 0, full_runs(layers, rng, [8], first=8), not_before=three + 200)
+    cycle = traffic.symbol(max(cycle, traffic.ready(tag(2, 4))), tag(2, 4), future, channel, 0,
+                           sweep_pairs(1))
+    traffic.finish()
+    return traffic
+
+
+def lanes(layers):
+    traffic = Traffic("lanes", layers, seed("lanes"))
+    rng = traffic.rng
+    channel = Channel(rng, layers)
+    traffic.throwaway()
+    data = traffic.record(tag(3, 1), 0, full_runs(layers, rng, [20, 60, 48], mods=[(0, 1, 1, 0)] * 3))
+    dmrs = traffic.record(tag(3, 0), 1, full_runs(layers, rng, [40, 56, 32]))
+    start = max(traffic.ready(tag(3, 0)), traffic.ready(tag(3, 1)) - 2 * SUBCARRIERS - 40)
+    traffic.starts.append((start, tag(3, 0)))
+
+    # DMRS symbol: a clean sweep, then lane 1 slips one beat at the bundle 10 edge
+    values = [traffic.received(dmrs, channel, antenna, 0) for antenna in (0, 16)]
+    cycle = traffic.sweep(start, tag(3, 0), (0, 16), values)
+    values = [traffic.received(dmrs, channel, antenna, 0) for antenna in (1, 17)]
+    cycle = traffic.sweep(cycle, tag(3, 0), (1, 17), values, gaps={480: 16}, lane_gaps={1: {480: 1}})
+    cycle += 1
+
+    # data symbol: slip, gaps inside and between sweeps, a TLAST on subcarrier 600
+    cycle = max(cycle, traffic.ready(tag(3, 1)))
+    traffic.starts.append((cycle, tag(3, 1)))
+    values = [traffic.received(data, channel, antenna, 0) for antenna in (0, 16)]
+    cycle = traffic.sweep(cycle, tag(3, 1), (0, 16), values, gaps={100: 5, 301: 1, 1000: 20},
+                          lane_gaps={1: {700: 1}})
+    cycle += 1 + 7
+    values = [traffic.received(data, channel, antenna, 0) for antenna in (1, 17)]
+    cycle = traffic.sweep(cycle, tag(3, 1), (1, 17), values, gaps={64: 2}, length=601) + 12
+    values = [traffic.received(data, channel, antenna, 0) for antenna in (0, 16)]
+    traffic.sweep(cycle, tag(3, 1), (0, 16), values, gaps={5: 1, 900: 3})
+    traffic.finish()
+    return traffic
+
+
+def gate(layers):
+    traffic = Traffic("gate", layers, seed("gate"))
+    rng = traffic.rng
+    channel = Channel(rng, layers)
+    both = ports(layers, 0, 1)
+    every = every_port(layers)
+    crb = 72
+    runs = [
+        Run(0, 3, both, (0, 0, 0, 0), 1, 1001),
+        Run(4, 7, every, (0, 0, 0, 0), 1, 1002),
+        Run(8, 10, every, (0, 0, 0, 0), 1, 1003),
+        Run(11, 15, every, (0, 0, 0, 0), 1, 1004),
+        Run(17, 22, every, (0, 0, 0, 0), 1, 1005),
+        Run(24, 25, ports(layers, 0), (0, 0, 0, 0), 1, 1006),
+        Run(28, 39, both, (1, 3, 0, 0), 0, 1007),
+        Run(40, 47, every, (0, 0, 0, 0), 1, 1008),
+    ]
+    traffic.throwaway()
+    dmrs = traffic.record(tag(4, 0), 1, runs, start_crb=crb)
+    data_runs = [
+        Run(0, 3, both, (2, 1, 0, 0), 1, 1001),
+        Run(4, 5, ports(layers, 0), (0, 0, 0, 0), 1, 1002),
+        Run(6, 7, ports(layers, 0), (3, 0, 0, 0), 1, 1002),
+        Run(8, 10, every, (1, 1, 1, 1), 1, 1003),
+        Run(11, 15, every, (2, 2, 2, 2), 1, 1004),
+        Run(16, 23, every, (3, 2, 1, 0), 1, 1005),
+        Run(24, 25, ports(layers, 0, 2), (1, 0, 1, 0), 1, 1006),
+        Run(28, 39, both, (2, 0, 0, 0), 0, 1007),
+        Run(40, 47, every, (0, 1, 2, 3), 1, 1008),
+        Run(48, 55, every, (1, 1, 1, 1), 1, 1009),
+    ]
+    data = traffic.record(tag(4, 1), 0, data_runs, start_crb=crb)
+
+    # bundle 0: anchor 1 of layer 0 sees no signal and fails, anchor 0 passes
+    channel.set((0, 16), 0, 24, 48, 0)
+    # PRBs 11 to 15 go through another precoder than PRBs 8 to 10
+    for antenna in (0, 16):
+        channel.response[antenna, :, 132:192] *= np.exp(2.1j)
+
+    start = max(traffic.ready(tag(4, 0)), traffic.ready(tag(4, 1)) - SUBCARRIERS)
+    cycle = traffic.symbol(start, tag(4, 0), dmrs, channel, 0, sweep_pairs(1))
+    traffic.symbol(max(cycle, traffic.ready(tag(4, 1))), tag(4, 1), data, channel, 0, sweep_pairs(1))
+    traffic.finish()
+    return traffic
+
+
+def theta(layers):
+    traffic = Traffic("theta", layers, seed("theta"))
+    rng = traffic.rng
+    channel = Channel(rng, layers)
+    traffic.settings(0, theta=0)
+    traffic.throwaway()
+    every = every_port(layers)
+    first = [Run(0, 11, ports(layers, 0, 1), (0, 0, 0, 0), 1, 21)] + full_runs(layers, rng, [36, 40], first=12)
+    grid0 = traffic.record(tag(5, 0), 1, first)
+    grid1 = traffic.record(tag(6, 0), 1, full_runs(layers, rng, [64, 64]))
+
+    # full-scale DMRS on PRBs 0 to 11: layer 0 alone, its estimate saturates
+    for antenna in (0, 16):
+        channel.response[antenna, :, 0:144] = 0
+        channel.response[antenna, 0, 0:144] = 40000.0
+
+    start = max(traffic.ready(tag(5, 0)), traffic.ready(tag(6, 0)) - SUBCARRIERS)
+    cycle = traffic.symbol(start, tag(5, 0), grid0, channel, 0, sweep_pairs(1), noise=4.0)
+    second = cycle
+    traffic.settings(start + 200, theta=THETA_1US)
+    cycle = traffic.symbol(max(cycle, traffic.ready(tag(6, 0))), tag(6, 0), grid1, channel, THETA_1US,
+                           sweep_pairs(1))
+    traffic.settings(second + 200, theta=THETA_2US5)
+
+    # odd REs of an nd2 = 0 run carry data; we drive them against the channel so the output saturates
+    runs = [Run(0, 23, ports(layers, 0, 1), (3, 2, 0, 0), 0, 31), Run(24, 63, every, (0, 0, 0, 0), 1, 32),
+            Run(64, 127, every, (0, 0, 0, 0), 1, 33)]
+    grid2 = traffic.record(tag(7, 0), 1, runs, not_before=second + 100)
+    for antenna in (0, 16):
+        channel.response[antenna, :, 0:288] *= 3.0
+    cycle = max(cycle, traffic.ready(tag(7, 0)))
+    traffic.starts.append((cycle, tag(7, 0)))
+    values = []
+    k = np.arange(SUBCARRIERS)
+    for antenna in (0, 16):
+        value = traffic.received(grid2, channel, antenna, THETA_2US5)
+        odd = (k < 288) & (k % 2 == 1)
+        value[odd] = -32768 * (np.sign(value[odd].real) + 1j * np.sign(value[odd].imag))
+        values.append(value)
+    cycle = traffic.sweep(cycle, tag(7, 0), (0, 16), values)
+    traffic.read(cycle + 300, 0x07)
+    traffic.read(cycle + 400, 0x02)
+    traffic.finish()
+    return traffic
+
+
+def reset_core(layers):
+    traffic = Traffic("reset_core", layers, seed("reset_core"))
+    rng = traffic.rng
+    channel = Channel(rng, layers)
+    traffic.throwaway()
+    dmrs = traffic.record(tag(1, 0), 1, full_runs(layers, rng, [48, 48, 32]))
+
+    # a record in flight and a DMRS sweep in progress when the reset comes
+    start = traffic.ready(tag(1, 0))
+    reset = start + 700
+    restart = reset + 16
+    traffic.record(tag(1, 1), 0, full_runs(layers, rng, [40], mods=[(1, 1, 1, 1)]), split=(12, restart + 40))
+    traffic.starts.append((start, tag(1, 0)))
+    values = [traffic.received(dmrs, channel, antenna, 0) for antenna in (0, 16)]
+    guard = reset - 76 - start
+    traffic.sweep(start, tag(1, 0), (0, 16), values, gaps={guard: 14}, length=reset - start - 14,
+                  last_at=-1)
+    traffic.core_reset(reset)
+
+    # offered in the first cycle after the reset, while TREADY is still low
+    traffic.idle_beat(restart, tag(1, 1))
+
+    # after the reset: symbol 1 of the old slot has no estimates, then a new slot
+    after = traffic.record(tag(1, 1), 0, full_runs(layers, rng, [40], mods=[(1, 1, 1, 1)]),
+                           not_before=restart + 60)
+    new = traffic.record(tag(2, 0), 1, full_runs(layers, rng, [64, 64]), not_before=restart + 60)
+    second = max(restart + 600, traffic.ready(tag(1, 1)), traffic.ready(tag(2, 0)) - SUBCARRIERS)
+    cycle = traffic.symbol(second, tag(1, 1), after, channel, 0, sweep_pairs(1))
+    traffic.symbol(max(cycle, traffic.ready(tag(2, 0))), tag(2, 0), new, channel, 0, sweep_pairs(1))
+    traffic.finish()
+    return traffic
+
+
+def reset_ring(layers):
+    traffic = Traffic("reset_ring", layers, seed("reset_ring"))
+    rng = traffic.rng
+    channel = Channel(rng, layers)
+    traffic.settings(0, theta=THETA_1US)
+    traffic.throwaway()
+    data = traffic.record(tag(1, 1), 0, full_runs(layers, rng, [48, 48], mods=[(0, 1, 2, 3), (3, 2, 1, 0)]))
+    dmrs = traffic.record(tag(1, 0), 1, full_runs(layers, rng, [64, 64]))
+    start = max(traffic.ready(tag(1, 0)), traffic.ready(tag(1, 1)) - SUBCARRIERS)
+    cycle = traffic.symbol(start, tag(1, 0), dmrs, channel, THETA_1US, sweep_pairs(1))
+    traffic.ring_reset(start + 600)
+
+    # the defaults wait for the next slot boundary, so symbol 1 still uses 1 us
+    one = max(cycle, traffic.ready(tag(1, 1)))
+    cycle = traffic.symbol(one, tag(1, 1), data, channel, THETA_1US, sweep_pairs(1))
+    traffic.read(one + 500, 0x07)
+    traffic.read(one + 600, 0x02)
+    third = traffic.record(tag(3, 0), 1, full_runs(layers, rng, [32, 96]), not_before=one + 100)
+
+    two = cycle
+    cycle = traffic.symbol(two, tag(2, 0), None, channel, 0, sweep_pairs(1))
+    traffic.read(two + 500, 0x07)
+
+    # two commits back to back: the second arrives while the first transfer is open
+    traffic.write(two + 700, 0x02, 1000)
+    traffic.commit(two + 700)
+    traffic.write(two + 700, 0x02, 3000)
+    traffic.commit(two + 700)
+    three = max(cycle, two + 700 + 800, traffic.ready(tag(3, 0)))
+    cycle = traffic.symbol(three, tag(3, 0), third, channel, 3000, sweep_pairs(1))
+    traffic.read(three + 500, 0x07)
+    traffic.finish()
+    return traffic
+
+
+def reset_both(layers):
+    traffic = Traffic("reset_both", layers, seed("reset_both"))
+    rng = traffic.rng
+    channel = Channel(rng, layers)
+    traffic.throwaway()
+
+    # both resets at once, in the middle of a sweep
+    cycle = 20
+    reset = cycle + 1000
+    traffic.starts.append((cycle, tag(1, 1)))
+    values = [traffic.received(None, channel, antenna, 0) for antenna in (0, 16)]
+    traffic.sweep(cycle, tag(1, 1), (0, 16), values, length=reset - 76 - cycle, last_at=-1)
+    traffic.core_reset(reset)
+    traffic.ring_reset(reset)
+    traffic.read(reset + 400, 0x05)
+    traffic.read(reset + 460, 0x02)
+    traffic.read(reset + 520, 0x07)
+
+    # a core reset at each step of a commit's transfer, then a slot boundary
+    # steps of 13 cycles meet every phase of the 10-cycle ring clock once
+    cycle = reset + 700
+    for step in range(10):
+        delay = 13 * step
+        value = 500 + 333 * step
+        traffic.write(cycle, 0x02, value)
+        traffic.commit(cycle)
+        frame = cycle + 11 + 30
+        reset = frame + delay
+        traffic.core_reset(reset)
+        boundary = max(reset + 16 + 600, frame + 30 + 600) + 1
+        slot = 2 + step
+        traffic.starts.append((boundary, tag(slot, 0)))
+        values = [traffic.received(None, channel, antenna, 0) for antenna in (step % 16, 16 + step % 16)]
+        end = traffic.sweep(boundary, tag(slot, 0), (step % 16, 16 + step % 16), values, length=96,
+                            last_at=-1)
+        traffic.read(boundary + 300, 0x07)
+        cycle = max(end + 100, boundary + 380)
+    traffic.finish()
+    return traffic
+
+
+def frame(layers):
+    traffic = Traffic("frame", layers, seed("frame"))
+    rng = traffic.rng
+    channel = Channel(rng, layers)
+    traffic.settings(0, theta=THETA_1US)
+    traffic.throwaway()
+    first = traffic.record(tag(15, 0), 1, full_runs(layers, rng, [64, 64]))
+    start = traffic.ready(tag(15, 0))
+    cycle = traffic.symbol(start, tag(15, 0), first, channel, THETA_1US, sweep_pairs(1))
+
+    # header of slot 0 while slot 15 is on the input
+    wrapped = traffic.record(tag(0, 0), 1, full_runs(layers, rng, [32, 96]), not_before=start + 20)
+    one = max(cycle, traffic.ready(tag(0, 0)) - 1200)
+
+    # late symbol of slot 15 with a lane error; the slot 0 record must stay ready
+    traffic.starts.append((one, tag(15, 1)))
+    values = [traffic.received(None, channel, antenna, 0) for antenna in (1, 17)]
+    cycle = traffic.sweep(one, tag(15, 1), (1, 17), values, length=501)
+    traffic.write(one + 600, 0x05, 1)
+    traffic.read(one + 1400, 0x05)
+    traffic.write(one + 1460, 0x02, 2500)
+
+    two = max(cycle, traffic.ready(tag(0, 0)), one + 1600)
+    cycle = traffic.symbol(two, tag(0, 0), wrapped, channel, THETA_1US, sweep_pairs(1))
+    traffic.write(two + 200, 0x03, 2800)
+    traffic.commit(two + 300)
+
+    # slot 1: short sweeps ending on subcarrier 11, each a lane error, racing a status clear
+    three = cycle + 800
+    traffic.starts.append((three, tag(1, 0)))
+    values = [traffic.received(None, channel, antenna, 0) for antenna in (2, 18)]
+    cycle = three
+    for _ in range(80):
+        cycle = traffic.sweep(cycle, tag(1, 0), (2, 18), values, length=12)
+    traffic.write(three + 200, 0x05, 1)
+    traffic.read(cycle + 400, 0x07)
+    traffic.read(cycle + 460, 0x03)
+    traffic.finish()
+    return traffic
+
+
+def dmrs_gap(layers):
+    traffic = Traffic("dmrs_gap", layers, seed("dmrs_gap"))
+    rng = traffic.rng
+    channel = Channel(rng, layers)
+    traffic.throwaway()
+    data = traffic.record(tag(1, 1), 0, full_runs(layers, rng, [24, 64, 40]))
+    dmrs = traffic.record(tag(1, 0), 1, full_runs(layers, rng, [40, 48, 40]))
+
+    # gaps inside bundles 3 and 8 and across the bundle 5 to 6 edge
+    gaps = {48 * 3 + 20: 1, 48 * 5 + 47: 1, 48 * 6: 30, 48 * 8 + 10: 30, 48 * 12 + 47: 3,
+            48 * 20 + 1: 2, 48 * 25 + 30: 1}
+    start = max(traffic.ready(tag(1, 0)), traffic.ready(tag(1, 1)) - 1700)
+    cycle = traffic.symbol(start, tag(1, 0), dmrs, channel, 0, [(0, 16)], gaps=gaps)
+    cycle = traffic.symbol(max(cycle, traffic.ready(tag(1, 1))), tag(1, 1), data, channel, 0, [(0, 16)])
+    traffic.finish()
+    return traffic
+
+
+RUNS = {
+    "workload": workload,
+    "late": late,
+    "lanes": lanes,
+    "gate": gate,
+    "theta": theta,
+    "dmrs_gap": dmrs_gap,
+    "reset_core": reset_core,
+    "reset_ring": reset_ring,
+    "reset_both": reset_both,
+    "frame": frame,
+}
+
+
+def build(name, layers):
+    traffic = RUNS[name](layers)
+    case = traffic.case()
+    result = simulate(case, layers)
+    for index, value in result.reads.items():
+        cycle, kind, arg = case.events[index]
+        case.events[index] = (cycle, kind, (arg & 0xFF0000) | value)
+    case.expect = result.expect
+    return case, result
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*", help="runs to write, all by default")
+    parser.add_argument("--out", default=str(CASES))
+    args = parser.parse_args()
+    layers = num_layers()
+    for name in args.names or list(RUNS):
+        began = time.time()
+        case, result = build(name, layers)
+        case.write(Path(args.out) / name)
+        cycles = len(case.rx0)
+        print(f"{name}: {cycles} cycles, {len(result.expect[0])}+{len(result.expect[1])} beats, "
+              f"{len(case.xch)} exchange beats, {result.flags}, {time.time() - began:.1f} s")
+
+
+if __name__ == "__main__":
+    main()

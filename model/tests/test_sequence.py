@@ -1,0 +1,170 @@
+import numpy as np
+import pytest
+
+import make_cases as mc
+from clic_model.core import simulate
+from clic_model.exchange import CaseError
+from clic_model.fixed import tag_after
+from clic_model.record import Grid, Run
+
+LAYERS = 2
+START = 4500
+
+
+def dmrs_traffic(gaps=None, lane_gaps=None, theta=0):
+    traffic = mc.Traffic("unit", LAYERS, 5)
+    channel = mc.Channel(traffic.rng, LAYERS)
+    traffic.throwaway()
+    grid = traffic.record(mc.tag(1, 0), 1, [Run(0, 127, 3, (0, 0, 0, 0), 1, 99)])
+    end = traffic.symbol(START, mc.tag(1, 0), grid, channel, theta, [(0, 16)], gaps=gaps,
+                         lane_gaps=lane_gaps)
+    return traffic, end
+
+
+def run(traffic):
+    traffic.finish(reads=())
+    return simulate(traffic.case(), LAYERS)
+
+
+def flags(result, lane=0):
+    return np.array([(word >> 45) & 0xF for word in result.expect[lane]])
+
+
+def test_bundle_late_only_for_gap_inside():
+    traffic, _ = dmrs_traffic(gaps={48 * 3 + 20: 1, 48 * 6: 40, 48 * 9 + 47: 1})
+    result = run(traffic)
+    late = flags(result) == 0b0101
+    bundles = sorted(set((np.nonzero(late)[0] // 48).tolist()))
+    assert bundles == [3, 9]
+    # ports 0 and 1 occupy only the even REs of the DMRS symbol
+    assert late.sum() == 48
+
+
+def test_gap_before_bundle_start_is_harmless():
+    # the load waits for subcarrier 48b itself, so only a gap after it delays the bundle
+    traffic, _ = dmrs_traffic(gaps={48 * 4: 40, 48 * 7 + 1: 1})
+    result = run(traffic)
+    assert ((flags(result) == 0b0101).nonzero()[0] // 48).tolist() == [7] * 24
+
+
+def test_slip_flags_both_lanes():
+    traffic, _ = dmrs_traffic(gaps={480: 16}, lane_gaps={1: {480: 1}})
+    result = run(traffic)
+    for lane in (0, 1):
+        f = flags(result, lane)
+        assert (f[:480] == 0).all() and (f[480:] == 0b1001).all()
+
+
+def test_slip_inside_an_anchor_has_no_reading():
+    traffic, _ = dmrs_traffic(lane_gaps={1: {490: 1}})
+    with pytest.raises(CaseError):
+        run(traffic)
+
+
+def test_core_reset_loses_beats_in_flight():
+    traffic = mc.Traffic("unit", LAYERS, 5)
+    channel = mc.Channel(traffic.rng, LAYERS)
+    traffic.throwaway()
+    grid = traffic.record(mc.tag(1, 0), 1, [Run(0, 127, 3, (0, 0, 0, 0), 1, 99)])
+    values = [traffic.received(grid, channel, antenna, 0) for antenna in (0, 16)]
+    traffic.sweep(START, mc.tag(1, 0), (0, 16), values, gaps={900: 14}, length=950, last_at=-1)
+    traffic.core_reset(START + 975)
+    result = run(traffic)
+    f = flags(result)
+    assert len(f) == 900
+    # bundle 18 loads before its second anchor arrives, which the reset does not change
+    assert (f[864:900:2] == 0b0101).all() and (f[:864] == 0).all()
+
+
+def test_reset_guard():
+    traffic, end = dmrs_traffic()
+    traffic.core_reset(end + 70)
+    with pytest.raises(CaseError):
+        run(traffic)
+
+
+def test_record_after_first_beat_is_late():
+    traffic = mc.Traffic("unit", LAYERS, 6)
+    channel = mc.Channel(traffic.rng, LAYERS)
+    traffic.throwaway()
+    grid = traffic.record(mc.tag(2, 0), 1, [Run(0, 63, 3)], not_before=START + 10)
+    traffic.symbol(START, mc.tag(2, 0), grid, channel, 0, [(0, 16)])
+    traffic.read(START + 3000, 0x05)
+    result = run(traffic)
+    assert (flags(result) == 0b0011).all()
+    assert list(result.reads.values()) == [0b1010]
+
+
+def test_record_near_the_margin_is_refused():
+    traffic = mc.Traffic("unit", LAYERS, 7)
+    channel = mc.Channel(traffic.rng, LAYERS)
+    traffic.throwaway()
+    grid = traffic.record(mc.tag(2, 0), 1, [Run(0, 63, 3)])
+    traffic.symbol(traffic.ready(mc.tag(2, 0)) - 500, mc.tag(2, 0), grid, channel, 0, [(0, 16)])
+    with pytest.raises(CaseError):
+        run(traffic)
+
+
+def test_configuration_waits_for_slot_boundary():
+    traffic, end = dmrs_traffic()
+    traffic.settings(end + 100, theta=1234)
+    traffic.read(end + 1000, 0x07)
+    second = traffic.symbol(end + 1500, mc.tag(2, 0), None, None, 0, [(1, 17)])
+    traffic.read(second + 300, 0x07)
+    result = run(traffic)
+    assert [result.reads[index] for index in sorted(result.reads)] == [0, 1234]
+
+
+def test_boundary_during_transfer_is_refused():
+    traffic, end = dmrs_traffic()
+    traffic.settings(end + 100, theta=1234)
+    traffic.symbol(end + 400, mc.tag(2, 0), None, None, 0, [(1, 17)])
+    with pytest.raises(CaseError):
+        run(traffic)
+
+
+def test_record_waiting_at_the_end_is_refused():
+    traffic, _ = dmrs_traffic()
+    traffic.record(mc.tag(1, 1), 0, [Run(0, 3, 1)])
+    traffic.record(mc.tag(1, 2), 0, [Run(0, 3, 1)])
+    with pytest.raises(CaseError):
+        run(traffic)
+
+
+def test_tag_order_across_wrap():
+    assert tag_after(0x00, 0xF3)
+    assert tag_after(0x12, 0x11)
+    assert not tag_after(0xF3, 0x00)
+    assert not tag_after(0x40, 0x40)
+
+
+def test_coded_bits_of_dmrs_symbol():
+    both = Grid(True, 0, [Run(0, 9, 0b1111, (1, 1, 1, 1), 1, 3)], 4)
+    one = Grid(True, 0, [Run(0, 9, 0b1111, (1, 1, 1, 1), 0, 3)], 4)
+    data = Grid(False, 0, [Run(0, 9, 0b1111, (1, 1, 1, 1), 0, 3)], 4)
+    assert both.bits_needed == 0
+    # nd2 = 0: ports 0 and 1 on odd REs only, ports 2 and 3 on every RE
+    assert one.bits_needed == 4 * (60 + 60 + 120 + 120)
+    assert data.bits_needed == 4 * 4 * 120
+
+
+def test_case_files_are_consistent():
+    root = mc.CASES
+    for name in mc.RUNS:
+        folder = root / name
+        counts = [int(line, 16) for line in (folder / "count.hex").read_text().split()]
+        widths = {"rx": 24, "xch": 25, "expect0": 13, "expect1": 13, "events": 16}
+        for count, (file, width) in zip(counts, widths.items()):
+            lines = (folder / f"{file}.hex").read_text().split("\n")[:-1]
+            if count == 0:
+                assert lines == ["0"]
+            else:
+                assert len(lines) == count and all(len(line) == width for line in lines)
+
+
+@pytest.mark.parametrize("name", ["gate", "dmrs_gap"])
+def test_case_files_are_current(name, tmp_path):
+    case, _ = mc.build(name, mc.num_layers())
+    case.write(tmp_path)
+    for file in ("rx", "xch", "expect0", "expect1", "events", "count"):
+        assert (tmp_path / f"{file}.hex").read_text() == (mc.CASES / name / f"{file}.hex").read_text()
