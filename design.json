@@ -24,7 +24,9 @@
     "rtl/clic_handshake_receive.sv",
     "rtl/clic_handshake_send.sv",
     "rtl/clic_interpolator.sv",
+    "rtl/clic_output_compress.sv",
     "rtl/clic_output_control.sv",
+    "rtl/clic_output_product.sv",
     "rtl/clic_output_rotation.sv",
     "rtl/clic_output_side.sv",
     "rtl/clic_regfile.sv",
@@ -71,7 +73,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
+    "seconds": 8,
     "plusargs": [
       "+test=workload",
       "+test=late",

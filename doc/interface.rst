@@ -75,8 +75,10 @@ bit   flag             set when
                        both lanes start together
 ===== ================ ============================================================
 
-An RE that no layer occupies is cancelled by zero: it leaves with its received
-value and no flag.
+``late`` and ``lane_error`` are independent of each other. ``no_estimate`` is
+judged only on beats without either of them and with cancellation enabled. An
+RE that no layer occupies is cancelled by zero: it leaves with its received
+value and no flag, even in a slot without estimates.
 
 Exchange record
 ===============
@@ -151,11 +153,13 @@ Timing of a record
 ------------------
 
 A symbol is on time when its record has been completely written to a grid
-slot before the symbol's first beat is accepted. A full record (770 beats)
-takes about 1,600 cycles to regenerate, plus about 270 cycles for each run in
-a DMRS symbol, to advance its Gold sequence to the subband. A record may
-arrive as soon as a slot is empty, which is at the latest about 70 cycles after
-the previous symbol's first beat.
+slot before the symbol's first beat is accepted. With no gaps on the stream, a
+record takes 1,546 cycles plus one per run to regenerate, and each run of a
+DMRS symbol adds 66 + ⌈(``start_crb`` + first PRB) / 2⌉ cycles, less 12 for
+each empty PRB before the run, to advance its Gold sequence. A full 770-beat
+record takes 1,547 cycles. A record may arrive as soon as a slot is empty,
+which is at the latest about 70 cycles after the previous symbol's first
+beat.
 
 Register ring
 =============

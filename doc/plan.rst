@@ -148,8 +148,9 @@ both CDM groups use the same *r*\ (*m*).
 
 The record says how many CDM groups carry no data (``nd2``). With two, the
 REs of the other group are empty for port *l*. With one, only group 0 carries
-DMRS: the odd REs carry data for every active port, and ports 1002 and 1003
-have no DMRS and their anchors are absent.
+DMRS: the odd REs carry data for every active port, the even REs carry the
+group 0 DMRS of ports 1000 and 1001, and ports 1002 and 1003 have no DMRS.
+They carry data on every RE of their run, and their anchors are absent.
 
 Scaled symbols
 --------------
@@ -190,8 +191,12 @@ sweep, starting from 0 at subcarrier 0. The rotator turns *p* into *w* =
    (*s*\ :sub:`1`, −*c*\ :sub:`1`).
 
 *w*\ :sub:`c` and *w*\ :sub:`s` fit 16 bits signed. The first-order fine step
-leaves a magnitude error under 0.03%, far below the cancellation depth that
+leaves a magnitude error under 0.04%, far below the cancellation depth that
 16-bit data allows.
+
+The block supports propagation delays up to 2.5 us (θ = 4915). The linear
+ramp follows the channel's phase slope across a bundle only approximately,
+and longer delays leave more residual after cancellation.
 
 Estimation
 ----------
@@ -229,7 +234,8 @@ estimation follows the noise estimation, at the false-alarm probability of
   the anchor, exact.
 * *S*\ :sub:`l` = *G*\ :sub:`18,I`\ ² + *G*\ :sub:`18,Q`\ ² for each present
   layer of the group.
-* The energy that the estimates explain is Σ\ :sub:`l` (3 *S*\ :sub:`l`) >> 1,
+* The energy that the estimates explain is (3 Σ\ :sub:`l` *S*\ :sub:`l`) >> 1,
+  summed before the shift,
   and the residual *R* = max(*E* − explained, 0).
 * With *n* present layers in the group, layer *l* passes the gate when
   ((12 − *n*) × 3 × *S*\ :sub:`l`) × 128 > *T* × *R*, with *T* the 16-bit
@@ -300,6 +306,9 @@ anchor's last RE is in. Without gaps, A(48\ *b* + 47) + 14 = A(48\ *b*)
 A gap (TVALID low) inside a sweep delays the anchors but not the output. A
 bundle whose anchors have not been delivered when the interpolators load it
 passes uncancelled and flagged ``no_estimate`` in the DMRS symbol only. The
+budget has no slack, so one idle cycle among a bundle's 48 REs of the DMRS
+symbol makes that bundle late. Only the second anchor decides, because a gap
+that delays the first anchor delays the second one too. The
 estimator still finishes those anchors and writes them to the anchor store as
 usual, so later symbols use them.
 
@@ -332,6 +341,10 @@ and DMRS flag. A slot is empty, filling, ready or in use.
 * A slot in use is emptied when the output side sees a valid beat that no
   longer uses it.
 
+A header is judged stale when it is accepted. Before the first symbol after a
+reset no record is stale. A record is good when all its coded beats were
+loaded and fewer than 64 bits were left unread.
+
 Tags are compared as 8-bit numbers {slot count, symbol}: a tag is after
 another when their difference modulo 256, read as a signed 8-bit number, is
 positive. This orders records up to eight slots apart across the wrap of the
@@ -356,20 +369,26 @@ symbol can never use a channel left from an earlier slot.
 Lane errors
 -----------
 
-Each lane counts its own subcarriers from its last TLAST. A beat where the
+Each lane counts its own subcarriers from its last TLAST, and a count with no
+TLAST stops at 2,047. A beat where the
 lanes disagree (TVALID, symbol tag, TLAST or subcarrier count), or a TLAST at
 any subcarrier but 1,535, or subcarrier 1,535 without TLAST, is a lane error.
 From a lane error until both lanes start a sweep in the same cycle, both lanes
 pass uncancelled and flagged ``lane_error``, and the ``lane_error`` status bit
-is set. In the DMRS symbol the estimator writes the pair's remaining anchors of
+is set. The beat that shows the error is itself flagged, and a beat in which
+both lanes are at subcarrier 0 ends the error state. In the DMRS symbol the estimator writes the pair's remaining anchors of
 that sweep as absent, and the sweep does not set the antennas' validity bits.
 
 Configuration
 -------------
 
 The ring node sends a committed register set to the core by a four-phase
-handshake. The core holds it as pending and applies it at the next slot
-boundary, the first beat whose slot count differs from the previous beat's.
+handshake (40 bits: whether a set is sent, the clear mask, ``enable``, θ and
+the threshold). The core sends its status the other way (23 bits: whether it
+needs the committed set, the θ in use and the six status bits). The core holds
+a set as pending and applies it at the next slot boundary, the first beat whose
+slot count differs from the previous beat's, or the first beat after a reset.
+Symbol starts and slot boundaries follow lane 0.
 The input side switches at that beat, and the output side switches when that
 beat reaches it, so every RE is processed with one set throughout.
 
@@ -466,6 +485,11 @@ Ring reset
 defaults and commits them to the core as an ordinary update. A transfer that
 was open is abandoned on the ring side; the core side completes it with the
 data it holds, because the handshake returns to idle from either end.
+
+After a reset of its own side, a sender waits before it loads its holding
+register again (32 ``clk`` cycles in the core, 2 ``ring_clk`` cycles in the
+ring node). Without the wait, a new request could change the held data while
+the other side is still capturing a request that the reset cut.
 
 The 16-cycle and 8-cycle minimums cover the two-flop synchronizer, one cycle
 of synchronous clear, and a margin for the other domain's view through its own

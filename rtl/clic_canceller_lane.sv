@@ -45,8 +45,7 @@ module clic_canceller_lane
   for (genvar l = 0; l < NUM_LAYERS; l++) begin : g_layer
     clic_complex_multiply #(
       .A_WIDTH(18),
-      .B_WIDTH(13),
-      .SLICE_WIDTH(14)
+      .B_WIDTH(13)
     ) u_product (
       .clk(clk),
       .a_i(h[55*l +: 18]),
@@ -61,23 +60,43 @@ module clic_canceller_lane
   end
 
   // Layer sum, C2 to C3
-  logic signed [SUM_WIDTH-1:0] layer_sum_i;
-  logic signed [SUM_WIDTH-1:0] layer_sum_q;
-  logic signed [SUM_WIDTH-1:0] sum_i_c3;
-  logic signed [SUM_WIDTH-1:0] sum_q_c3;
+  logic [NUM_LAYERS*SUM_WIDTH-1:0] layer_rows_i;
+  logic [NUM_LAYERS*SUM_WIDTH-1:0] layer_rows_q;
+  logic [SUM_WIDTH-1:0]            layer_sum_i;
+  logic [SUM_WIDTH-1:0]            layer_carry_i;
+  logic [SUM_WIDTH-1:0]            layer_sum_q;
+  logic [SUM_WIDTH-1:0]            layer_carry_q;
+  logic signed [SUM_WIDTH-1:0]     sum_i_c3;
+  logic signed [SUM_WIDTH-1:0]     sum_q_c3;
 
   always_comb begin
-    layer_sum_i = '0;
-    layer_sum_q = '0;
     for (int l = 0; l < NUM_LAYERS; l++) begin
-      layer_sum_i = layer_sum_i + SUM_WIDTH'(product_i[l]);
-      layer_sum_q = layer_sum_q + SUM_WIDTH'(product_q[l]);
+      layer_rows_i[l*SUM_WIDTH +: SUM_WIDTH] = SUM_WIDTH'(product_i[l]);
+      layer_rows_q[l*SUM_WIDTH +: SUM_WIDTH] = SUM_WIDTH'(product_q[l]);
     end
   end
 
+  clic_output_compress #(
+    .ROWS(NUM_LAYERS),
+    .WIDTH(SUM_WIDTH)
+  ) u_layer_sum_i (
+    .rows(layer_rows_i),
+    .sum(layer_sum_i),
+    .carry(layer_carry_i)
+  );
+
+  clic_output_compress #(
+    .ROWS(NUM_LAYERS),
+    .WIDTH(SUM_WIDTH)
+  ) u_layer_sum_q (
+    .rows(layer_rows_q),
+    .sum(layer_sum_q),
+    .carry(layer_carry_q)
+  );
+
   always_ff @(posedge clk) begin
-    sum_i_c3 <= layer_sum_i;
-    sum_q_c3 <= layer_sum_q;
+    sum_i_c3 <= layer_sum_i + layer_carry_i;
+    sum_q_c3 <= layer_sum_q + layer_carry_q;
   end
 
   // Truncate to 24 bits, C3 to C4
@@ -112,8 +131,7 @@ module clic_canceller_lane
 
   clic_complex_multiply #(
     .A_WIDTH(24),
-    .B_WIDTH(16),
-    .SLICE_WIDTH(6)
+    .B_WIDTH(16)
   ) u_rotation (
     .clk(clk),
     .a_i(sum_i_c4),

@@ -1,12 +1,11 @@
 // Complex multiply with three real products in two register stages. With
 // k1 = b_i (a_i + a_q), k2 = a_i (b_q - b_i) and k3 = a_q (b_i + b_q) we get
-// p_i = k1 - k3 and p_q = k1 + k2. The caller supplies the pre-added operands, so a
-// b operand shared by several multipliers is added once. Each product's b operand
-// may be cut into slices of SLICE_WIDTH bits, summed back in the second stage.
+// p_i = k1 - k3 and p_q = k1 + k2. The caller supplies the pre-added operands, so
+// a b operand shared by several multipliers is added once. The first stage ends
+// with each product in carry-save form and the second adds them up.
 module clic_complex_multiply #(
   parameter int A_WIDTH = 18,
-  parameter int B_WIDTH = 13,
-  parameter int SLICE_WIDTH = 14
+  parameter int B_WIDTH = 13
 ) (
   input  logic                             clk,
   // stage 0
@@ -21,57 +20,91 @@ module clic_complex_multiply #(
   output logic signed [A_WIDTH+B_WIDTH:0]  p_q
 );
 
-  localparam int SLICES = (B_WIDTH + SLICE_WIDTH) / SLICE_WIDTH;
-  localparam int PADDED_WIDTH = SLICES * SLICE_WIDTH;
-  localparam int PART_WIDTH = A_WIDTH + SLICE_WIDTH + 2;
-  localparam int OUT_WIDTH = A_WIDTH + B_WIDTH + 1;
+  localparam int WIDTH = A_WIDTH + B_WIDTH + 1;
 
-  // Slices of the b operands, the top one signed
-  function automatic logic signed [SLICE_WIDTH:0] slice(input logic signed [PADDED_WIDTH-1:0] value, input int s);
-    if (s == SLICES - 1) begin
-      return {value[PADDED_WIDTH-1], value[s*SLICE_WIDTH +: SLICE_WIDTH]};
-    end
-    return {1'b0, value[s*SLICE_WIDTH +: SLICE_WIDTH]};
-  endfunction
+  // Stage 1: products in carry-save form
+  logic [WIDTH-1:0] k1_sum;
+  logic [WIDTH-1:0] k1_carry;
+  logic [WIDTH-1:0] k2_sum;
+  logic [WIDTH-1:0] k2_carry;
+  logic [WIDTH-1:0] k3_sum;
+  logic [WIDTH-1:0] k3_carry;
 
-  logic signed [PADDED_WIDTH-1:0] b_i_padded;
-  logic signed [PADDED_WIDTH-1:0] b_sum_padded;
-  logic signed [PADDED_WIDTH-1:0] b_difference_padded;
+  clic_output_product #(
+    .A_WIDTH(A_WIDTH + 1),
+    .B_WIDTH(B_WIDTH)
+  ) u_k1 (
+    .a(a_sum),
+    .b(b_i),
+    .sum(k1_sum),
+    .carry(k1_carry)
+  );
 
-  assign b_i_padded = PADDED_WIDTH'(b_i);
-  assign b_sum_padded = PADDED_WIDTH'(b_sum);
-  assign b_difference_padded = PADDED_WIDTH'(b_difference);
+  clic_output_product #(
+    .A_WIDTH(A_WIDTH),
+    .B_WIDTH(B_WIDTH + 1)
+  ) u_k2 (
+    .a(a_i),
+    .b(b_difference),
+    .sum(k2_sum),
+    .carry(k2_carry)
+  );
 
-  // Stage 1: products
-  logic signed [PART_WIDTH-1:0] part_k1 [SLICES];
-  logic signed [PART_WIDTH-1:0] part_k2 [SLICES];
-  logic signed [PART_WIDTH-1:0] part_k3 [SLICES];
+  clic_output_product #(
+    .A_WIDTH(A_WIDTH),
+    .B_WIDTH(B_WIDTH + 1)
+  ) u_k3 (
+    .a(a_q),
+    .b(b_sum),
+    .sum(k3_sum),
+    .carry(k3_carry)
+  );
+
+  logic [WIDTH-1:0] k1_sum_q;
+  logic [WIDTH-1:0] k1_carry_q;
+  logic [WIDTH-1:0] k2_sum_q;
+  logic [WIDTH-1:0] k2_carry_q;
+  logic [WIDTH-1:0] k3_sum_q;
+  logic [WIDTH-1:0] k3_carry_q;
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < SLICES; s++) begin
-      part_k1[s] <= a_sum * slice(b_i_padded, s);
-      part_k2[s] <= a_i * slice(b_difference_padded, s);
-      part_k3[s] <= a_q * slice(b_sum_padded, s);
-    end
+    k1_sum_q <= k1_sum;
+    k1_carry_q <= k1_carry;
+    k2_sum_q <= k2_sum;
+    k2_carry_q <= k2_carry;
+    k3_sum_q <= k3_sum;
+    k3_carry_q <= k3_carry;
   end
 
-  // Stage 2: combine
-  // Both results fit OUT_WIDTH bits, so the sums may wrap in between.
-  logic signed [OUT_WIDTH-1:0] sum_i;
-  logic signed [OUT_WIDTH-1:0] sum_q;
+  // Stage 2: p_i = k1 - k3 and p_q = k1 + k2
+  // We subtract k3 as its two inverted vectors plus 2. Both results fit WIDTH
+  // bits, so everything is computed modulo 2^WIDTH.
+  logic [WIDTH-1:0] real_sum;
+  logic [WIDTH-1:0] real_carry;
+  logic [WIDTH-1:0] imaginary_sum;
+  logic [WIDTH-1:0] imaginary_carry;
 
-  always_comb begin
-    sum_i = '0;
-    sum_q = '0;
-    for (int s = 0; s < SLICES; s++) begin
-      sum_i = sum_i + ((OUT_WIDTH'(part_k1[s]) - OUT_WIDTH'(part_k3[s])) <<< (s * SLICE_WIDTH));
-      sum_q = sum_q + ((OUT_WIDTH'(part_k1[s]) + OUT_WIDTH'(part_k2[s])) <<< (s * SLICE_WIDTH));
-    end
-  end
+  clic_output_compress #(
+    .ROWS(5),
+    .WIDTH(WIDTH)
+  ) u_real (
+    .rows({WIDTH'(2), ~k3_carry_q, ~k3_sum_q, k1_carry_q, k1_sum_q}),
+    .sum(real_sum),
+    .carry(real_carry)
+  );
+
+  clic_output_compress #(
+    .ROWS(4),
+    .WIDTH(WIDTH)
+  ) u_imaginary (
+    .rows({k2_carry_q, k2_sum_q, k1_carry_q, k1_sum_q}),
+    .sum(imaginary_sum),
+    .carry(imaginary_carry)
+  );
 
   always_ff @(posedge clk) begin
-    p_i <= sum_i;
-    p_q <= sum_q;
+    p_i <= real_sum + real_carry;
+    p_q <= imaginary_sum + imaginary_carry;
   end
 
 endmodule

@@ -32,44 +32,47 @@ module clic_output_compress #(
 
   localparam int LEVELS = level_count();
 
-  logic [WIDTH-1:0] stage [LEVELS+1][ROWS];
-
-  for (genvar r = 0; r < ROWS; r++) begin : g_input
-    assign stage[0][r] = rows[r*WIDTH +: WIDTH];
-  end
-
-  for (genvar level = 0; level < LEVELS; level++) begin : g_level
+  // Level l's rows, packed, with level 0 the inputs
+  for (genvar level = 0; level <= LEVELS; level++) begin : g_level
     localparam int COUNT = rows_after(level);
     localparam int GROUPS = COUNT / 3;
-    localparam int NEXT = rows_after(level + 1);
 
-    for (genvar g = 0; g < GROUPS; g++) begin : g_group
-      logic [WIDTH-1:0] x;
-      logic [WIDTH-1:0] y;
-      logic [WIDTH-1:0] z;
-      logic [WIDTH-1:0] majority;
+    logic [COUNT*WIDTH-1:0] operands;
 
-      assign x = stage[level][3*g];
-      assign y = stage[level][3*g+1];
-      assign z = stage[level][3*g+2];
-      assign majority = (x & y) | (x & z) | (y & z);
-      assign stage[level+1][2*g] = x ^ y ^ z;
-      assign stage[level+1][2*g+1] = {majority[WIDTH-2:0], 1'b0};
-    end
+    if (level == 0) begin : g_input
+      assign operands = rows;
+    end else begin : g_reduce
+      localparam int PREVIOUS = rows_after(level - 1);
+      localparam int PREVIOUS_GROUPS = PREVIOUS / 3;
 
-    for (genvar r = 3 * GROUPS; r < COUNT; r++) begin : g_pass
-      assign stage[level+1][2*GROUPS+r-3*GROUPS] = stage[level][r];
-    end
+      logic [PREVIOUS*WIDTH-1:0] previous;
 
-    for (genvar r = NEXT; r < ROWS; r++) begin : g_unused
-      assign stage[level+1][r] = '0;
+      assign previous = g_level[level-1].operands;
+
+      for (genvar g = 0; g < PREVIOUS_GROUPS; g++) begin : g_group
+        logic [WIDTH-1:0] x;
+        logic [WIDTH-1:0] y;
+        logic [WIDTH-1:0] z;
+        logic [WIDTH-1:0] majority;
+
+        assign x = previous[(3*g)*WIDTH +: WIDTH];
+        assign y = previous[(3*g+1)*WIDTH +: WIDTH];
+        assign z = previous[(3*g+2)*WIDTH +: WIDTH];
+        assign majority = (x & y) | (x & z) | (y & z);
+        assign operands[(2*g)*WIDTH +: WIDTH] = x ^ y ^ z;
+        assign operands[(2*g+1)*WIDTH +: WIDTH] = {majority[WIDTH-2:0], 1'b0};
+      end
+
+      for (genvar r = 3 * PREVIOUS_GROUPS; r < PREVIOUS; r++) begin : g_pass
+        assign operands[(2*PREVIOUS_GROUPS+r-3*PREVIOUS_GROUPS)*WIDTH +: WIDTH] = previous[r*WIDTH +: WIDTH];
+      end
     end
   end
 
-  assign sum = stage[LEVELS][0];
+  assign sum = g_level[LEVELS].operands[WIDTH-1:0];
 
   if (ROWS > 1) begin : g_carry
-    assign carry = stage[LEVELS][1];
+    assign carry = g_level[LEVELS].operands[2*WIDTH-1:WIDTH];
   end else begin : g_no_carry
     assign carry = '0;
   end

@@ -52,6 +52,7 @@ module clic_output_control
   output logic                   beat_hold_last,
   output logic                   beat_advance,
   // C0
+  input  logic [NUM_LAYERS-1:0]  active,
   input  logic [NUM_LAYERS-1:0]  missing0,
   input  logic [NUM_LAYERS-1:0]  missing1,
   output logic [15:0]            phase,
@@ -211,13 +212,17 @@ module clic_output_control
   assign beat_hold_last = hold_last_pipe[7];
   assign beat_advance = valid_pipe[7] && !hold_first_pipe[7] && !hold_last_pipe[7];
 
+  logic       occupied_c0;
+
   always_ff @(posedge clk) begin
     unavailable_c0 <= bundle_unavailable;
+    occupied_c0 <= |active;
   end
 
   // Flags of the beat at C0
-  // Our own estimate checks apply only to on-time beats outside a lane error,
-  // since the other beats leave uncancelled for their own reason.
+  // Estimates are judged only on on-time beats outside a lane error with
+  // cancellation enabled, since the other beats leave uncancelled for their
+  // own reason. An RE that no layer occupies needs no estimate.
   logic       use_slot_c0;
   logic       enable_c0;
   logic       own_checks;
@@ -228,9 +233,9 @@ module clic_output_control
   assign use_slot_c0 = use_slot_pipe[8];
   assign enable_c0 = enable_pipe[8];
   assign phase = phase_pipe[8];
-  assign own_checks = use_slot_c0 && !out_lane_error;
+  assign own_checks = use_slot_c0 && !out_lane_error && enable_c0;
   assign missing_any = {|missing1, |missing0};
-  assign no_estimate = out_no_estimate | ((unavailable_c0 | missing_any) & {2{own_checks}});
+  assign no_estimate = ((out_no_estimate & {2{occupied_c0}}) | unavailable_c0 | missing_any) & {2{own_checks}};
   assign bypass = {2{!enable_c0 || out_lane_error || out_late || !use_slot_c0}} | no_estimate;
   assign cancel = ~bypass;
 

@@ -127,6 +127,7 @@ module clic_output_side
     .beat_hold_first(beat_hold_first),
     .beat_hold_last(beat_hold_last),
     .beat_advance(beat_advance),
+    .active(active),
     .missing0(missing[0]),
     .missing1(missing[1]),
     .phase(phase),

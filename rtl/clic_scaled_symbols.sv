@@ -86,7 +86,7 @@ module clic_scaled_symbols
         silent = dmrs_q && (parity_q != 1'(l >> 1));
       end else begin
         own_dmrs = dmrs_q && !parity_q && (l < 2);
-        silent = dmrs_q && !parity_q && (l >= 2);
+        silent = 1'b0;
       end
 
       if (!layer_active || silent) begin
@@ -101,7 +101,7 @@ module clic_scaled_symbols
       level_i_q[l] <= $signed({~entries_q[8*l+3], entries_q[8*l +: 3], 1'b1});
       level_q_q[l] <= $signed({~entries_q[8*l+7], entries_q[8*l+4 +: 3], 1'b1});
       scale_q[l] <= scale;
-      active_q[l] <= layer_active;
+      active_q[l] <= layer_active && !silent;
     end
 
     cover_first_q <= hit_q && (run_first_q <= {bundle_q, 2'd0}) && (run_last_q >= {bundle_q, 2'd1});

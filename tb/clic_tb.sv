@@ -7,6 +7,8 @@ module clic_tb;
   // A beat is called missing only a few cycles after it was due, so a design with a different
   // fixed latency still reports its true latency instead of a run of missing beats.
   localparam int LATENCY_SLACK = 8;
+  // A reset edge takes up to four cycles to act through the synchronizer, and rx TREADY may then
+  // stay low for four more, so we require it high from the eighth cycle after rst_n rises.
   localparam int SYNC_CYCLES = 4;
   localparam int READY_CYCLES = 8;
   localparam int CORE_RESET_CYCLES = 32;
@@ -567,7 +569,6 @@ module clic_tb;
       end
     end
 
-    // Accepted beats
     // A beat taken in the first cycles of a core reset, before the synchronizer acts, can never leave.
     if (traffic_on) begin
       for (int lane = 0; lane < 2; lane++)
