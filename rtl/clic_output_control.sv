@@ -123,7 +123,6 @@ module clic_output_control
   // Tap pipelines, stage s holds the beat that was at the tap s cycles ago
   logic [7:1]  valid_pipe;
   logic [6:1]  start_pipe;
-  logic [1:0]  check_pipe      [1:6];
   logic [6:1]  dmrs_pipe;
   logic [4:0]  antenna0_pipe   [1:6];
   logic [4:0]  antenna1_pipe   [1:6];
@@ -144,7 +143,6 @@ module clic_output_control
       start_pipe <= {start_pipe[5:1], start};
     end
 
-    check_pipe[1] <= tap_valid & {2{!tap_lane_error && tap_use_slot}};
     dmrs_pipe[1] <= tap_dmrs;
     antenna0_pipe[1] <= tap_user0[4:0];
     antenna1_pipe[1] <= tap_user1[4:0];
@@ -161,7 +159,6 @@ module clic_output_control
         parity_pipe[s] <= parity_pipe[s-1];
       end
       if (s <= 6) begin
-        check_pipe[s] <= check_pipe[s-1];
         dmrs_pipe[s] <= dmrs_pipe[s-1];
         antenna0_pipe[s] <= antenna0_pipe[s-1];
         antenna1_pipe[s] <= antenna1_pipe[s-1];
@@ -182,26 +179,16 @@ module clic_output_control
 
   // Anchor load, A + 61
   logic [1:0] bundle_unavailable;
-  logic [1:0] lane_late;
 
   assign load = start_pipe[6];
   assign load_dmrs = dmrs_pipe[6];
   assign load_antenna0 = antenna0_pipe[6];
   assign load_antenna1 = antenna1_pipe[6];
   assign load_bundle = bundle_pipe[6];
-  assign lane_late = check_pipe[6] & ~load_ready;
 
   always_ff @(posedge clk) begin
     if (load) begin
       bundle_unavailable <= load_dmrs ? ~load_ready : {2{!fetch_ok}};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      event_anchor_late <= 1'b0;
-    end else begin
-      event_anchor_late <= load && load_dmrs && (|lane_late);
     end
   end
 
@@ -227,6 +214,7 @@ module clic_output_control
   logic       enable_c0;
   logic       own_checks;
   logic [1:0] missing_any;
+  logic [1:0] late_anchor;
   logic [1:0] no_estimate;
   logic [1:0] bypass;
 
@@ -235,9 +223,18 @@ module clic_output_control
   assign phase = phase_pipe[8];
   assign own_checks = use_slot_c0 && !out_lane_error && enable_c0;
   assign missing_any = {|missing1, |missing0};
-  assign no_estimate = ((out_no_estimate & {2{occupied_c0}}) | unavailable_c0 | missing_any) & {2{own_checks}};
+  assign late_anchor = unavailable_c0 & {2{occupied_c0 && own_checks}};
+  assign no_estimate = (((out_no_estimate & {2{occupied_c0}}) | missing_any) & {2{own_checks}}) | late_anchor;
   assign bypass = {2{!enable_c0 || out_lane_error || out_late || !use_slot_c0}} | no_estimate;
   assign cancel = ~bypass;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      event_anchor_late <= 1'b0;
+    end else begin
+      event_anchor_late <= |(out_valid & late_anchor);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin

@@ -2,7 +2,7 @@
 package clic_pkg;
 
   // Interfering layers, 2 to 4; each layer adds one anchor SRAM
-  localparam int NUM_LAYERS = 4;
+  localparam int NUM_LAYERS = 2;
 
   localparam int SUBCARRIERS = 1536;
   localparam int PRBS = 128;
