@@ -395,8 +395,15 @@ module clic_grid_regen
       d_k_q <= c_k_q;
       d_entries_q <= c_entries;
 
-      if (d_valid_q && d_k_q[1:0] != 2'd3) begin
-        word_q[32*d_k_q[1:0] +: 32] <= d_entries_q;
+      // An explicit case, because Yosys sized the scaled part-select index
+      // too narrow and dropped the third subcarrier of every word.
+      if (d_valid_q) begin
+        case (d_k_q[1:0])
+          2'd0: word_q[31:0] <= d_entries_q;
+          2'd1: word_q[63:32] <= d_entries_q;
+          2'd2: word_q[95:64] <= d_entries_q;
+          default: ;
+        endcase
       end
     end
   end

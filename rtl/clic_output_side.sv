@@ -88,6 +88,8 @@ module clic_output_side
   logic [15:0]           phase;
   logic [1:0]            cancel;
 
+  logic [NUM_LAYERS-1:0]    active;
+
   clic_output_control u_control (
     .clk(clk),
     .core_reset(core_reset),
@@ -143,7 +145,6 @@ module clic_output_side
   );
 
   // Scaled symbols, shared by both lanes
-  logic [NUM_LAYERS-1:0]    active;
   logic                     cover_first;
   logic                     cover_second;
   logic [NUM_LAYERS*54-1:0] x;
