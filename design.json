@@ -84,7 +84,8 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",
-      "+test=frame"
+      "+test=frame",
+      "+test=boundary"
     ]
   },
   "spec": "doc/plan.rst",

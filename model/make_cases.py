@@ -16,7 +16,7 @@ from clic_model import exchange  # noqa: E402
 from clic_model.core import simulate  # noqa: E402
 from clic_model.fixed import ROOT, SUBCARRIERS, num_layers  # noqa: E402
 from clic_model.record import DMRS, DATA, Grid, Header, Run, record_words  # noqa: E402
-from clic_model.ring import CORE_RESET, RING_RESET, WRITE, COMMIT, READ, END  # noqa: E402
+from clic_model.ring import CORE_RESET, RING_RESET, WRITE, COMMIT, READ, END, PASS  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 THETA_1US = 1966
@@ -87,6 +87,10 @@ class Traffic:
 
     def read(self, cycle, address):
         self.events.append((cycle, READ, address << 16))
+
+    def pass_write(self, cycle, address, data, hops=1):
+        """A write frame for a node further down the ring."""
+        self.events.append((cycle, PASS, (hops << 24) | (address << 16) | (data & 0xFFFF)))
 
     def settings(self, cycle, theta=None, threshold=None, control=None):
         if control is not None:
@@ -293,6 +297,11 @@ def late(layers):
     traffic.append_words(words, 0)
     overlap = [Run(0, 10, 1, (0, 0, 0, 0), 1, 5), Run(8, 20, 1, (0, 0, 0, 0), 1, 6)]
     words = [Header(tag(2, 2), 0, 2, 0, 8).word()] + [run.word() for run in overlap] + [0] * 5
+    traffic.append_words(words, 0)
+
+    # 17 sorted runs without ports need no coded bits, so only the run count can drop this one
+    many = [Run(prb, prb, 0) for prb in range(17)]
+    words = [Header(tag(2, 2), 0, len(many), 0, 1 + len(many)).word()] + [run.word() for run in many]
     traffic.append_words(words, 0)
 
     start = traffic.ready(tag(2, 0))
@@ -546,6 +555,17 @@ def reset_both(layers):
                             last_at=-1)
         traffic.read(boundary + 300, 0x07)
         cycle = max(end + 100, boundary + 380)
+
+    # a slot boundary before the core can have asked for the committed set keeps the defaults
+    reset = cycle + 200
+    traffic.core_reset(reset)
+    early = reset + 16 + 20
+    later = reset + 16 + 700
+    for start, slot, pair in ((early, 12, (10, 26)), (later, 13, (11, 27))):
+        traffic.starts.append((start, tag(slot, 0)))
+        values = [traffic.received(None, channel, antenna, 0) for antenna in pair]
+        traffic.sweep(start, tag(slot, 0), pair, values, length=96, last_at=-1)
+        traffic.read(start + 300, 0x07)
     traffic.finish()
     return traffic
 
@@ -572,6 +592,9 @@ def frame(layers):
     traffic.read(one + 1400, 0x05)
     traffic.write(one + 1460, 0x02, 2500)
 
+    # a status clear carries no set, so slot 0 keeps the committed theta, not the shadow one
+    traffic.write(one + 1500, 0x05, 0x02)
+
     two = max(cycle, traffic.ready(tag(0, 0)), one + 1600)
     cycle = traffic.symbol(two, tag(0, 0), wrapped, channel, THETA_1US, sweep_pairs(1))
     traffic.write(two + 200, 0x03, 2800)
@@ -585,8 +608,14 @@ def frame(layers):
     for _ in range(80):
         cycle = traffic.sweep(cycle, tag(1, 0), (2, 18), values, length=12)
     traffic.write(three + 200, 0x05, 1)
+
+    # writes addressed to nodes further down pass through unexecuted
+    traffic.pass_write(cycle + 300, 0x02, 0x7777, hops=2)
+    traffic.pass_write(cycle + 300, 0x01, 0x0000, hops=1)
     traffic.read(cycle + 400, 0x07)
     traffic.read(cycle + 460, 0x03)
+    traffic.read(cycle + 520, 0x02)
+    traffic.read(cycle + 580, 0x01)
     traffic.finish()
     return traffic
 
@@ -609,6 +638,45 @@ def dmrs_gap(layers):
     return traffic
 
 
+def boundary(layers):
+    traffic = Traffic("boundary", layers, seed("boundary"))
+    rng = traffic.rng
+    channel = Channel(rng, layers)
+    every = every_port(layers)
+    traffic.settings(0, theta=THETA_1US)
+    traffic.throwaway()
+
+    # anchor 2 spans two runs of the DMRS symbol, so bundle 1 of the data symbol has anchor 3 alone
+    dmrs_runs = [Run(0, 4, every, (0, 0, 0, 0), 1, 41), Run(5, 127, every, (0, 0, 0, 0), 1, 42)]
+
+    # sixteen runs in grid slot 1, run 13 starting on odd PRB 87 right after run 12
+    data_runs = full_runs(layers, rng, [20, 5, 5, 6, 5, 6, 5, 6, 5, 5, 5, 5, 5, 14, 13, 14], first=4)
+    dmrs = traffic.record(tag(1, 0), 1, dmrs_runs)
+    data = traffic.record(tag(1, 1), 0, data_runs)
+    start = max(traffic.ready(tag(1, 0)), traffic.ready(tag(1, 1)) - 2 * SUBCARRIERS)
+    cycle = traffic.symbol(start, tag(1, 0), dmrs, channel, THETA_1US, sweep_pairs(2))
+
+    # an idle cycle at the symbol boundary, and a record that needs the slot the DMRS symbol frees
+    one = max(cycle + 1, traffic.ready(tag(1, 1)))
+    following = traffic.record(tag(2, 0), 1, [Run(0, 127, every, (0, 0, 0, 0), 1, 61)], not_before=one + 20)
+    traffic.settings(one + 100, theta=THETA_2US5)
+    traffic.starts.append((one, tag(1, 1)))
+
+    # TLAST on subcarrier 49: lane 1 changes antenna two cycles after bundle 1 asks for its anchors
+    values = [traffic.received(data, channel, antenna, THETA_1US) for antenna in (0, 16)]
+    cycle = traffic.sweep(one, tag(1, 1), (0, 16), values, length=50)
+    for pair in ((1, 17), (0, 16), (1, 17)):
+        values = [traffic.received(data, channel, antenna, THETA_1US) for antenna in pair]
+        cycle = traffic.sweep(cycle, tag(1, 1), pair, values)
+
+    # slot 2 follows at once, so the last beats of slot 1 are still in the pipeline at its boundary
+    if traffic.ready(tag(2, 0)) > cycle:
+        raise ValueError("boundary: the slot 2 record is not on time")
+    traffic.symbol(cycle, tag(2, 0), following, channel, THETA_2US5, sweep_pairs(1))
+    traffic.finish()
+    return traffic
+
+
 RUNS = {
     "workload": workload,
     "late": late,
@@ -620,6 +688,7 @@ RUNS = {
     "reset_ring": reset_ring,
     "reset_both": reset_both,
     "frame": frame,
+    "boundary": boundary,
 }
 
 

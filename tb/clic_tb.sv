@@ -47,6 +47,7 @@ module clic_tb;
   localparam logic [3:0] COMMIT_EVENT = 4'd4;
   localparam logic [3:0] READ_CHECK_EVENT = 4'd5;
   localparam logic [3:0] END_EVENT = 4'd6;
+  localparam logic [3:0] PASS_WRITE_EVENT = 4'd7;
 
   // Clocks
   real  period_ns = 1.0;
@@ -208,6 +209,7 @@ module clic_tb;
   // Ring frames
   typedef struct {
     bit          write;
+    logic [6:0]  hops;
     logic [7:0]  address;
     logic [15:0] data;
     bit          check;
@@ -341,7 +343,7 @@ module clic_tb;
     for (int i = 0; i < event_count; i++) begin
       if (int'(event_words[i][63:32]) < previous)
         case_error($sformatf("events.hex line %0d is out of order", i + 1));
-      if (event_words[i][31:28] < CORE_RESET_EVENT || event_words[i][31:28] > END_EVENT)
+      if (event_words[i][31:28] < CORE_RESET_EVENT || event_words[i][31:28] > PASS_WRITE_EVENT)
         case_error($sformatf("events.hex line %0d has unknown kind %0d", i + 1, event_words[i][31:28]));
       previous = int'(event_words[i][63:32]);
     end
@@ -355,9 +357,11 @@ module clic_tb;
   endfunction
 
   // Ring requests
-  function automatic int ring_request(bit write, logic [7:0] address, logic [15:0] data, bit check);
+  function automatic int ring_request(bit write, logic [7:0] address, logic [15:0] data, bit check,
+                                      logic [6:0] hops = 7'd0);
     ring_frame_t frame;
     frame.write = write;
+    frame.hops = hops;
     frame.address = address;
     frame.data = data;
     frame.check = check;
@@ -408,6 +412,8 @@ module clic_tb;
       end
       RING_WRITE_EVENT:
         ring_access(1'b1, word[23:16], word[15:0], 1'b0, result);
+      PASS_WRITE_EVENT:
+        void'(ring_request(1'b1, word[23:16], word[15:0], 1'b0, 7'(word[27:24])));
       COMMIT_EVENT: begin
         ring_access(1'b1, COMMIT_ADDRESS, 16'h0001, 1'b0, result);
         wait_commit_idle();
@@ -474,6 +480,8 @@ module clic_tb;
         void'(ring_request(1'b1, COMMIT_ADDRESS, 16'h0001, 1'b0));
       READ_CHECK_EVENT:
         void'(ring_request(1'b0, word[23:16], word[15:0], 1'b1));
+      PASS_WRITE_EVENT:
+        void'(ring_request(1'b1, word[23:16], word[15:0], 1'b0, 7'(word[27:24])));
       END_EVENT:
         end_cycle = now - traffic_start;
       default:
@@ -696,6 +704,7 @@ module clic_tb;
   task automatic watch_ring(int cycle);
     ring_frame_t head;
     int          deadline;
+    logic [6:0]  hops_back;
     if (cycle < SYNC_CYCLES)
       return;
 
@@ -710,9 +719,10 @@ module clic_tb;
             ring_out_phase = 3;
           end else begin
             head = ring_flight[0];
-            if (ring_out_data !== {head.write, RETURN_HOPS, head.address})
+            hops_back = head.hops == 7'd0 ? RETURN_HOPS : head.hops - 7'd1;
+            if (ring_out_data !== {head.write, hops_back, head.address})
               report_error($sformatf("ring cycle %0d: header %04h returned for %04h sent",
-                                     cycle, ring_out_data, {head.write, 7'd0, head.address}));
+                                     cycle, ring_out_data, {head.write, head.hops, head.address}));
             if (!head.exposed && cycle != head.sent + RING_RETURN_CYCLES)
               report_error($sformatf("ring cycle %0d: frame returned %0d ring cycles after it was sent, expected %0d",
                                      cycle, cycle - head.sent, RING_RETURN_CYCLES));
@@ -792,7 +802,7 @@ module clic_tb;
           frame.sent = ring_now;
           ring_flight.push_back(frame);
           ring_valid_next = 1'b1;
-          ring_word_next = {frame.write, 7'd0, frame.address};
+          ring_word_next = {frame.write, frame.hops, frame.address};
           ring_data_word = frame.write ? frame.data : 16'h0000;
           ring_phase = 1;
         end

@@ -16,7 +16,6 @@ from .ring import DEFAULTS, Ring
 from .rotator import rotate, sweep_phase
 
 BYPASS, LATE, NO_ESTIMATE, LANE_ERROR = 1, 2, 4, 8
-RESTART_GAP = 600
 OUTPUT_GUARD = (4, 8)
 
 
@@ -53,11 +52,11 @@ def accepted_cycles(case, resets):
     valid1 = (case.rx1 >> 46) & 1
     ready = np.ones(cycles, dtype=bool)
     for reset, length in resets:
-        stop = min(cycles, reset + length + RESTART_GAP)
+        stop = min(cycles, reset + length + exchange.READY_LATE + 1)
         busy = np.nonzero((valid0[reset:stop] | valid1[reset:stop]) != 0)[0] + reset
         if any(cycle != reset + length for cycle in busy):
-            raise CaseError(f"received beats within {RESTART_GAP} cycles of the core reset at {reset}")
-        ready[reset:min(cycles, reset + length + exchange.READY_LATE + 1)] = False
+            raise CaseError(f"received beats while TREADY may still be low after the core reset at {reset}")
+        ready[reset:stop] = False
 
     accepted = [np.nonzero((valid0 != 0) & ready)[0], np.nonzero((valid1 != 0) & ready)[0]]
     for reset, _ in resets:
@@ -144,7 +143,6 @@ class Model:
         previous_slot = None
         settings = DEFAULTS
         applied_at = -math.inf
-        pending = True
         estimate_slot = None
         valid = [False] * 32
         symbol_iter = iter(enumerate(symbols))
@@ -202,13 +200,12 @@ class Model:
             slot = tag >> 4
             if previous_slot is None or slot != previous_slot:
                 self.ring.check_boundary(cycle)
-                if pending or self.ring.pending_since(applied_at, cycle):
+                if self.ring.pending(applied_at, cycle):
                     new = self.ring.committed(cycle)
                     if new.theta != settings.theta:
                         self.theta_changes.append((cycle, new.theta))
                     settings = new
                     applied_at = cycle
-                    pending = False
             previous_slot = slot
 
             record = symbol_records[symbol]
@@ -390,7 +387,7 @@ class Model:
         return value
 
     def commit_idle(self, read):
-        for start, stop, _ in self.ring.commits:
+        for start, stop in self.ring.transfers():
             if start <= read.high and stop >= read.low:
                 raise CaseError(f"commit_status read at {read.low} meets a transfer")
         return 0

@@ -5,7 +5,7 @@ from dataclasses import dataclass
 from .fixed import CONTROL_DEFAULT, THETA_DEFAULT, THRESHOLD_DEFAULT, ID_VALUE
 from .exchange import CaseError
 
-CORE_RESET, RING_RESET, WRITE, COMMIT, READ, END = 1, 2, 3, 4, 5, 6
+CORE_RESET, RING_RESET, WRITE, COMMIT, READ, END, PASS = 1, 2, 3, 4, 5, 6, 7
 
 STATUS_BITS = {"lane_error": 0, "late_symbol": 1, "record_error": 2,
                "stale_record": 3, "anchor_late": 4, "no_estimate": 5}
@@ -14,6 +14,8 @@ STATUS_BITS = {"lane_error": 0, "late_symbol": 1, "record_error": 2,
 FRAME_START = 11
 FRAME_CYCLES = 30
 DELIVERY = 600
+# the core's status sender waits 32 cycles after a core reset before it can ask for the committed set
+RESEND_EARLIEST = 32
 RING_RESET_CYCLES = 100
 READ_LAG = 250
 READ_LEAD = 50
@@ -57,7 +59,7 @@ class Ring:
         shadow = {1: CONTROL_DEFAULT, 2: THETA_DEFAULT, 3: THRESHOLD_DEFAULT}
         frame_end = SETUP
         for index, (cycle, kind, arg) in enumerate(events):
-            setup = cycle == 0 and kind in (WRITE, COMMIT, READ)
+            setup = cycle == 0 and kind in (WRITE, COMMIT, READ, PASS)
             if kind == CORE_RESET:
                 self.core_resets.append((cycle, arg))
                 continue
@@ -92,6 +94,9 @@ class Ring:
                     read.value = 0
                 self.reads.append(read)
 
+        self.resends = [(cycle + length + RESEND_EARLIEST, cycle + length + DELIVERY)
+                        for cycle, length in self.core_resets]
+
         for cycle, length in self.ring_resets:
             low, high = cycle, cycle + 10 * length + 20
             for start, stop in self.frames:
@@ -107,18 +112,35 @@ class Ring:
                 settings = value
         return settings
 
+    def transfers(self):
+        return [(start, stop) for start, stop, _ in self.commits] + self.resends
+
     def check_boundary(self, cycle):
-        for start, stop, _ in self.commits:
+        for start, stop in self.transfers():
             if start <= cycle <= stop and start != SETUP:
                 raise CaseError(f"slot boundary at cycle {cycle} meets a configuration transfer")
         for reset, length in self.core_resets:
-            if reset <= cycle <= reset + length + DELIVERY:
-                raise CaseError(f"slot boundary at cycle {cycle} within {DELIVERY} cycles of a core reset")
+            if reset <= cycle <= reset + length:
+                raise CaseError(f"slot boundary at cycle {cycle} inside the core reset of cycle {reset}")
 
-    def pending_since(self, low, high):
-        """A set reached the core after low and before high."""
-        return (any(low < start <= high for start, _, _ in self.commits)
-                or any(low < reset <= high for reset, _ in self.core_resets))
+    def pending(self, applied, cycle):
+        """A set reached the core after the boundary at applied and before cycle.
+
+        A core reset drops a pending set, and a transfer that was open during the reset may land
+        on either side of it, so we refuse the boundary unless another set surely arrived after.
+        """
+        floor = max([applied] + [reset for reset, _ in self.core_resets if applied < reset <= cycle])
+        arrived = False
+        straddling = False
+        for start, stop in self.transfers():
+            if floor < start <= cycle:
+                arrived = True
+            elif start <= floor <= stop and floor != applied:
+                straddling = True
+        if straddling and not arrived:
+            raise CaseError(f"slot boundary at cycle {cycle}: a set open at the core reset may land "
+                            "on either side of it")
+        return arrived
 
     # status
 

@@ -123,6 +123,41 @@ def test_boundary_during_transfer_is_refused():
         run(traffic)
 
 
+def reset_traffic(delay):
+    traffic, end = dmrs_traffic()
+    traffic.settings(end + 100, theta=1234)
+    second = traffic.symbol(end + 1000, mc.tag(2, 0), None, None, 0, [(1, 17)], length=96, last_at=-1)
+    reset = second + 200
+    traffic.core_reset(reset)
+    boundary = reset + 16 + delay
+    traffic.symbol(boundary, mc.tag(3, 0), None, None, 0, [(2, 18)], length=96, last_at=-1)
+    traffic.read(boundary + 300, 0x07)
+    return traffic
+
+
+def test_boundary_before_the_set_is_asked_for_keeps_defaults():
+    result = run(reset_traffic(20))
+    assert list(result.reads.values()) == [0]
+
+
+def test_boundary_while_the_set_may_arrive_is_refused():
+    with pytest.raises(CaseError):
+        run(reset_traffic(100))
+
+
+def test_beats_while_tready_may_be_low_are_refused():
+    with pytest.raises(CaseError):
+        run(reset_traffic(3))
+
+
+def test_write_for_another_node_changes_no_register():
+    traffic, end = dmrs_traffic()
+    traffic.pass_write(end + 100, 0x02, 777)
+    traffic.read(end + 200, 0x02)
+    result = run(traffic)
+    assert list(result.reads.values()) == [0]
+
+
 def test_record_waiting_at_the_end_is_refused():
     traffic, _ = dmrs_traffic()
     traffic.record(mc.tag(1, 1), 0, [Run(0, 3, 1)])
