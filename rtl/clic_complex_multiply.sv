@@ -22,7 +22,7 @@ module clic_complex_multiply #(
 
   localparam int WIDTH = A_WIDTH + B_WIDTH + 1;
 
-  // Stage 1: products in carry-save form
+  // Products in carry-save form, stage 1
   logic [WIDTH-1:0] k1_sum;
   logic [WIDTH-1:0] k1_carry;
   logic [WIDTH-1:0] k2_sum;
@@ -76,7 +76,7 @@ module clic_complex_multiply #(
     k3_carry_q <= k3_carry;
   end
 
-  // Stage 2: p_i = k1 - k3 and p_q = k1 + k2
+  // Complex result, stage 2
   // We subtract k3 as its two inverted vectors plus 2. Both results fit WIDTH
   // bits, so everything is computed modulo 2^WIDTH.
   logic [WIDTH-1:0] real_sum;

@@ -1,8 +1,8 @@
 // Channel interpolator of one lane and layer. The two anchors of a bundle are
 // loaded at the end of cycle A(48b) + 61, and in the cycles after the load we
-// form the ramp step and the accumulator start serially on the accumulator's own
-// adders. Each beat in cycle A + 62 picks the hold value or the ramp by its
-// position and by which anchors its run makes usable, and registers H for C0.
+// form the ramp step and the accumulator start serially, one addition per cycle.
+// Each beat in cycle A + 62 picks the hold value or the ramp by its position and
+// by which anchors its run makes usable, and registers H for C0.
 module clic_interpolator (
   input  logic        clk,
   input  logic        core_reset,
@@ -107,8 +107,9 @@ module clic_interpolator (
   assign delta_q = product_q[30:10];
 
   // Step accumulator, start (H0 << 6) + (delta >> 1) + 32
-  // This adder closes in one cycle between beats. The rounding constant 32 sits
-  // in the six zero bits below H0, so the start needs no third operand.
+  // We keep this path to one 25-bit add behind a 2:1 select, because it must
+  // close in one cycle between beats. The rounding constant 32 sits in the six
+  // zero bits below H0, so the start needs no third operand.
   logic signed [24:0] accumulator_i;
   logic signed [24:0] accumulator_q;
   logic signed [24:0] addend_base_i;

@@ -1,5 +1,4 @@
 // Carry-save tree of 3:2 compressors, ROWS operands to a sum and a carry vector
-// whose total equals the operands' total modulo 2^WIDTH
 module clic_output_compress #(
   parameter int ROWS = 3,
   parameter int WIDTH = 8

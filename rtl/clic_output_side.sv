@@ -1,5 +1,4 @@
-// Output side: control, scaled symbols, anchor store, interpolators, rotation and
-// the two canceller lanes
+// Output side of the canceller, from the tap to the cancelled lanes
 module clic_output_side
   import clic_pkg::*;
 (

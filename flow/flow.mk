@@ -1,0 +1,109 @@
+# ORFS flow of clic, through global placement; included by the top Makefile
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= build/flow
+FLOW_VARIANT ?= base
+NUM_CORES ?= 8
+NUM_LAYERS ?=
+PYTHON ?= python3
+export TMPDIR ?= /tmp
+
+FLOW_ROOT := $(abspath $(FLOW_WORK))
+FLOW_RESULTS = $(FLOW_ROOT)/results/asap7/clic/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_ROOT)/logs/asap7/clic/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_ROOT)/reports/asap7/clic/$(FLOW_VARIANT)
+CELL_LISTS = $(FLOW_ROOT)/cell_list
+
+# NUM_LAYERS is a package constant, so a run that overrides it reads a copy of the package.
+FLOW_PACKAGE = $(if $(NUM_LAYERS),$(FLOW_ROOT)/rtl/$(FLOW_VARIANT)/clic_pkg.sv)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(FLOW_ROOT) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(NUM_CORES) \
+	$(if $(FLOW_PACKAGE),CLIC_PACKAGE=$(FLOW_PACKAGE)) \
+	DONT_USE_CELLS="$$(cat $(CELL_LISTS)/dont_use.txt)"
+
+.PHONY: cell-list check-cell-list-bad flow-synth flow-floorplan flow-place place check-place-bad \
+	check-floorplan check-floorplan-bad bumps
+
+# Approved cells
+$(CELL_LISTS)/dont_use.txt: scripts/cell_list.py
+	$(PYTHON) scripts/cell_list.py lists --out $(CELL_LISTS)
+
+cell-list: $(CELL_LISTS)/dont_use.txt
+
+check-cell-list-bad:
+	@if $(PYTHON) scripts/cell_list.py check tests/cases/cell_list_bad.v; then \
+		echo "check-cell-list-bad: the check passed a netlist of banned cells"; exit 1; \
+	else \
+		echo "check-cell-list-bad: failed as it should"; \
+	fi
+
+# Package with the layer count of this run
+$(FLOW_ROOT)/rtl/$(FLOW_VARIANT)/clic_pkg.sv: rtl/clic_pkg.sv
+	mkdir -p $(dir $@)
+	sed -E 's/(localparam int NUM_LAYERS = )[0-9]+;/\1$(NUM_LAYERS);/' $< > $@
+	grep -q 'localparam int NUM_LAYERS = $(NUM_LAYERS);' $@
+
+# Synthesis, then the cell list and the counts on its netlist
+flow-synth: $(CELL_LISTS)/dont_use.txt $(FLOW_PACKAGE)
+	$(ORFS) synth
+	$(PYTHON) scripts/cell_list.py check $(FLOW_RESULTS)/1_2_yosys.v > $(FLOW_REPORTS)/cell_list_synth.txt; \
+		status=$$?; cat $(FLOW_REPORTS)/cell_list_synth.txt; exit $$status
+
+# ORFS doesn't track the hook scripts, so a change to one restarts the layout
+LAYOUT_HOOKS = flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl \
+	flow/tapcell.tcl flow/pdn.tcl flow/scan_stitch.tcl flow/post_place.tcl constraints/clic.sdc
+
+$(FLOW_RESULTS)/layout_hooks.stamp: $(LAYOUT_HOOKS)
+	mkdir -p $(dir $@)
+	rm -f $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
+	touch $@
+
+flow-floorplan: flow-synth $(FLOW_RESULTS)/layout_hooks.stamp
+	$(ORFS) floorplan
+
+# Global placement, then the constraint, macro and supply check and the timing report
+CHECK_PLACE = $(ORFS) run RUN_SCRIPT=$(abspath flow/check_place.tcl)
+
+flow-place: flow-floorplan
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(CHECK_PLACE) RUN_LOG_NAME_STEM=3_9_check_place
+	$(PYTHON) scripts/cell_list.py check $(FLOW_RESULTS)/3_9_place.v > $(FLOW_REPORTS)/cell_list_place.txt; \
+		status=$$?; cat $(FLOW_REPORTS)/cell_list_place.txt; exit $$status
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/report_place.tcl) RUN_LOG_NAME_STEM=3_9_report_place
+
+# Seen to fail: the placed database against constraints with one that matches nothing
+check-place-bad:
+	mkdir -p $(FLOW_ROOT)/cases
+	{ cat constraints/clic.sdc; echo 'set_false_path -from [get_ports no_such_port]'; } > $(FLOW_ROOT)/cases/unmatched.sdc
+	@if $(CHECK_PLACE) RUN_LOG_NAME_STEM=3_9_check_place_bad CLIC_SDC=$(FLOW_ROOT)/cases/unmatched.sdc; then \
+		echo "check-place-bad: the check passed a constraint that matches nothing"; exit 1; \
+	else \
+		echo "check-place-bad: failed as it should"; \
+	fi
+
+place: flow-place
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan
+
+# Floorplan and scan targets on the placed database
+CHECK_FLOORPLAN = $(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl)
+
+check-floorplan:
+	$(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=3_9_check_floorplan CLIC_CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
+
+# Seen to fail: the placed database held to an aspect target of 0.8
+check-floorplan-bad:
+	@if $(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=3_9_check_floorplan_bad CLIC_CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb CLIC_ASPECT=0.8; then \
+		echo "check-floorplan-bad: the check passed a wrong aspect ratio"; exit 1; \
+	else \
+		echo "check-floorplan-bad: failed as it should"; \
+	fi
+
+# Bump feed points for the sign-off configuration's [power] sources
+bumps:
+	CLIC_BUMP_ODB=$(FLOW_RESULTS)/2_floorplan.odb CLIC_BUMP_OUT=$(FLOW_REPORTS)/bumps.toml \
+		openroad -no_init -exit $(abspath flow/bumps.tcl)
+	cat $(FLOW_REPORTS)/bumps.toml

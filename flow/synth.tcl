@@ -1,0 +1,43 @@
+# clic synthesis on the approved cells, with clock gating ahead of flop mapping
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# Generic synthesis
+synth -flatten -run :fine {*}$::env(SYNTH_ARGS)
+json -o $::env(RESULTS_DIR)/mem.json
+exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
+  --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
+synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS)
+chformal -remove
+delete t:\$print
+renames -wire
+opt -purge
+
+# Clock gates
+# Registers that share an enable get an ICG; its test enable is tied low here
+# and moved onto scan_en when the chains are stitched.
+clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE \
+  -min_net_size $::env(CLIC_CLOCK_GATE_MIN_FLOPS)
+
+# Flops and logic
+foreach pattern [env_var_or_empty CLIC_SYNTH_DONT_USE] {
+  lappend lib_dont_use_args -dont_use $pattern
+  lappend abc_args -dont_use $pattern
+}
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+setundef -zero
+log_cmd abc {*}$abc_args
+splitnets
+opt_clean -purge
+hilomap -singleton \
+  -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
+  -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# Reports and netlist
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v

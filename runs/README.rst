@@ -1,0 +1,31 @@
+======
+Runs
+======
+
+Each row is one run of the flow or of ``signoff``. Records of the runs that
+decided something are beside this file.
+
+=============== ========== ============== ========= ========= ======= ========== ===== ============== ===================
+run             commit     stage reached  WNS (ps)  TNS (ns)  hold    overflow   DRC   area (um2)     record
+=============== ========== ============== ========= ========= ======= ========== ===== ============== ===================
+layers4         fb2afac    synthesis                                                   40,370         synth-layers.rst
+layers3         fb2afac    synthesis                                                   34,718         synth-layers.rst
+layers2         fb2afac    global place   stopped                                      28,913         place-first.rst
+ntd             219f037    global place   -2,757    -21,183   n/a     n/a        n/a   18,728 cells   place-first.rst
+=============== ========== ============== ========= ========= ======= ========== ===== ============== ===================
+
+The area of a synthesis row is yosys's chip area with macros. The ``ntd`` row
+gives the standard-cell area after the scan swap. Hold, overflow and DRC
+count come with the clock tree and routing, which no run has reached yet.
+
+Sign-off runs on the RTL (``signoff run signoff/clic.toml``):
+
+============================ ========== =================================================
+checks                       commit     result
+============================ ========== =================================================
+lock, design, bench          219f037    pass, eleven runs, latency 71, symbol 24,576 cycles
+coverage                     e4558af    pass (90% of lines and branches reached)
+mutants                      219f037    pass, 29 of 30 and 19 of 20 caught
+early, on ntd's placement    219f037    partial: lock, placement, exceptions, constrained
+                                        and sdc pass
+============================ ========== =================================================
