@@ -57,8 +57,7 @@ constraints.
 Hand-off views
 ==============
 
-``make handoff`` writes the GDS, LEF, Liberty timing models, the netlist, the
-SPEF, the SDC by mode, the pin order and the IR report under
-``build/handoff/``. The Liberty models are written one corner per session.
-The SRAM macros have typical views only, so every timing figure through them
-is an estimate.
+The hand-off views (GDS, LEF, Liberty timing models one corner per session,
+netlist, SPEF, SDC by mode, pin order and the IR report) come from the routed
+database, which the flow does not reach yet. The SRAM macros have typical
+views only, so every timing figure through them is an estimate.
