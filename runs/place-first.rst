@@ -49,7 +49,8 @@ At the slow corner, with placement parasitics and no repair yet:
    slow corner setup: WNS -2756.8 ps, TNS -21182984.7 ps, 16465 failing endpoints
    scan_en (input)   u_output_side.u_lane0.difference_q[27]$_DFF_P_/SE   -2756.83
 
-The worst paths all start at ``scan_en``, whose 15,700 loads are not buffered
+The CI run of commit ``48f69c6`` read -2,611 ps and -19,772 ns over 16,459
+endpoints, with the same worst paths. The worst paths all start at ``scan_en``, whose 15,700 loads are not buffered
 before the resizer runs (placement step 3_4), so this figure says nothing yet
 about the datapath. The target of the trial netlist (WNS no worse than
 -50 ps) is open: repair_design and detailed placement (steps 3_4 and 3_5)
@@ -60,8 +61,18 @@ canceller lanes about 500 ps short and the estimator's adders near the limit
 Placement check
 ===============
 
-``flow/check_place.tcl`` found 36 findings, all in ``check_setup``: 35
-unconstrained endpoints, the enable pins of clock gates that synthesis put
-behind the grid store's own clock gate and the scan inputs of flops clocked
-by them. They stand in ``signoff/pending`` and ``flow/place_misses.txt``, so
-the check reports them and fails on any other finding.
+In run ``ntd`` ``flow/check_place.tcl`` found 36 findings, all in
+``check_setup``: 35 unconstrained endpoints, the enable pins of clock gates
+that synthesis put behind the grid store's own clock gate and the scan inputs
+of flops clocked by them. The CI run of commit ``48f69c6`` from a clean
+checkout synthesized and placed the same design again and found none:
+
+.. code-block:: text
+
+   placement check: 6 macros, 0 findings, 0 not listed
+   CELL LIST PASS
+
+Run ``ntd`` took its flow scripts from the work tree of that time, which we
+did not keep, so we have not found which change removed the findings.
+``flow/place_misses.txt`` lists known findings that the check may report
+without failing; it is empty.
