@@ -12,7 +12,7 @@ layers4         fb2afac    synthesis                                            
 layers3         fb2afac    synthesis                                                   34,718         synth-layers.rst
 layers2         fb2afac    global place   stopped                                      28,913         place-first.rst
 ntd             219f037    global place   -2,757    -21,183   n/a     n/a        n/a   18,728 cells   place-first.rst
-ci              48f69c6    global place   -2,611    -19,772   n/a     n/a        n/a                  place-first.rst
+ci              30dd68f    global place   -2,611    -19,772   n/a     n/a        n/a                  place-first.rst
 =============== ========== ============== ========= ========= ======= ========== ===== ============== ===================
 
 The area of a synthesis row is yosys's chip area with macros. The ``ntd`` row

@@ -52,8 +52,19 @@ At the slow corner, with placement parasitics and no repair yet:
 The CI run of commit ``48f69c6`` read -2,611 ps and -19,772 ns over 16,459
 endpoints, with the same worst paths. The worst paths all start at ``scan_en``, whose 15,700 loads are not buffered
 before the resizer runs (placement step 3_4), so this figure says nothing yet
-about the datapath. The target of the trial netlist (WNS no worse than
--50 ps) is open: repair_design and detailed placement (steps 3_4 and 3_5)
+about the datapath. Paths launched by registers, in the same CI run:
+
+.. code-block:: text
+
+   slow corner setup, from registers: WNS -328.1 ps, TNS -46762.3 ps, 597 failing endpoints
+   u_grid_store.read_data_q[0][227]$_DFFE_PP_/QN  u_estimator.g_lane[1].u_lane.correlator[0][81]$_DFFE_PP_/D  -328.11
+
+The worst of them run from the grid store's read register through the
+estimator's sign fan-out (each layer's DMRS sign drives the 84 adder inputs of
+both lanes) into a 21-bit three-operand add in one cycle. Buffering that
+fan-out, or one more cycle for the correlator, is the RTL change it calls
+for; the second needs the anchor delivery budget of the specification moved.
+The target of the trial netlist (WNS no worse than -50 ps) is open: repair_design and detailed placement (steps 3_4 and 3_5)
 have not run on this netlist. The unit engineers' unplaced estimates put the
 canceller lanes about 500 ps short and the estimator's adders near the limit
 (see runs/synth-layers.rst).

@@ -27,7 +27,7 @@ and registers are in [doc/interface.rst](doc/interface.rst), the RTL units in
 | synthesized size | about 50,000 cells | 137,986 at two layers, open | layers2 (runs/synth-layers.rst) | fb2afac |
 | approved cells, SLVT share | 0 outside, at most 25% | 0 outside, 11.7% SLVT at synthesis | layers2 | fb2afac |
 | outline | 1.59 to 1.61 tall, 53% starting utilization | 191.38 x 306.18 um (1.5999), 53.04% | ntd (runs/place-first.rst) | 219f037 |
-| placed setup slack at SS | WNS no worse than -50 ps | -2,611 ps before repair, open | CI run | 48f69c6 |
+| placed setup slack at SS | WNS no worse than -50 ps | -2,611 ps before repair (scan_en), -328 ps from registers, open | CI run | 30dd68f |
 | placement check | no unconstrained endpoint, no unmatched constraint, legal macros, supplies joined | pass | CI run (runs/place-first.rst) | 48f69c6 |
 | routed and signed off | SIGNOFF PASS | not reached: placed only | | |
 
