@@ -85,7 +85,8 @@
       "+test=reset_ring",
       "+test=reset_both",
       "+test=frame",
-      "+test=boundary"
+      "+test=boundary",
+      "+test=readers"
     ]
   },
   "spec": "doc/plan.rst",

@@ -242,6 +242,7 @@ requests that meet                           outcome
 grid SRAM: two readers in one cycle          the reader not served last goes
                                              first, the other one cycle later;
                                              both still deliver on time
+grid SRAM: both readers retry one word       one read serves both
 grid SRAM: reader and regenerator write      the read goes first, the write
                                              waits in a two-word queue
 anchor SRAM: estimator write and canceller   the order is free: in legal traffic

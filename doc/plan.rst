@@ -411,9 +411,14 @@ Grid store. A reader needs one 128-bit word per four beats (4 subcarriers ×
 4 layers × 8 bits). The estimator reader and the canceller reader together take
 at most two of every four cycles of one SRAM, and the regenerator writes one
 word per four cycles, so each SRAM port is at most 75% busy. Readers have
-priority, and when both readers ask for the same SRAM in one cycle the one that
-was not served last goes first. Each reader returns an RE's entries a fixed
-four cycles after it is asked, which covers one lost arbitration.
+priority, and a reader that loses asks again in the next cycle, ahead of new
+requests. When both readers ask for the same SRAM in one cycle the one that
+was not served last goes first, and when both ask again for the same word one
+read serves both. Each reader returns an RE's entries a fixed four cycles after
+it is asked, which covers one lost arbitration. No reader loses twice, because
+a reader asks for new words of one SRAM less than four cycles apart only when a
+sweep restarts at subcarrier 0. The later word is then word 0 of the slot,
+which on a given SRAM is the same word for both readers.
 
 Anchor store. Per layer, the DMRS symbol writes two anchors (one per lane)
 every 24 cycles, and later symbols read four anchors (two per lane and
@@ -527,6 +532,20 @@ ICG cells, explicit in the estimator and the regenerator and inserted by
 synthesis elsewhere, with their test enable on ``scan_en``. The reset
 synchronizers' first stages are not on a chain, and no chain ends on a
 synchronizer's first stage.
+
+Clock tree
+==========
+
+The ``clk`` tree is built by the flow's tree builder from one approved buffer
+(BUFx12, LVT), with clock wires estimated on M5 while it is built (the
+platform's default estimate is 51 ohm/um, M5 has 19) and routed on M4 to M7.
+The builder would put the SRAMs on a tree of their own and clock them well
+before the registers, so their clock pins are taken off before the tree is
+built, and each is then joined to the leaf net of the ``clk`` tree whose buffer
+stands nearest to it. The SRAMs then see the registers' insertion delay. The
+``ring_clk`` tree is small and built the same way. Once the tree stands, the
+constraints are read again, so that the port budgets count from the mean
+arrival at the registers, and timing is repaired after that.
 
 Size
 ====

@@ -677,6 +677,38 @@ def boundary(layers):
     return traffic
 
 
+def readers(layers):
+    traffic = Traffic("readers", layers, seed("readers"))
+    rng = traffic.rng
+    channel = Channel(rng, layers)
+    traffic.throwaway()
+    data = traffic.record(tag(1, 1), 0, full_runs(layers, rng, [64, 64]))
+    dmrs = traffic.record(tag(2, 0), 1, full_runs(layers, rng, [64, 64]))
+
+    # data sweep in slot 0 cut by TLAST on subcarrier 1,200, its words in SRAM 1
+    # The two idle cycles put the canceller's word fetches on the same cycles as the estimator's.
+    start = max(traffic.ready(tag(1, 1)), traffic.ready(tag(2, 0)) - 1203)
+    traffic.starts.append((start, tag(1, 1)))
+    values = [traffic.received(data, channel, antenna, 0) for antenna in (0, 16)]
+    cycle = traffic.sweep(start, tag(1, 1), (0, 16), values, length=1201, gaps={1180: 2})
+
+    # DMRS symbol in slot 1: lane 1 one beat behind lane 0 up to TLAST on subcarrier 52
+    # The sweep is as long as the tap's lead, so both readers ask for word 0 of slot 1 together
+    # right after each has asked for a new word, and the clean sweep's anchor 0 needs that word.
+    traffic.starts.append((cycle, tag(2, 0)))
+    values = [traffic.received(dmrs, channel, antenna, 0) for antenna in (1, 17)]
+    for k in range(53):
+        traffic.place(0, cycle + k, (tag(2, 0) << 5) | 1, values[0][k], k == 52)
+        if k > 0:
+            traffic.place(1, cycle + k, (tag(2, 0) << 5) | 17, values[1][k - 1], k == 52)
+
+    # clean sweep
+    values = [traffic.received(dmrs, channel, antenna, 0) for antenna in (2, 18)]
+    traffic.sweep(cycle + 53, tag(2, 0), (2, 18), values)
+    traffic.finish()
+    return traffic
+
+
 RUNS = {
     "workload": workload,
     "late": late,
@@ -689,6 +721,7 @@ RUNS = {
     "reset_both": reset_both,
     "frame": frame,
     "boundary": boundary,
+    "readers": readers,
 }
 
 

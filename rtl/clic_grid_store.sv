@@ -3,6 +3,7 @@
 // Each SRAM has one port. Per cycle the arbiter serves a reader's second try
 // first, then a reader's first try, the reader not served last going first
 // on a tie, and gives an idle port to the head of the two-word write queue.
+// Two second tries for the same row share one read.
 module clic_grid_store
   import clic_pkg::*;
 (
@@ -361,14 +362,23 @@ module clic_grid_store
       logic can_fresh_here;
       logic can_due_first;
       logic can_fresh_first;
+      logic due_shared;
       est_due_here = est_due_valid && est_due_sram == 2'(i);
       can_due_here = can_due_valid && can_due_sram == 2'(i);
       est_fresh_here = est_fresh_valid && est_fresh_sram == 2'(i);
       can_fresh_here = can_fresh_valid && can_fresh_sram == 2'(i);
       can_due_first = can_due_here && (!est_due_here || est_served_last_q[i]);
       can_fresh_first = can_fresh_here && (!est_fresh_here || est_served_last_q[i]);
-      grant_est_due[i] = est_due_here && !can_due_first;
-      grant_can_due[i] = can_due_first;
+
+      // A sweep that ends on the first subcarrier of a word and restarts at
+      // subcarrier 0 makes a reader ask for two new words in consecutive
+      // cycles. If both readers do so together, the second try for the first
+      // word takes the port and both ask again for word 0 of the slot in the
+      // next cycle. We serve both from one read, so neither loses twice.
+      due_shared = est_due_here && can_due_here && est_due_row == can_due_row;
+
+      grant_est_due[i] = est_due_here && (!can_due_first || due_shared);
+      grant_can_due[i] = can_due_first || due_shared;
       grant_est_fresh[i] = !est_due_here && !can_due_here && est_fresh_here && !can_fresh_first;
       grant_can_fresh[i] = !est_due_here && !can_due_here && can_fresh_first;
       read_go[i] = est_due_here || can_due_here || est_fresh_here || can_fresh_here;
