@@ -4,7 +4,11 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 export TMPDIR ?= /tmp
 
-.PHONY: all cases model-test bench bench-mutants early ci
+# Committed files whose content is unchanged get back the dates of the last build,
+# so that a new checkout reruns only the stages whose inputs changed
+KEEP_DATES := $(shell $(PYTHON) scripts/keep_dates.py build/dates.json)
+
+.PHONY: all cases model-test bench bench-mutants early ci check-final signoff placed-sims
 
 all: place
 
@@ -20,13 +24,38 @@ bench:
 	$(SIGNOFF) run signoff/clic.toml --only lock,design,bench --out build/signoff/bench
 
 include flow/flow.mk
+include tb/netlist.mk
 
 # Sign-off early checks on the placed database
 early:
 	$(SIGNOFF) run signoff/clic.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
+# Whole sign-off: the flow to GDS and the hand-off views, the project's own checks on
+# the routed design, then every check of signoff in both modes. Each part runs even
+# when an earlier one fails, so that every check gives a verdict.
+FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
+OWN_CHECKS = check-final scan-sim xcheck-sim
+
+check-final: flow-final
+	$(PYTHON) scripts/cell_list.py check $(FINAL_NETLIST) > $(FLOW_REPORTS)/cell_list_final.txt; \
+		status=$$?; cat $(FLOW_REPORTS)/cell_list_final.txt; exit $$status
+	$(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=6_check_floorplan CLIC_CHECK_ODB=$(FLOW_RESULTS)/6_final.odb
+
+signoff: views
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+		echo "== signoff: $$check"; \
+		$(MAKE) --no-print-directory $$check NETLIST=$(FINAL_NETLIST) || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	$(SIGNOFF) run signoff/clic.toml --out build/signoff/clic --record runs/signoff.csv || status=1; \
+	exit $$status
+
+# Scan shift and reset simulations of the placed netlist, and of bad inputs
+placed-sims:
+	$(MAKE) --no-print-directory scan-sim scan-sim-bad xcheck-sim xcheck-sim-bad NETLIST=$(FLOW_RESULTS)/3_9_place.v
+
 # Continuous integration: the README's test command
-CI_STEPS = model-test check-cell-list-bad bench-mutants place early
+CI_STEPS = model-test check-cell-list-bad bench-mutants place early placed-sims
 
 bench-mutants:
 	$(SIGNOFF) run signoff/clic.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci

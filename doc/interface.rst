@@ -37,7 +37,7 @@ ring_out_data      out   16      ring_clk
 scan_en            in    1       static     scan shift enable
 test_mode          in    1       static     test mode
 scan_in            in    8       clk        chains 0 to 6 on clk, chain 7 on ring_clk
-scan_out           out   8       clk        low until the chains are stitched
+scan_out           out   8       clk        chain outputs (the RTL ties them low)
 ================== ===== ======= ========== ==============================================
 
 The symbol tag is {slot count[3:0], symbol[3:0]}. The slot count is
@@ -209,10 +209,12 @@ registers are shadows: a read returns the last value written.
 
 Status bits: 0 ``lane_error``, 1 ``late_symbol``, 2 ``record_error``, 3
 ``stale_record``, 4 ``anchor_late`` (a DMRS bundle whose anchors came too
-late), 5 ``no_estimate`` (an RE passed for lack of an estimate). The core sets
-a bit on each event and sends its status set to the ring node whenever the
-core-to-ring handshake is idle, so the ring's copy lags the core by a few
-``ring_clk`` cycles.
+late), 5 ``no_estimate`` (an RE passed for lack of an estimate). Only an RE of
+the DMRS symbol sets ``anchor_late``, when it passes with ``no_estimate`` because
+its bundle's anchors came too late. An RE of a later symbol that has no estimate
+sets ``no_estimate`` alone. The core sets a bit on each event and sends its
+status set to the ring node whenever the core-to-ring handshake is idle, so the
+ring's copy lags the core by a few ``ring_clk`` cycles.
 
 Commit and clear
 ----------------

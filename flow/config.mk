@@ -78,10 +78,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
-# Clock tree
-# Port budgets follow the built tree, so the constraints are read again there.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(CLIC_FLOW)/post_cts.tcl
+# Clock tree and routing
+include $(CLIC_FLOW)/config_tree.mk
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(CLIC_FLOW)/layer_rc.tcl

@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$$(cat $(CELL_LISTS)/dont_use.txt)"
 
 .PHONY: cell-list check-cell-list-bad flow-synth flow-floorplan flow-place place check-place-bad \
-	check-floorplan check-floorplan-bad bumps
+	check-floorplan check-floorplan-bad bumps flow-cts flow-route flow-final views
 
 # Approved cells
 $(CELL_LISTS)/dont_use.txt: scripts/cell_list.py
@@ -53,13 +53,25 @@ flow-synth: $(CELL_LISTS)/dont_use.txt $(FLOW_PACKAGE)
 	$(PYTHON) scripts/cell_list.py check $(FLOW_RESULTS)/1_2_yosys.v > $(FLOW_REPORTS)/cell_list_synth.txt; \
 		status=$$?; cat $(FLOW_REPORTS)/cell_list_synth.txt; exit $$status
 
-# ORFS doesn't track the hook scripts, so a change to one restarts the layout
+# ORFS doesn't track the hook scripts, so a change to one restarts the layout from
+# its stage. scripts/keep_dates.py dates unchanged files back, so a new checkout
+# reuses what build/ holds.
 LAYOUT_HOOKS = flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl \
 	flow/tapcell.tcl flow/pdn.tcl flow/scan_stitch.tcl flow/post_place.tcl constraints/clic.sdc
+TREE_HOOKS = flow/config_tree.mk flow/pre_cts.tcl flow/macro_clocks.tcl flow/post_cts.tcl
+FINAL_HOOKS = flow/layer_rc.tcl
 
 $(FLOW_RESULTS)/layout_hooks.stamp: $(LAYOUT_HOOKS)
 	mkdir -p $(dir $@)
-	rm -f $(FLOW_RESULTS)/2_* $(FLOW_RESULTS)/3_*
+	rm -f $(FLOW_RESULTS)/[2-6]_* $(FLOW_RESULTS)/tree_hooks.stamp $(FLOW_RESULTS)/final_hooks.stamp
+	touch $@
+
+$(FLOW_RESULTS)/tree_hooks.stamp: $(TREE_HOOKS) $(FLOW_RESULTS)/layout_hooks.stamp
+	rm -f $(FLOW_RESULTS)/[4-6]_*
+	touch $@
+
+$(FLOW_RESULTS)/final_hooks.stamp: $(FINAL_HOOKS) $(FLOW_RESULTS)/tree_hooks.stamp
+	rm -f $(FLOW_RESULTS)/6_*
 	touch $@
 
 flow-floorplan: flow-synth $(FLOW_RESULTS)/layout_hooks.stamp
@@ -70,10 +82,36 @@ CHECK_PLACE = $(ORFS) run RUN_SCRIPT=$(abspath flow/check_place.tcl)
 
 flow-place: flow-floorplan
 	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(FLOW_RESULTS)/3_9_place.checked
+
+$(FLOW_RESULTS)/3_9_place.checked: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(CHECK_PLACE) RUN_LOG_NAME_STEM=3_9_check_place
 	$(PYTHON) scripts/cell_list.py check $(FLOW_RESULTS)/3_9_place.v > $(FLOW_REPORTS)/cell_list_place.txt; \
 		status=$$?; cat $(FLOW_REPORTS)/cell_list_place.txt; exit $$status
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/report_place.tcl) RUN_LOG_NAME_STEM=3_9_report_place
+	touch $@
+
+# Repair, clock tree, routing and the final database
+flow-cts: flow-place $(FLOW_RESULTS)/tree_hooks.stamp
+	$(ORFS) cts
+
+flow-route: flow-cts
+	$(ORFS) route
+
+flow-final: flow-route $(FLOW_RESULTS)/final_hooks.stamp
+	$(ORFS) finish
+
+# Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
+VIEWS = $(FLOW_ROOT)/views/$(FLOW_VARIANT)
+
+views: flow-final
+	mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+		$(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=6_views_$$corner \
+			CORNERS=$$corner CLIC_VIEWS_DIR=$(VIEWS) || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_final.sdc $(VIEWS)/
+	ls -l $(VIEWS)
 
 # Seen to fail: the placed database against constraints with one that matches nothing
 check-place-bad:

@@ -2,6 +2,7 @@
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match scan_en_* [$inst getName]]} {
     $inst setDoNotTouch 0
+    [[$inst findITerm Y] getNet] setDoNotTouch 0
   }
 }
 

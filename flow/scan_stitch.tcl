@@ -71,6 +71,34 @@ proc move_to {iterm net} {
   $iterm connect $net
 }
 
+# The buffer and tie that drove a scan output in the RTL
+proc remove_unloaded {net} {
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set next "NULL"
+    if {$driver ne ""} {
+      set master [[$driver getMaster] getName]
+      if {![regexp {^(BUF|TIE)} $master]} {
+        return
+      }
+      if {[string match BUF* $master]} {
+        set next [[$driver findITerm A] getNet]
+      }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 # Ties that drive nothing once their loads have moved
 proc remove_idle_ties {block} {
   set removed 0
@@ -197,8 +225,10 @@ foreach chain $chains {
     set net [output_net $block $inst]
   }
   set port [$block findBTerm "scan_out\[$index\]"]
+  set tied [$port getNet]
   $port disconnect
   $port connect $net
+  remove_unloaded $tied
   set domain [expr {$index < $core_chains ? "clk" : "ring_clk"}]
   puts $report "chain $index $domain [llength $chain] [[lindex $chain end 2] getName]"
   puts "scan: chain $index on $domain, [llength $chain] flops"
@@ -226,7 +256,8 @@ foreach inst [$block getInsts] {
 # Scan enable tree
 # Every flop's test enable hangs on scan_en, which no resizer buffers in reasonable
 # time at this fanout. We build two levels of buffers by location, in chain order,
-# and keep them through the placer's buffer removal; post_place.tcl frees them.
+# and keep them and their nets from the placer's buffer removal and repair; post_place.tcl
+# frees them.
 proc buffer_groups {block loads size prefix} {
   set master [[ord::get_db] findMaster $::env(CLIC_SCAN_EN_BUFFER)]
   set drivers {}
@@ -257,6 +288,7 @@ foreach iterm [concat $leaves $trunks] {
     move_to $iterm $scan_en
   }
   [$iterm getInst] setDoNotTouch 1
+  [[[$iterm getInst] findITerm Y] getNet] setDoNotTouch 1
 }
 puts "scan: [llength $enables] test enables on scan_en through [llength $leaves] + [llength $trunks] buffers, $gates clock gates moved from their ties"
 puts "scan: [remove_idle_ties $block] idle ties removed, [llength $kept_off] reset synchronizer stages off the chains"

@@ -84,6 +84,10 @@ foreach inst [$block getInsts] {
   }
 }
 puts "macros: [llength $macro_insts]"
+foreach inst $macro_insts {
+  lassign [$inst getLocation] x y
+  puts [format "  %-56s %-18s at (%.3f, %.3f) %s" [$inst getName] [[$inst getMaster] getName] [microns $x] [microns $y] [$inst getOrient]]
+}
 if {[llength $macro_insts] < 6} {
   finding "only [llength $macro_insts] macros"
 }

@@ -3,6 +3,9 @@
 include = "signoff/clic.limits.toml"
 design = "design.json"
 
+# About 140,000 cells flat: every tool gets four times its usual time
+patience = 4
+
 # The flow's FLOW_VARIANT; -D variant=NAME judges another run
 [vars]
 variant = "base"
@@ -40,6 +43,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after the floorplan; the RTL ties scan_out low"
 
+
+# Crossings between clk and ring_clk, and the asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "each reset is asserted and released through a two-flop synchronizer on its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_config_send.req", "u_core_config.u_config_receive.ack", "u_core_config.u_status_send.req", "u_ring_node.u_status_receive.ack"]
+reason = "four-phase request and acknowledge of the configuration and status transfers, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_config_send.hold", "u_core_config.u_status_send.hold"]
+reason = "held from the request until the acknowledge returns, and captured only when the synchronized request rises"
 
 # Bumps: each rail every 50 um, the two rails half a pitch apart, each bump the points
 # on its M9 straps under a 16 um pad. Written by flow/bumps.tcl from the floorplan of the
