@@ -669,11 +669,27 @@ def boundary(layers):
         values = [traffic.received(data, channel, antenna, THETA_1US) for antenna in pair]
         cycle = traffic.sweep(cycle, tag(1, 1), pair, values)
 
+    # antennas 2 and 18, not swept in the DMRS symbol, cut by TLAST on subcarrier 68
+    # Slot 2's first anchors reach the anchor store while bundle 1's anchors are
+    # fetched. Bundle 1 has no estimate, and a data bundle must not set anchor_late.
+    values = [traffic.received(data, channel, antenna, THETA_1US) for antenna in (2, 18)]
+    cycle = traffic.sweep(cycle, tag(1, 1), (2, 18), values, length=69)
+
     # slot 2 follows at once, so the last beats of slot 1 are still in the pipeline at its boundary
     if traffic.ready(tag(2, 0)) > cycle:
         raise ValueError("boundary: the slot 2 record is not on time")
-    traffic.symbol(cycle, tag(2, 0), following, channel, THETA_2US5, sweep_pairs(1))
-    traffic.finish()
+    two = cycle
+    cycle = traffic.symbol(two, tag(2, 0), following, channel, THETA_2US5, sweep_pairs(1))
+
+    # one beat of slot 3, which has no record, right behind slot 2's cancelled sweep
+    # The input side takes theta = 1 us at that beat, while the last beats of slot 2 still
+    # need 2.5 us at the output side.
+    traffic.settings(two + 100, theta=THETA_1US)
+    cycle = traffic.symbol(cycle, tag(3, 0), None, None, 0, [(0, 16)], length=1, last_at=-1)
+
+    # the status read waits until the late symbol's event has surely reached the ring
+    traffic.read(cycle + 300, 0x05)
+    traffic.finish(reads=())
     return traffic
 
 

@@ -179,6 +179,7 @@ module clic_output_control
 
   // Anchor load, A + 61
   logic [1:0] bundle_unavailable;
+  logic       bundle_dmrs;
 
   assign load = start_pipe[6];
   assign load_dmrs = dmrs_pipe[6];
@@ -189,6 +190,7 @@ module clic_output_control
   always_ff @(posedge clk) begin
     if (load) begin
       bundle_unavailable <= load_dmrs ? ~load_ready : {2{!fetch_ok}};
+      bundle_dmrs <= load_dmrs;
     end
   end
 
@@ -199,10 +201,12 @@ module clic_output_control
   assign beat_hold_last = hold_last_pipe[7];
   assign beat_advance = valid_pipe[7] && !hold_first_pipe[7] && !hold_last_pipe[7];
 
+  logic       dmrs_c0;
   logic       occupied_c0;
 
   always_ff @(posedge clk) begin
     unavailable_c0 <= bundle_unavailable;
+    dmrs_c0 <= bundle_dmrs;
     occupied_c0 <= |active;
   end
 
@@ -228,11 +232,13 @@ module clic_output_control
   assign bypass = {2{!enable_c0 || out_lane_error || out_late || !use_slot_c0}} | no_estimate;
   assign cancel = ~bypass;
 
+  // A failed fetch in a later symbol drops its bundle with no_estimate, but only
+  // a bundle of the DMRS symbol counts as anchor_late.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       event_anchor_late <= 1'b0;
     end else begin
-      event_anchor_late <= |(out_valid & late_anchor);
+      event_anchor_late <= dmrs_c0 && |(out_valid & late_anchor);
     end
   end
 
