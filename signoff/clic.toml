@@ -62,7 +62,7 @@ reason = "held from the request until the acknowledge returns, and captured only
 
 # Bumps: each rail every 50 um, the two rails half a pitch apart, each bump the points
 # on its M9 straps under a 16 um pad. Written by flow/bumps.tcl from the floorplan of the
-# layers2 run (die 192.24 x 307.80 um); run it again whenever the outline moves.
+# base run (die 191.27 x 306.18 um); run it again whenever the outline moves.
 [power]
 mode = "func"
 sources.VDD = [
