@@ -57,7 +57,10 @@ constraints.
 Hand-off views
 ==============
 
-The hand-off views (GDS, LEF, Liberty timing models one corner per session,
-netlist, SPEF, SDC by mode, pin order and the IR report) come from the routed
-database, which the flow does not reach yet. The SRAM macros have typical
+``make views`` writes the hand-off views of a routed run to
+``build/flow/views/VARIANT/``: the GDS, the routed netlist, the SPEF, the SDC
+the flow ended with, an abstract LEF, and a Liberty timing model for the slow
+and the fast corner. Each timing model is written in a session of its own,
+with only its corner loaded, and without the input driving cell, which the
+model would otherwise count into every arc. The SRAM macros have typical
 views only, so every timing figure through them is an estimate.
