@@ -12,6 +12,8 @@
     "rtl/clic_delay_line.sv",
     "rtl/clic_estimator.sv",
     "rtl/clic_estimator_booth.sv",
+    "rtl/clic_estimator_booth_encode.sv",
+    "rtl/clic_estimator_booth_rows.sv",
     "rtl/clic_estimator_csa.sv",
     "rtl/clic_estimator_gate.sv",
     "rtl/clic_estimator_lane.sv",

@@ -25,15 +25,17 @@ module clic_canceller_lane
   localparam int ROTATED_WIDTH = 41;
   localparam int DIFFERENCE_WIDTH = 28;
 
-  // Received value and cancel flag, C1 to C6
+  // Received value C1 to C6, cancel flag C1 to C3
   logic [31:0] y_pipe      [1:6];
-  logic [6:1]  cancel_pipe;
+  logic [3:1]  cancel_pipe;
 
   always_ff @(posedge clk) begin
     y_pipe[1] <= y;
     cancel_pipe[1] <= cancel;
     for (int s = 2; s <= 6; s++) begin
       y_pipe[s] <= y_pipe[s-1];
+    end
+    for (int s = 2; s <= 3; s++) begin
       cancel_pipe[s] <= cancel_pipe[s-1];
     end
   end
@@ -99,7 +101,9 @@ module clic_canceller_lane
     sum_q_c3 <= layer_sum_q + layer_carry_q;
   end
 
-  // Truncate to 24 bits, C3 to C4
+  // Truncate to 24 bits, C3 to C4. An RE that passes uncancelled enters the
+  // rotation as zero, which rotates to exactly zero, so no select is needed
+  // in front of the subtraction at C6.
   // S >> 9 fits 24 bits when the bits of S from bit 32 up all equal the sign
   function automatic logic signed [23:0] saturate_24(input logic signed [SUM_WIDTH-1:0] value);
     logic [SUM_WIDTH-33:0] top;
@@ -120,9 +124,15 @@ module clic_canceller_lane
   assign truncated_q = saturate_24(sum_q_c3);
 
   always_ff @(posedge clk) begin
-    sum_i_c4 <= truncated_i;
-    sum_q_c4 <= truncated_q;
-    sum_iq_c4 <= 25'(truncated_i) + 25'(truncated_q);
+    if (cancel_pipe[3]) begin
+      sum_i_c4 <= truncated_i;
+      sum_q_c4 <= truncated_q;
+      sum_iq_c4 <= 25'(truncated_i) + 25'(truncated_q);
+    end else begin
+      sum_i_c4 <= '0;
+      sum_q_c4 <= '0;
+      sum_iq_c4 <= '0;
+    end
   end
 
   // Rotation, C4 to C6
@@ -150,8 +160,8 @@ module clic_canceller_lane
   logic signed [DIFFERENCE_WIDTH-1:0] difference_i;
   logic signed [DIFFERENCE_WIDTH-1:0] difference_q;
 
-  assign estimate_i = cancel_pipe[6] ? $signed(rotated_i[ROTATED_WIDTH-1:14]) : '0;
-  assign estimate_q = cancel_pipe[6] ? $signed(rotated_q[ROTATED_WIDTH-1:14]) : '0;
+  assign estimate_i = rotated_i[ROTATED_WIDTH-1:14];
+  assign estimate_q = rotated_q[ROTATED_WIDTH-1:14];
 
   // The low four bits of y << 4 are zero, so the rounding constant 8 rides in them
   always_ff @(posedge clk) begin

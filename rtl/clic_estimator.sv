@@ -215,7 +215,9 @@ module clic_estimator
   logic [5:0] delivery_index;
   logic delivery_bad;
   logic [15:0] group_threshold [GROUPS];
-  logic [17:0] group_threshold_x3 [GROUPS];
+  logic [9:0] group_threshold_one [GROUPS];
+  logic [9:0] group_threshold_two [GROUPS];
+  logic [9:0] group_threshold_minus [GROUPS];
 
   always_ff @(posedge datapath_clk) begin
     if (valid[2]) begin
@@ -235,12 +237,32 @@ module clic_estimator
     end
   end
 
-  // Each group keeps the threshold of its own last RE
+  // Each group keeps the threshold of its own last RE, and 3T as Booth
+  // digits for the gate's T4 product
+  logic [19:0] threshold_x3;
+  logic [9:0] threshold_x3_one;
+  logic [9:0] threshold_x3_two;
+  logic [9:0] threshold_x3_minus;
+
+  assign threshold_x3 = 20'(threshold_b2) + (20'(threshold_b2) << 1);
+
+  clic_estimator_booth_encode #(
+    .MULTIPLIER_WIDTH(20)
+  ) u_threshold_encode (
+    .multiplier(threshold_x3),
+    .negate(1'b0),
+    .one(threshold_x3_one),
+    .two(threshold_x3_two),
+    .minus(threshold_x3_minus)
+  );
+
   for (genvar g = 0; g < GROUPS; g++) begin : g_threshold
     always_ff @(posedge datapath_clk) begin
       if (valid[2] && group_last_b2 && 1'(group_b2) == 1'(g)) begin
         group_threshold[g] <= threshold_b2;
-        group_threshold_x3[g] <= 18'(threshold_b2) + (18'(threshold_b2) << 1);
+        group_threshold_one[g] <= threshold_x3_one;
+        group_threshold_two[g] <= threshold_x3_two;
+        group_threshold_minus[g] <= threshold_x3_minus;
       end
     end
   end
@@ -336,9 +358,9 @@ module clic_estimator
       .accumulate_first(group_first_pipe[4]),
       .sign_i(sign_i),
       .sign_q(sign_q),
+      .energy_group(group_pipe[5]),
+      .energy_first(group_first_pipe[5]),
       .energy_accumulate(valid[6]),
-      .energy_group(group_pipe[6]),
-      .energy_first(group_first_pipe[6]),
       .finish(finish),
       .finish_group(finish_group),
       .finish_present(finish_present),
@@ -346,7 +368,9 @@ module clic_estimator
       .estimate_group(group_pipe[7]),
       .threshold_start(group_threshold[GROUPS > 1 ? group_pipe[7] : 1'b0]),
       .threshold_test(group_threshold[GROUPS > 1 ? group_pipe[10] : 1'b0]),
-      .threshold_test_x3(group_threshold_x3[GROUPS > 1 ? group_pipe[10] : 1'b0]),
+      .threshold_test_one(group_threshold_one[GROUPS > 1 ? group_pipe[10] : 1'b0]),
+      .threshold_test_two(group_threshold_two[GROUPS > 1 ? group_pipe[10] : 1'b0]),
+      .threshold_test_minus(group_threshold_minus[GROUPS > 1 ? group_pipe[10] : 1'b0]),
       .pass_valid(valid[11] & group_last_pipe[11]),
       .pass_group(group_pipe[11]),
       .estimate_i(estimate_i[n]),

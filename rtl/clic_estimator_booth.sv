@@ -13,51 +13,31 @@ module clic_estimator_booth #(
   output logic [WIDTH-1:0]              offset
 );
 
-  // A row is a signed MULTIPLICAND_WIDTH+1 bit multiple. We flip its sign bit,
-  // which adds 2^MULTIPLICAND_WIDTH, and return the sum of those offsets as a
-  // constant, so no row needs sign extension. The user adds the constants of
-  // all its products as one extra row.
-  function automatic logic [WIDTH-1:0] offsets();
-    logic [WIDTH-1:0] total;
-    total = '0;
-    for (int i = 0; i < DIGITS; i++) begin
-      total = total - (WIDTH'(1) << (MULTIPLICAND_WIDTH + 2 * i));
-    end
-    return total;
-  endfunction
+  logic [DIGITS-1:0] one;
+  logic [DIGITS-1:0] two;
+  logic [DIGITS-1:0] minus;
 
-  localparam logic [WIDTH-1:0] OFFSETS = offsets();
+  clic_estimator_booth_encode #(
+    .MULTIPLIER_WIDTH(MULTIPLIER_WIDTH)
+  ) u_encode (
+    .multiplier(multiplier),
+    .negate(negate),
+    .one(one),
+    .two(two),
+    .minus(minus)
+  );
 
-  logic [MULTIPLICAND_WIDTH:0] single;
-  logic [MULTIPLICAND_WIDTH:0] double;
-  logic [MULTIPLIER_WIDTH:0] bits;
-  logic [WIDTH-1:0] correction;
-
-  assign single = {multiplicand[MULTIPLICAND_WIDTH-1], multiplicand};
-  assign double = {multiplicand, 1'b0};
-  assign bits = {multiplier, 1'b0};
-
-  // Digit i is -2*b[2i+1] + b[2i] + b[2i-1]. A negative row is the complement
-  // of its multiple, and the missing +1 goes into the correction row.
-  for (genvar i = 0; i < DIGITS; i++) begin : g_digit
-    logic one;
-    logic two;
-    logic minus;
-    logic [MULTIPLICAND_WIDTH:0] multiple;
-    logic [MULTIPLICAND_WIDTH:0] row;
-
-    assign one = bits[2*i+1] ^ bits[2*i];
-    assign two = (bits[2*i+2] & ~bits[2*i+1] & ~bits[2*i]) | (~bits[2*i+2] & bits[2*i+1] & bits[2*i]);
-    assign minus = (bits[2*i+2] ^ negate) & (one | two);
-    assign multiple = one ? single : (two ? double : '0);
-    assign row = minus ? ~multiple : multiple;
-    assign rows[i*WIDTH +: WIDTH] = WIDTH'({~row[MULTIPLICAND_WIDTH], row[MULTIPLICAND_WIDTH-1:0]}) << (2 * i);
-    assign correction[2*i] = minus;
-    assign correction[2*i+1] = 1'b0;
-  end
-
-  assign correction[WIDTH-1:2*DIGITS] = '0;
-  assign rows[DIGITS*WIDTH +: WIDTH] = correction;
-  assign offset = OFFSETS;
+  clic_estimator_booth_rows #(
+    .DIGITS(DIGITS),
+    .MULTIPLICAND_WIDTH(MULTIPLICAND_WIDTH),
+    .WIDTH(WIDTH)
+  ) u_rows (
+    .one(one),
+    .two(two),
+    .minus(minus),
+    .multiplicand(multiplicand),
+    .rows(rows),
+    .offset(offset)
+  );
 
 endmodule
