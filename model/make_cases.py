@@ -399,7 +399,22 @@ def gate(layers):
 
     start = max(traffic.ready(tag(4, 0)), traffic.ready(tag(4, 1)) - SUBCARRIERS)
     cycle = traffic.symbol(start, tag(4, 0), dmrs, channel, 0, sweep_pairs(1))
-    traffic.symbol(max(cycle, traffic.ready(tag(4, 1))), tag(4, 1), data, channel, 0, sweep_pairs(1))
+    one = max(cycle, traffic.ready(tag(4, 1)))
+    cycle = traffic.symbol(one, tag(4, 1), data, channel, 0, sweep_pairs(1))
+
+    # slot 5 at T = 40000, where Booth digit 8 of the gate's 3T is +2
+    # Layer 0 alone and near full scale on PRBs 0 to 23 puts the group's summed S
+    # above 2^33, so bit 34 of that digit's row is set. We raise the noise so the
+    # residual stays above the excess that G18's rounding gives at that scale.
+    strong_runs = [
+        Run(0, 23, ports(layers, 0), (0, 0, 0, 0), 1, 1011),
+        Run(24, 127, every, (0, 0, 0, 0), 1, 1012),
+    ]
+    strong = traffic.record(tag(5, 0), 1, strong_runs, start_crb=crb, not_before=one + 20)
+    traffic.settings(one + 200, threshold=40000)
+    channel.set((0, 16), 0, 0, 288, 26000.0)
+    two = max(cycle, traffic.ready(tag(5, 0)), one + 200 + 600)
+    traffic.symbol(two, tag(5, 0), strong, channel, 0, sweep_pairs(1), noise=300.0)
     traffic.finish()
     return traffic
 
