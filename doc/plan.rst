@@ -604,3 +604,12 @@ and a similar amount of logic power on about 0.05 mm², a 50 um bump pitch
 gives each bump about 3 mW, which the M9 and M8 mesh carries with a few mV of
 drop. Flat timing across a hierarchy does not apply, because ``clic`` is one
 flat level.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``80eb476``. From there on, a change under
+``rtl/`` must name in its commit the report line, review finding or failing
+test that asks for it. The first routed run (``base``) rests on the RTL of
+commit ``8387420``, which the freeze changes in the output control's
+``anchor_late`` event and in the estimator's and canceller's pipeline stages.

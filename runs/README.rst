@@ -13,6 +13,9 @@ layers3         fb2afac    synthesis                                            
 layers2         fb2afac    global place   stopped                                      28,913         place-first.rst
 ntd             219f037    global place   -2,757    -21,183   n/a     n/a        n/a   18,728 cells   place-first.rst
 ci              30dd68f    global place   -2,611    -19,772   n/a     n/a        n/a                  place-first.rst
+rtest           fb2afac    repair trials  -290                                                        first-pass.rst
+base            8387420    global place   -416      -85       n/a     n/a        n/a   18,680 cells   first-pass.rst
+base            8387420    clock tree     -371      -223.6    -40.6                    19,655 cells   first-pass.rst
 =============== ========== ============== ========= ========= ======= ========== ===== ============== ===================
 
 The area of a synthesis row is yosys's chip area with macros. The ``ntd`` row
