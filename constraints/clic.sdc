@@ -30,11 +30,14 @@ if {$scan_en_held} {
   # Sign-off holds the scan enable at its mode's level.
   # The flow leaves it free so that shift paths and clock-gated flops get hold repair.
   set_case_analysis [expr {$mode eq "func" ? 0 : 1}] [get_ports scan_en]
-} else {
-  # The enable is static in every mode, and sign-off holds it by case analysis. The
-  # flow leaves it free only to keep the gated clocks and the shift paths timed, so
-  # its own paths into 16,000 scan-enable pins and across to ring_clk are not timed.
-  set_false_path -from [get_ports scan_en]
+} elseif {$mode eq "func"} {
+  # The free enable would otherwise be timed at the 1 ns functional clock into its
+  # 16,000 loads. It only switches in test, under the 10 ns shift clock, so the flow
+  # gives its paths ten cycles. Its paths into ring_clk flops fall under the crossing
+  # bound below, so they get a bound of their own that takes precedence over it.
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  set_multicycle_path -hold 9 -from [get_ports scan_en]
+  set_max_delay -ignore_clock_latency 9000 -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 
 # Drivers, loads and derates
