@@ -129,3 +129,44 @@ violations on 808,304 um of wire and 1,455,214 vias:
 At 46.9 GB it reached the machine's 47 GB of memory, and a 16 GB swap file
 was added outside the project while it ran so that it would not be killed.
 A later run should route on fewer threads, or start from a smaller netlist.
+
+Detailed routing went on: its second pass left 3,124 violations (from
+28,596) after 65 minutes in all, and the third pass was running when this
+record was written. No routed database, GDS or sign-off run on a routed
+layout exists yet.
+
+The frozen RTL at global placement
+==================================
+
+The CI run of commit ``eb4ac2b`` (frozen RTL ``80eb476``, scan enable
+bounded instead of untimed) synthesized, floorplanned and placed the design
+from a clean checkout:
+
+.. code-block:: text
+
+   outline: cells 18577.8 um2, macros 11221.5 um2, core 186.62 x 301.32 um (53.0% full), die 190.94 x 305.64 um, aspect 1.6007
+   starting utilization 53.02% (cells 18595.0 um2, macros 11221.5 um2, core 56233.5 um2), target 53% within 1.5 points
+   slow corner setup, all paths: WNS -163.1 ps, TNS -6079.2 ps, 159 failing endpoints
+   slow corner setup, from registers: WNS -163.1 ps, TNS -5702.6 ps, 133 failing endpoints
+   u_output_side.u_control.user1_pipe[0][151]$_DFF_P_/QN (clic) cx1_tuser[15] (output)  -163.12
+   u_delay_line.head_q[0][2582]$_DFF_P_/QN  u_output_side.u_anchor_store.g_layer[1].u_sram.address_q[8]$_DFF_P_/D  -155.36
+
+Before repair, the worst register-launched slack moved from -416 to -163 ps
+and the failing endpoints from 958 to 133. The paths that remain are long
+wires rather than deep logic: an output register placed far from its pin
+on the south edge, and the delay line's sideband crossing the die to the
+anchor store's address register in the north band. Both are for placement
+(timing-driven placement, or a placement region for the output registers)
+and repair, which this run did not do. The false path tried first for the
+scan enable left its 15,615 pins unconstrained, and the placement check
+failed on them (CI run of ``4969df2``).
+
+=============== ================ ================ ==========
+figure          run base         CI run           change
+                (8387420)        (eb4ac2b)
+=============== ================ ================ ==========
+die             191.27 x 306.18  190.94 x 305.64
+WNS, registers  -416.3 ps        -163.1 ps        +253 ps
+TNS, registers  -85.1 ns         -5.7 ns
+failing ends    958              133
+=============== ================ ================ ==========

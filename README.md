@@ -15,7 +15,7 @@ and registers are in [doc/interface.rst](doc/interface.rst), the RTL units in
 [doc/integration.rst](doc/integration.rst). The RTL is frozen at commit
 `80eb476` (doc/plan.rst, RTL freeze).
 
-![placed layout](runs/placed.png)
+![layout after the clock tree, run base](runs/cts.png)
 
 ## Targets and measured results
 
@@ -29,15 +29,14 @@ and registers are in [doc/interface.rst](doc/interface.rst), the RTL units in
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff `mutants` | 4969df2 |
 | synthesized size | about 50,000 cells | 134,724 at two layers (size check's ceiling 150,000 passes), open | base (runs/first-pass.rst) | 8387420 |
 | approved cells, SLVT share | 0 outside, at most 25% | 0 outside, 10.3% SLVT at synthesis | base | 8387420 |
-| outline | 1.59 to 1.61 tall, 53% starting utilization | 191.27 x 306.18 um (1.6008), 53.0% | base | 8387420 |
-| placed setup slack at SS | WNS no worse than -50 ps | -416 ps from registers before repair, open | base | 8387420 |
+| outline | 1.59 to 1.61 tall, 53% starting utilization | 190.94 x 305.64 um (1.6007), 53.02% on the frozen RTL | CI run | eb4ac2b |
+| placed setup slack at SS | WNS no worse than -50 ps | -163 ps after global placement on the frozen RTL (-416 ps on 8387420), before repair, open | CI run (runs/first-pass.rst) | eb4ac2b |
 | setup slack after the clock tree at SS | 0 | -371 ps, open | base | 8387420 |
 | routed and signed off | SIGNOFF PASS | routing in progress, see runs/first-pass.rst | base | 8387420 |
 
 The design is not signed off. What is open stands in `signoff/pending` and
 runs/README.rst. Timing figures through the SRAM macros rest on their
-typical-only views and are estimates. The layout picture is run `ntd` after
-global placement.
+typical-only views and are estimates. The layout picture is run `base` after the clock tree.
 
 ## Use
 
