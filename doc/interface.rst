@@ -96,9 +96,9 @@ bits    field         meaning
 8       ``dmrs``      this is the slot's DMRS symbol
 13:9    ``runs``      number of runs, 0 to 16
 22:14   ``start_crb`` CRB of the subband's first PRB, counted from CRB 0
-31:23               reserved
+31:23                 reserved
 47:32   ``beats``     beats of the whole record, header included
-63:48               reserved
+63:48                 reserved
 ======= ============= =====================================================
 
 Run beat
@@ -115,7 +115,7 @@ bits    field         meaning
                       1 16QAM, 2 64QAM, 3 256QAM
 26      ``nd2``       two DMRS CDM groups without data (else one)
 57:27   ``c_init``    DMRS scrambling initialization of the run
-63:58               reserved
+63:58                 reserved
 ======= ============= =====================================================
 
 Runs must be sorted and must not overlap: first ≤ last ≤ 127 and each run's
