@@ -170,3 +170,25 @@ WNS, registers  -416.3 ps        -163.1 ps        +253 ps
 TNS, registers  -85.1 ns         -5.7 ns
 failing ends    958              133
 =============== ================ ================ ==========
+
+The same CI run simulated the placed netlist (141,398 instances) in Icarus:
+
+.. code-block:: text
+
+   chain  length  polarity   bits  mismatches  unknown
+       0    2181  inverted    128           0        0
+       ...
+       7     230    direct    128           0        0
+   SCAN SHIFT PASS
+   scan-sim-bad: moved SI pin failed as it should
+   scan-sim-bad: moved SE pin changed chains [5], failed in chain 5 alone as it should
+   scan-sim-bad: unparsed netlist line failed as it should
+   xcheck: 478 clk edges and 45 ring_clk edges checked, 8 beats sent, 34 s of simulation
+   XCHECK PASS
+   xcheck-sim-bad: a run without core reset failed as it should
+
+The reset simulation checks TLAST, the flags and ``ring_out_data`` only while
+their TVALID or valid is high. They are unknown while it is low for up to 71
+core cycles after reset, because the output sideband pipeline is not reset,
+which the interface allows. ``scan_out`` is unknown in functional mode and is
+not checked there.

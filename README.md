@@ -32,6 +32,8 @@ and registers are in [doc/interface.rst](doc/interface.rst), the RTL units in
 | outline | 1.59 to 1.61 tall, 53% starting utilization | 190.94 x 305.64 um (1.6007), 53.02% on the frozen RTL | CI run | eb4ac2b |
 | placed setup slack at SS | WNS no worse than -50 ps | -163 ps after global placement on the frozen RTL (-416 ps on 8387420), before repair, open | CI run (runs/first-pass.rst) | eb4ac2b |
 | setup slack after the clock tree at SS | 0 | -371 ps, open | base | 8387420 |
+| scan shift simulation | every chain reproduces its pattern | 8 chains (2,181 to 2,182 flops on clk, 230 on ring_clk), 0 mismatches, on the placed netlist | CI run | eb4ac2b |
+| four-state reset simulation | no control output unknown after reset | pass on the placed netlist, 478 clk edges | CI run | eb4ac2b |
 | routed and signed off | SIGNOFF PASS | routing in progress, see runs/first-pass.rst | base | 8387420 |
 
 The design is not signed off. What is open stands in `signoff/pending` and
