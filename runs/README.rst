@@ -34,4 +34,12 @@ coverage                     e4558af    pass (90% of lines and branches reached)
 mutants                      219f037    pass, 29 of 30 and 19 of 20 caught
 early, on ntd's placement    219f037    partial: lock, placement, exceptions, constrained
                                         and sdc pass
+size, on base's netlist      8387420    pass, 134,450 cells against a ceiling of 150,000
+gatesim, synthesized half    8387420    12 of 13 items: every run passes on the synthesized
+                                        netlist; the final netlist does not exist yet
+lock, design, bench          eb4ac2b    pass (CI run), twelve runs
+coverage, mutants            eb4ac2b    pass (CI run); mutants 29 of 30 and 19 of 20 at
+                                        4969df2
+early, on the CI placement   eb4ac2b    partial: lock, placement, exceptions, constrained
+                                        and sdc pass
 ============================ ========== =================================================
