@@ -16,7 +16,7 @@ ci              30dd68f    global place   -2,611    -19,772   n/a     n/a       
 rtest           fb2afac    repair trials  -290                                                        first-pass.rst
 base            8387420    global place   -416      -85       n/a     n/a        n/a   18,680 cells   first-pass.rst
 base            8387420    clock tree     -371      -223.6    -40.6                    19,655 cells   first-pass.rst
-base            8387420    detail route                               0          3,124                first-pass.rst
+base            8387420    detail route                               0          1,743                first-pass.rst
 ci              eb4ac2b    global place   -163      -5.7      n/a     n/a        n/a   18,578 cells   first-pass.rst
 =============== ========== ============== ========= ========= ======= ========== ===== ============== ===================
 

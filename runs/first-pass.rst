@@ -131,8 +131,8 @@ was added outside the project while it ran so that it would not be killed.
 A later run should route on fewer threads, or start from a smaller netlist.
 
 Detailed routing went on: its second pass left 3,124 violations (from
-28,596) after 65 minutes in all, and the third pass was running when this
-record was written. No routed database, GDS or sign-off run on a routed
+28,596) after 65 minutes in all, its third 1,743, and the fourth was running
+when this record was written. No routed database, GDS or sign-off run on a routed
 layout exists yet.
 
 The frozen RTL at global placement
