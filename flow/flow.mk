@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$$(cat $(CELL_LISTS)/dont_use.txt)"
 
 .PHONY: cell-list check-cell-list-bad flow-synth flow-floorplan flow-place place check-place-bad \
-	check-floorplan check-floorplan-bad bumps flow-cts flow-route flow-final views
+	check-floorplan check-floorplan-bad bumps flow-cts flow-route flow-final views picture
 
 # Approved cells
 $(CELL_LISTS)/dont_use.txt: scripts/cell_list.py
@@ -112,6 +112,11 @@ views: flow-final
 	done
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_final.sdc $(VIEWS)/
 	ls -l $(VIEWS)
+
+# Picture of the routed layout, from the final GDS with the kit's layer colours
+picture: flow-final
+	klayout -zz -r $(abspath scripts/layout_shot.py) -rd gds=$(FLOW_RESULTS)/6_final.gds \
+		-rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd png=$(FLOW_REPORTS)/final.png
 
 # Seen to fail: the placed database against constraints with one that matches nothing
 check-place-bad:
