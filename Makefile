@@ -2,6 +2,7 @@
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
 export TMPDIR ?= /tmp
 
 # Committed files whose content is unchanged get back the dates of the last build,
@@ -47,7 +48,7 @@ signoff: views
 		echo "== signoff: $$check"; \
 		$(MAKE) --no-print-directory $$check NETLIST=$(FINAL_NETLIST) || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
-	$(SIGNOFF) run signoff/clic.toml --out build/signoff/clic --record runs/signoff.csv || status=1; \
+	$(SIGNOFF) run signoff/clic.toml -j $(SIGNOFF_CORES) --out build/signoff/clic --record || status=1; \
 	exit $$status
 
 # Scan shift and reset simulations of the placed netlist, and of bad inputs
