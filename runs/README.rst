@@ -18,10 +18,18 @@ base            8387420    global place   -416      -85       n/a     n/a       
 base            8387420    clock tree     -371      -223.6    -40.6                    19,655 cells   first-pass.rst
 base            8387420    detail route                               0          1,743                first-pass.rst
 ci              eb4ac2b    global place   -163      -5.7      n/a     n/a        n/a   18,578 cells   first-pass.rst
+base            be4166b    global place   -163      -5.7      n/a     n/a        n/a   18,891 cells   second-pass.rst
+base            be4166b    clock tree     -11.8     -0.05     +10.0                                   second-pass.rst
+base            be4166b    global route   -29.9     -1.9      -1.6    0                20,328 cells   second-pass.rst
+base            be4166b    detail route                               0          2,913                second-pass.rst
 =============== ========== ============== ========= ========= ======= ========== ===== ============== ===================
 
 The area of a synthesis row is yosys's chip area with macros. The ``ntd`` row
-gives the standard-cell area after the scan swap. Hold, overflow and DRC
+gives the standard-cell area after the scan swap. The second ``base`` run
+(frozen RTL ``80eb476`` with the flow of ``be4166b``) gives the standard-cell
+area with taps from the stage's metrics; its clock-tree row is after the
+bounded repair, and its
+detail-route row the violations after the second of the router's passes. Hold, overflow and DRC
 count come with the clock tree and routing, which no run has reached yet.
 
 Sign-off runs on the RTL (``signoff run signoff/clic.toml``):

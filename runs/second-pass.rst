@@ -1,0 +1,154 @@
+=======================================
+Second pass: the frozen RTL to GDS
+=======================================
+
+Run ``base`` took the frozen RTL (``80eb476``) with the flow and constraints of
+commit ``be4166b`` through the whole flow on a new machine whose build folder
+started empty: synthesis, floorplan, scan swap and stitching, global
+placement, repair, detailed placement, clock tree, repair after the tree,
+global and detailed routing, fill cells, the final database and GDS. As in
+the first pass it ran from a copy of the checkout, so that edits beside it
+could not restart it. Synthesis and placement ran on 12 threads, the stages
+from the placed database on 4 to 8, and detailed routing on 8.
+
+Synthesis and placement
+=======================
+
+.. code-block:: text
+
+   1_2_yosys.v   standard-cell instances  132549
+                 without buffers and ties 125203 (7344 buffers, 2 ties)
+                 SLVT share               16.3% (21638 of 132549, limit 25%)
+                 CELL LIST PASS
+   3_9_place.v   standard-cell instances  133654, SLVT 16.2%, CELL LIST PASS
+   placement check: 6 macros, 0 findings, 0 not listed
+   slow corner setup, all paths: WNS -163.1 ps, TNS -6079.2 ps, 159 failing endpoints
+   slow corner setup, from registers: WNS -163.1 ps, TNS -5702.6 ps, 133 failing endpoints
+
+These equal the CI run of ``eb4ac2b`` on the same RTL, figure for figure:
+synthesis and placement repeat at a fixed thread count. Synthesis took 13
+minutes and global placement 6.
+
+Clock tree trials
+=================
+
+Three trees were built on the same placed database (``3_place.odb``) by
+``flow/cts_trial.tcl``, each then given the macro clocks and the
+constraints again as the flow does, and timed with placement parasitics
+before any repair:
+
+.. code-block:: text
+
+   trial  arguments added            setup WNS  hold WNS   setup viol.  hold viol.  clk setup skew  clk hold skew
+   a      (the flow's)               -164.24    -129.56    348          2673        426.53          281.68
+   b      -no_insertion_delay        -213.96    -436.47    1300         3340        503.95          -520.58
+   c      -balance_levels            -164.24    -129.56    348          2673        426.53          281.68
+
+Leaving the insertion delay of the gated branches out (b) makes the tree
+worse at every figure: the estimator's gated registers then arrive at 826
+ps against 350 ps at the ungated delay line. ``-balance_levels`` (c)
+changes nothing on this design. The flow keeps its arguments (a).
+
+The clock skew that the timer reports is the clock gating check: a
+register that drives a clock gate's enable sits at the end of the tree
+(637 ps) while the gate's own clock pin is early (226 ps). Between
+registers the worst hold path of trial a is a scan shift path, from a
+register behind two nested gates (472 ps) into the delay line, whose
+register tree starts with nine balancing buffers in series (651 ps):
+
+.. code-block:: text
+
+     2   27.75  395.16 ^ delaybuf_27_clk/Y (BUFx12_ASAP7_75t_L)
+     1   27.00  422.16 ^ _239287_/GCLK (ICGx1_ASAP7_75t_R)
+     8   24.65  471.68 ^ clkbuf_1_1__f__122282_/Y (BUFx12_ASAP7_75t_L)
+    ...
+     1   30.09  152.26 ^ delaybuf_71_clk/Y (BUFx12_ASAP7_75t_L)
+    ... eight more delay buffers ...
+     9   52.59  650.57 ^ clkbuf_leaf_204_clk_regs/Y (BUFx12_ASAP7_75t_L)
+               -129.56   slack (VIOLATED)
+
+The tree builder balances the register tree against the slowest gated
+branch and leaves the faster gated branches early; that spread is what
+hold repair pays for below.
+
+Clock tree and repair
+=====================
+
+The flow's tree (trial a's arguments) joined the seven macro clock pins to
+leaf nets of the register tree:
+
+.. code-block:: text
+
+   cts: u_delay_line.u_regfile.u_macro/wclk on clknet_leaf_581_clk_regs, 3.4 um from its buffer
+   cts: u_grid_store.g_sram\[0\].u_sram.u_ram/clk on clknet_leaf_239_clk_regs, 56.0 um from its buffer
+   cts: u_output_side.u_anchor_store.g_layer\[0\].u_sram.u_macro/clk on clknet_leaf_346_clk_regs, 34.3 um from its buffer
+
+Repair after the tree, on the constraints read again with the built tree:
+
+.. code-block:: text
+
+   worst slack max -164.24
+   worst slack min -129.56
+   [INFO RSZ-0094] Found 348 endpoints with setup violations.
+       final |       2 |     322 |        2 |      0 |     6 |    +0.0% |  -11.807 |      -26.6 |      -50.1 |      8 | _239368_/ENA
+   [INFO RSZ-0051] Resized 322 instances: 31 up, 0 up match, 0 down, 291 VT
+   [INFO RSZ-0046] Found 4864 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 11174 hold buffers.
+   worst slack max -11.79
+   worst slack min 10.00
+   tns max -48.87
+
+The bounded worst-path repair (400 moves) took setup from -164 to -12 ps,
+with 8 endpoints left, all at clock gate enables and register inputs of the
+estimator. Hold repair met its 10 ps margin with 11,174 buffers (2.7% of
+the area), mostly on scan shift paths between early gated branches and the
+late register tree. The stage took 27 minutes on 6 threads.
+
+Global routing
+==============
+
+.. code-block:: text
+
+   M2             1203162        353288           29.36%             0 /  0 /  0
+   M3             1658559        691884           41.72%             0 /  0 /  0
+   M4             1256510         98069            7.80%             0 /  0 /  0
+   M5             1344208        204877           15.24%             0 /  0 /  0
+   M6             1047651         26059            2.49%             0 /  0 /  0
+   M7             1072939         15502            1.44%             0 /  0 /  0
+   Total          7583029       1389679           18.33%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1028172 um
+   [INFO ANT-0002] Found 0 net violations.
+
+No overflow, and the upper layers are nearly empty: the wiring stays on M2
+and M3.
+
+At global routing parasitics, from the stage's metrics
+(``5_1_grt.json``): setup WNS -29.9 ps, TNS -1.89 ns, 188 failing
+endpoints; hold WNS -1.6 ps, 3 endpoints; 156,130 instances with taps and
+the tree. The stage took 25 minutes on 8 threads, most of it in pin access
+and the metrics report.
+
+Detailed routing
+================
+
+Detailed routing ran on 8 threads (10 in the first pass of the earlier
+RTL, which needed 46.9 GB). Its first two passes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 27845.
+   [INFO DRT-0267] cpu time = 05:20:08, elapsed time = 00:42:29, memory = 43073.98 (MB), peak = 45398.11 (MB)
+   [INFO DRT-0199]   Number of violations = 2913.
+   [INFO DRT-0267] cpu time = 07:22:08, elapsed time = 00:58:51, memory = 45304.20 (MB), peak = 47741.14 (MB)
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0     72      0     59      0      3      0      4      0
+   EOL                  0    132      0     75      0     35      0      7      0      1      0      0
+   Metal Spacing       69     45      0    374      0     52      0     28      0      4      0      3
+   Recheck              7    301      0    215      0     26      0      1      0      0      0      0
+   Short                0    116      7    155      0     19      0      8      0      0      0      0
+   eolKeepOut           0    660      0    248      0    148      0     36      0      3      0      0
+
+The second pass took longer than the first, with the process at the
+machine's 47 GB and 0.5 GB in swap. After it, 802,490 um of wire and
+1,409,972 vias; the violations lie on M2 and M3, where the wiring is.
