@@ -152,3 +152,25 @@ RTL, which needed 46.9 GB). Its first two passes:
 The second pass took longer than the first, with the process at the
 machine's 47 GB and 0.5 GB in swap. After it, 802,490 um of wire and
 1,409,972 vias; the violations lie on M2 and M3, where the wiring is.
+
+The router went on to its 64th pass and ended with one violation, a
+spacing fault on M4 between an SRAM and the read-data wire of its
+neighbour, which none of the passes from the fifth on removed:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 79.     (fourth pass, 18 minutes)
+   [INFO DRT-0199]   Number of violations = 1.      (fifth pass on)
+   violation type: Metal Spacing
+   	srcs: inst:u_grid_store.g_sram\[1\].u_sram.u_ram net:u_grid_store.g_sram\[0\].u_sram.rdata\[0\]
+   	bbox = (18.8560, 219.4560) - (18.8800, 219.5040) on Layer M4
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+   Design area 31550 um^2 56% utilization.
+   Elapsed time: 3:20:39[h:]min:sec. CPU time: user 80038.50 sys 1215.61 (674%). Peak memory: 48886928KB.
+
+Detailed routing took 3 hours 21 minutes in all, 802,258 um of wire. The
+last fault needs an ECO on the routed database (the rdata wire rerouted
+away from the neighbouring SRAM), which this run did not reach. The
+kit has no antenna diode cell (GRT-0246), and the check found no antenna
+violation to repair.
