@@ -17,8 +17,12 @@ CELL_LISTS = $(FLOW_ROOT)/cell_list
 # NUM_LAYERS is a package constant, so a run that overrides it reads a copy of the package.
 FLOW_PACKAGE = $(if $(NUM_LAYERS),$(FLOW_ROOT)/rtl/$(FLOW_VARIANT)/clic_pkg.sv)
 
+# The GDS merge reads GDS_ALLOW_EMPTY as one regular expression, so config.mk's list
+# of two patterns matched no macro and the merge stopped on the empty fakeram cells.
+# The pattern is given here, where it restarts no stage of the layout.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	GDS_ALLOW_EMPTY='fake.*' \
 	WORK_HOME=$(FLOW_ROOT) \
 	FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(NUM_CORES) \

@@ -174,3 +174,152 @@ last fault needs an ECO on the routed database (the rdata wire rerouted
 away from the neighbouring SRAM), which this run did not reach. The
 kit has no antenna diode cell (GRT-0246), and the check found no antenna
 violation to repair.
+
+Own checks on the routed netlist
+================================
+
+Run on ``6_final.v`` as ``make signoff`` runs them (the commands of
+``check-final``, ``scan-sim`` and ``xcheck-sim``), side by side with the
+sign-off groups below:
+
+.. code-block:: text
+
+   netlist .../base/6_final.v (top clic)
+     standard-cell instances  148386
+     without buffers and ties 126416 (21690 buffers, 280 ties)
+     macros                   6
+     instances off the list   0
+     SLVT share               15.2% (22503 of 148386, limit 25%)
+   CELL LIST PASS
+
+   chain  length  polarity   bits  mismatches  unknown
+       0    2181  inverted    128           0        0
+       1    2182    direct    128           0        0
+       2    2181  inverted    128           0        0
+       3    2182    direct    128           0        0
+       4    2181  inverted    128           0        0
+       5    2182    direct    128           0        0
+       6    2182    direct    128           0        0
+       7     230    direct    128           0        0
+   SCAN SHIFT PASS
+   xcheck: 478 clk edges and 45 ring_clk edges checked, 8 beats sent, 47 s of simulation
+   XCHECK PASS
+
+The scan shift simulation took 306 s in Icarus on 148,392 instances. The
+outline and pin report on ``6_final.odb`` (``scripts/check_floorplan.tcl``,
+the second command of ``check-final``):
+
+.. code-block:: text
+
+   starting utilization 53.02% (cells 18595.0 um2, macros 11221.5 um2, core 56233.5 um2), target 53% within 1.5 points
+   die 190.94 x 305.64 um, aspect 1.6007, target 1.60 within 0.01
+     u_grid_store.g_sram\[0\].u_sram.u_ram                    fakeram_256x128    at (2.160, 219.456) MY
+     u_grid_store.g_sram\[1\].u_sram.u_ram                    fakeram_256x128    at (2.160, 135.456) MY
+   south edge: 265 stream pins in the order xch rx0 cx0 rx1 cx1
+   signal layers: M2 to M7
+   scan: 15501 flops on chains, 2 reset synchronizer stages off them
+   CHECK FLOORPLAN PASS
+
+The last routing fault lies at (18.86, 219.46), where grid SRAM 0's lower
+edge meets grid SRAM 1's upper edge: the two macros abut with no channel,
+and a read-data pin of the upper one sits at that edge. A channel between
+them in flow/macros.tcl is the fix at its source; it moves the floorplan
+and was not made here.
+
+The flow's own drop analysis in the final report, with the platform's
+default feed and activity, reads:
+
+.. code-block:: text
+
+   Total power      : 7.29e-01 W
+   Average IR drop  : 1.42e-02 V
+   Worstcase IR drop: 2.31e-01 V
+   Percentage drop  : 36.65 %
+
+That figure feeds the grid from the flow's default points, not from the
+bumps of the specification, and is not the sign-off's; signoff's ``ir``
+check, with the bumps of signoff/clic.toml, is the one that counts.
+
+Sign-off
+========
+
+The checks of ``signoff run signoff/clic.toml`` ran as six groups side by
+side (``--only``, each with its own ``--out`` and ``--record``), the
+routed database's groups as soon as ``6_final.odb`` existed and the decks
+once the GDS did, to reach verdicts within the session. Verdicts at
+landing:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 51 s
+   PASS  bench        16 of 16 items passed, 197 s
+   PASS  coverage     3 of 3 items passed, 198 s
+   PASS  size         2 of 2 items passed, 63 s
+   PASS  structure    6 of 6 items passed, 73 s
+   PASS  equiv        6 of 6 items passed, 119 s
+           note: compared only with scan_en = 0
+   PASS  crossings    5 of 5 items passed, 141 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 227 s
+   PASS  grid         7 of 7 items passed, 287 s
+   PASS  gatesim      24 of 24 items passed, 636 s
+   PASS  mutants      2 of 2 items passed, 871 s
+   FAIL  rtl          3 of 6 items passed, 1024 s
+           fail outputs: 2 of 122 outputs differ from the RTL: cx1_tuser[14], cx1_tuser[16]
+           fail registers: 4413 of 15261 registers' next states differ from the RTL: u_grid_store.gate_enable_q, ...
+           fail macros: 15 of 667 macro inputs differ from the RTL: u_output_side.u_anchor_store.g_layer[0].u_sram.u_macro/addr_in[0], ...
+           note: 1474 registers of the RTL have no partner: u_grid_store.u_can_reader.p4_source_q[3][2], ...
+           note: 954 registers of the final netlist have no partner: u_delay_line.head_q[0][1015], ...
+   ERROR goals        3 of 4 items passed, 0 s
+           error die_aspect: this run measured no figure die_height_um; ...
+
+The ``goals`` error comes from splitting the run: the die's height is a
+figure of the layout group, and the function group that judged the goals
+had none. The outline report above measures the aspect at 1.6007, inside
+the goal's 1.59 to 1.61, but signoff has not judged it.
+
+runs/signoff.csv is the union of the figures that the groups wrote with
+``--record`` (each group wrote its own copy of the file), as far as they
+had finished at landing.
+
+The final GDS
+=============
+
+The flow's merge of the GDS stopped on the first try:
+
+.. code-block:: text
+
+   [INFO] GDS_ALLOW_EMPTY=fakeram.* fakeregfile.*
+   [ERROR] LEF Cell 'fakeregfile_64x64' has no matching GDS/OAS cell. Cell will be empty.
+   [ERROR] LEF Cell 'fakeram_256x128' has no matching GDS/OAS cell. Cell will be empty.
+   [ERROR] LEF Cell 'fakeram7_2048x39' has no matching GDS/OAS cell. Cell will be empty.
+   Command exited with non-zero status 3
+
+The merge script reads ``GDS_ALLOW_EMPTY`` as one regular expression, and
+flow/config.mk gave it two patterns with a space between them, which
+match no cell. flow/flow.mk now passes ``fake.*`` to every ORFS call (a
+change to config.mk would have restarted the layout from the floorplan),
+and the merge then wrote ``6_final.gds`` (180 MB) in 27 seconds. The
+``drc`` and ``lvs`` checks started on it 20 minutes before landing and
+had no verdict by then.
+
+Not reached at landing
+======================
+
+Still running when the session landed, so without a verdict: ``drc`` and
+``lvs``; the timing group (``corners``, ``parasitics``, ``slack``,
+``clocks``, ``electrical``, ``sdc``, ``constrained``, ``exceptions``);
+``macros``, ``routing``, ``power`` and ``ir`` of the layout group; the
+hand-off views.
+
+The ``rtl`` failure stands against passing ``equiv`` (routed netlist
+against synthesized, by proof) and ``gatesim`` (the bench on both
+netlists, from three random starts and all ones). So the routed netlist
+keeps the synthesized one's function, and the difference lies between the
+RTL and synthesis, or in how the check pairs registers that synthesis
+merged or renamed (1,474 and 954 without a partner). Its cause was not
+studied in this session; it stands in signoff/pending.
+``make signoff`` has not run as one command.

@@ -15,7 +15,7 @@ and registers are in [doc/interface.rst](doc/interface.rst), the RTL units in
 [doc/integration.rst](doc/integration.rst). The RTL is frozen at commit
 `80eb476` (doc/plan.rst, RTL freeze).
 
-![layout after the clock tree, run base](runs/cts.png)
+![routed layout, run base of be4166b (frozen RTL), drawn by the flow's final report](runs/route.png)
 
 ## Targets and measured results
 
@@ -38,7 +38,7 @@ and registers are in [doc/interface.rst](doc/interface.rst), the RTL units in
 
 The design is not signed off. What is open stands in `signoff/pending` and
 runs/README.rst. Timing figures through the SRAM macros rest on their
-typical-only views and are estimates. The layout picture is run `base` after the clock tree.
+typical-only views and are estimates. The layout picture is the routed run `base` of be4166b, written by the flow's final report (OpenROAD's save_images); `make picture` draws the final GDS instead.
 
 ## Use
 
