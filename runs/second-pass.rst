@@ -273,6 +273,17 @@ landing:
            fail macros: 15 of 667 macro inputs differ from the RTL: u_output_side.u_anchor_store.g_layer[0].u_sram.u_macro/addr_in[0], ...
            note: 1474 registers of the RTL have no partner: u_grid_store.u_can_reader.p4_source_q[3][2], ...
            note: 954 registers of the final netlist have no partner: u_delay_line.head_q[0][1015], ...
+   PASS  corners      11 of 11 items passed, 1130 s
+   PASS  parasitics   3 of 3 items passed, 1127 s
+   FAIL  slack        29 of 36 items passed, 1130 s
+           fail setup/func/SS: -0.025184 ns (at least 0), u_estimator.group_threshold[0][0]$_DFFE_PP_/QN to u_estimator.g_lane[1].u_lane.u_gate.energy_product_partial_t2[17]$_DFF_P_/D; 49 of 31498 endpoints miss, by 0.3838 ns in all
+           fail hold/func/SS: -0.025441 ns (at least 0), rx0_tuser[12] to in_user0_q[12]$_DFFE_PP_/D; 11 of 31427 endpoints miss, by 0.1287 ns in all
+           fail hold/func/FF: -0.019478 ns (at least 0), rx0_tuser[12] to in_user0_q[12]$_DFFE_PP_/D; 95 of 31427 endpoints miss, by 0.4338 ns in all
+           (the shift mode's hold items read the same)
+   FAIL  electrical   7 of 13 items passed, 1124 s
+           fail slew/func/SS: 91 pins over; worst _239293_/SE 0.6042 ns (at most 0.32), _239296_/SE 0.599 ns (at most 0.32)
+           fail slew/func/FF: 3 pins over; worst _239293_/SE 0.5049 ns (at most 0.32), _239296_/SE 0.4989 ns (at most 0.32)
+           (TT: 5 pins; the shift mode reads the same)
    ERROR goals        3 of 4 items passed, 0 s
            error die_aspect: this run measured no figure die_height_um; ...
 
@@ -310,8 +321,8 @@ Not reached at landing
 ======================
 
 Still running when the session landed, so without a verdict: ``drc`` and
-``lvs``; the timing group (``corners``, ``parasitics``, ``slack``,
-``clocks``, ``electrical``, ``sdc``, ``constrained``, ``exceptions``);
+``lvs``; ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` of the
+timing group;
 ``macros``, ``routing``, ``power`` and ``ir`` of the layout group; the
 hand-off views.
 
@@ -323,3 +334,12 @@ RTL and synthesis, or in how the check pairs registers that synthesis
 merged or renamed (1,474 and 954 without a partner). Its cause was not
 studied in this session; it stands in signoff/pending.
 ``make signoff`` has not run as one command.
+
+Setup at sign-off (-25.2 ps, 49 endpoints) lies between the flow's figure
+after the tree (-11.8 ps) and at global routing (-29.9 ps). The hold
+misses start at input ports (rx0_tuser into the input register), which
+the flow's hold repair, run on the constraints before the tree's port
+budgets settled, left short by up to 25 ps. The slew misses are the clock
+gates' test-enable pins at the end of the scan-enable tree, which the
+flow's repair does not see while the enable is left free. Each is for a
+scripted ECO on the routed database, which this session did not reach.

@@ -24,17 +24,17 @@ and registers are in [doc/interface.rst](doc/interface.rst), the RTL units in
 | bench: one latency for every RE | spread 0, at most 72 cycles | 71 cycles on every RE of all twelve runs | `make bench` | 4969df2 |
 | bench: throughput | 24,576 cycles per 32-antenna symbol | 24,576 | `make bench`, `+test=workload` | 4969df2 |
 | bench against the reference model | bit-exact | twelve of twelve runs pass | `make bench` | 4969df2 |
-| gate-level bench on the synthesized netlist | every run from three random starts and all ones | 12 of 12 runs pass (signoff `gatesim`, synthesized half) | base | 8387420 |
+| gate-level bench on the synthesized and routed netlists | every run from three random starts and all ones | 24 of 24 items pass (signoff `gatesim`, both halves) | base (runs/second-pass.rst) | be4166b |
 | coverage | 90% of lines and branches | 98.0% of lines, 96.5% of branches | signoff `coverage` | 80eb476 |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff `mutants` | 4969df2 |
 | synthesized size | about 50,000 cells | 132,549 at two layers on the frozen RTL (size check's ceiling 150,000), open | base (runs/second-pass.rst) | be4166b |
-| approved cells, SLVT share | 0 outside, at most 25% | 0 outside, 16.3% SLVT at synthesis, 16.2% placed | base (runs/second-pass.rst) | be4166b |
+| approved cells, SLVT share | 0 outside, at most 25% | 0 outside; SLVT 16.3% at synthesis, 15.2% routed (148,386 cells) | base (runs/second-pass.rst) | be4166b |
 | outline | 1.59 to 1.61 tall, 53% starting utilization | 190.94 x 305.64 um (1.6007), 53.02% on the frozen RTL | CI run | eb4ac2b |
 | placed setup slack at SS | WNS no worse than -50 ps | -163 ps after global placement on the frozen RTL, before repair, open | base (runs/second-pass.rst) | be4166b |
 | setup slack after the clock tree at SS | 0 | -11.8 ps after the bounded repair (8 endpoints), -29.9 ps at global routing; hold +10.0 ps with 11,174 hold buffers, open | base (runs/second-pass.rst) | be4166b |
-| scan shift simulation | every chain reproduces its pattern | 8 chains (2,181 to 2,182 flops on clk, 230 on ring_clk), 0 mismatches, on the placed netlist | CI run | eb4ac2b |
-| four-state reset simulation | no control output unknown after reset | pass on the placed netlist, 478 clk edges | CI run | eb4ac2b |
-| routed and signed off | SIGNOFF PASS | routed: 0 global-routing overflow, 1 detailed-routing violation left (M4 spacing at an SRAM pin), 0 antenna violations; sign-off verdicts in runs/second-pass.rst | base (runs/second-pass.rst) | be4166b |
+| scan shift simulation | every chain reproduces its pattern | 8 chains (2,181 to 2,182 flops on clk, 230 on ring_clk), 0 mismatches, on the routed netlist | base (runs/second-pass.rst) | be4166b |
+| four-state reset simulation | no control output unknown after reset | pass on the routed netlist, 478 clk edges | base (runs/second-pass.rst) | be4166b |
+| routed and signed off | SIGNOFF PASS | routed to GDS: 0 global-routing overflow, 1 detailed-routing fault left (M4 spacing where two SRAMs abut), 0 antenna violations; signoff groups: 14 checks pass, `rtl` fails, `goals` unjudged in its group, drc, lvs, timing, routing, macros, power and ir without a verdict at landing; open | base (runs/second-pass.rst) | be4166b |
 
 The design is not signed off. What is open stands in `signoff/pending` and
 runs/README.rst. Timing figures through the SRAM macros rest on their
