@@ -337,9 +337,9 @@ studied in this session; it stands in signoff/pending.
 
 Setup at sign-off (-25.2 ps, 49 endpoints) lies between the flow's figure
 after the tree (-11.8 ps) and at global routing (-29.9 ps). The hold
-misses start at input ports (rx0_tuser into the input register), which
-the flow's hold repair, run on the constraints before the tree's port
-budgets settled, left short by up to 25 ps. The slew misses are the clock
-gates' test-enable pins at the end of the scan-enable tree, which the
-flow's repair does not see while the enable is left free. Each is for a
-scripted ECO on the routed database, which this session did not reach.
+misses start at input ports (rx0_tuser into the input register), where
+the flow's own view after its hold repair read +10 ps; why sign-off reads
+them up to 25 ps short was not traced. The slew misses are the clock
+gates' test-enable pins at the end of the scan-enable tree; why the flow's
+repair left them was not traced either. Each is for a scripted ECO on the
+routed database, which this session did not reach.
