@@ -273,6 +273,8 @@ landing:
            fail macros: 15 of 667 macro inputs differ from the RTL: u_output_side.u_anchor_store.g_layer[0].u_sram.u_macro/addr_in[0], ...
            note: 1474 registers of the RTL have no partner: u_grid_store.u_can_reader.p4_source_q[3][2], ...
            note: 954 registers of the final netlist have no partner: u_delay_line.head_q[0][1015], ...
+   PASS  power        4 of 4 items passed, 1406 s
+   PASS  lvs          7 of 7 items passed, 351 s
    PASS  corners      11 of 11 items passed, 1130 s
    PASS  parasitics   3 of 3 items passed, 1127 s
    FAIL  slack        29 of 36 items passed, 1130 s
@@ -314,16 +316,17 @@ flow/config.mk gave it two patterns with a space between them, which
 match no cell. flow/flow.mk now passes ``fake.*`` to every ORFS call (a
 change to config.mk would have restarted the layout from the floorplan),
 and the merge then wrote ``6_final.gds`` (180 MB) in 27 seconds. The
-``drc`` and ``lvs`` checks started on it 20 minutes before landing and
-had no verdict by then.
+``drc`` and ``lvs`` checks started on it 20 minutes before landing:
+``lvs`` passed (7 of 7 items, 351 s; signoff traces metal and vias to
+the cells' pins, since the kit has no LVS deck), and ``drc`` was still
+running at landing.
 
 Not reached at landing
 ======================
 
-Still running when the session landed, so without a verdict: ``drc`` and
-``lvs``; ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` of the
+Still running when the session landed, so without a verdict: ``drc``; ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` of the
 timing group;
-``macros``, ``routing``, ``power`` and ``ir`` of the layout group; the
+``macros``, ``routing`` and ``ir`` of the layout group; the
 hand-off views.
 
 The ``rtl`` failure stands against passing ``equiv`` (routed netlist

@@ -34,7 +34,7 @@ and registers are in [doc/interface.rst](doc/interface.rst), the RTL units in
 | setup slack after the clock tree at SS | 0 | -11.8 ps after the bounded repair (8 endpoints), -29.9 ps at global routing; hold +10.0 ps with 11,174 hold buffers, open | base (runs/second-pass.rst) | be4166b |
 | scan shift simulation | every chain reproduces its pattern | 8 chains (2,181 to 2,182 flops on clk, 230 on ring_clk), 0 mismatches, on the routed netlist | base (runs/second-pass.rst) | be4166b |
 | four-state reset simulation | no control output unknown after reset | pass on the routed netlist, 478 clk edges | base (runs/second-pass.rst) | be4166b |
-| routed and signed off | SIGNOFF PASS | routed to GDS: 0 global-routing overflow, 1 detailed-routing fault left (M4 spacing where two SRAMs abut), 0 antenna violations; signoff groups: 14 checks pass, `rtl` fails, `goals` unjudged in its group, drc, lvs, timing, routing, macros, power and ir without a verdict at landing; open | base (runs/second-pass.rst) | be4166b |
+| routed and signed off | SIGNOFF PASS | routed to GDS: 0 global-routing overflow, 1 detailed-routing fault left (M4 spacing where two SRAMs abut), 0 antenna violations; signoff groups: 16 checks pass (lvs and power among them), `rtl`, `slack` (setup -25.2 ps, hold -25.4 ps) and `electrical` fail, `goals` unjudged in its group, drc, routing, macros, ir, clocks, sdc, constrained and exceptions without a verdict at landing; open | base (runs/second-pass.rst) | be4166b |
 
 The design is not signed off. What is open stands in `signoff/pending` and
 runs/README.rst. Timing figures through the SRAM macros rest on their
