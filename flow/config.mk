@@ -26,7 +26,8 @@ export CLIC_SCAN_EN = free
 CLIC_MACROS = fakeram7_2048x39 fakeram_256x128 fakeregfile_64x64
 export ADDITIONAL_LEFS = $(foreach m,$(CLIC_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 export ADDITIONAL_LIBS = $(foreach m,$(CLIC_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
-export GDS_ALLOW_EMPTY = fakeram.* fakeregfile.*
+# The GDS merge reads this as one regular expression
+export GDS_ALLOW_EMPTY = fake.*
 
 # Synthesis
 # The first flavour gives the flops, ties and clock buffers.

@@ -62,10 +62,13 @@ if {$channel - 2 * $halo_x < $min_row} {
 }
 
 # North band, west: G0 over G1 facing G2
+# G1 stands a halo below G0. Abutted, G0's lowest pin lay 48 nm above G1's blockage
+# and left an M4 spacing fault that routing could not clear.
+set grid_gap $halo_y
 set x $core_lx
 lassign $grid g0 g1 g2
 put_macro $g0 $x [expr {$core_uy - $grid_height}] MY
-set x [expr {[put_macro $g1 $x [expr {$core_uy - 2 * $grid_height}] MY] + $channel}]
+set x [expr {[put_macro $g1 $x [expr {$core_uy - 2 * $grid_height - $grid_gap}] MY] + $channel}]
 set x [put_macro $g2 $x [expr {$core_uy - $grid_height}] R0]
 
 # North band, east: anchor pairs back to back with the grid store
@@ -95,7 +98,7 @@ proc pin_x {block pattern side} {
   return [expr {[tcl::mathfunc::$side {*}$found] / double([$block getDbUnitsPerMicron])}]
 }
 set lanes_meet [expr {([pin_x $block cx0_* max] + [pin_x $block rx1_* min]) / 2.0}]
-set band_top [expr {$core_uy - max(2 * $grid_height, $anchor_height) - $halo_y}]
+set band_top [expr {$core_uy - max(2 * $grid_height + $grid_gap, $anchor_height) - $halo_y}]
 set delay [lindex $delay 0]
 lassign [macro_size $delay] delay_width delay_height
 set delay_x [expr {$lanes_meet - $delay_width / 2.0}]

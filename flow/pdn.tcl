@@ -17,8 +17,10 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.2 -pitch 9.6 -offset 2
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.2 -pitch 9.6 -offset 2.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# pdngen's default cut arrays from V6 up break the deck's cut spacing.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08}
+# pdngen's default cut arrays from V6 up break the deck's cut spacing. Eight rows
+# keep the stack's M6 pads under the deck's 0.64 um limit on M6 width across its
+# direction: the full 1.6 um of the M8 strap gave 1.57 um pads (M6.W.2).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Macro grids: M5 straps across the M4 supply pins, joined to M8
@@ -26,4 +28,4 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -default -orient {R0 M
   -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
 add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.24 -pitch 4.8 -offset 1.2
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 8

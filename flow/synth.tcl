@@ -3,8 +3,16 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Flop arrays
+# Mapped word by word before synth can widen or narrow them, and state machines keep
+# their coding. Otherwise flops are named by their place in a reshaped word
+# (head_q[0][1015] for the RTL's head_q[21][7]) and sign-off's rtl check pairs the
+# wrong registers.
+memory_collect
+memory_map
+
 # Generic synthesis
-synth -flatten -run :fine {*}$::env(SYNTH_ARGS)
+synth -flatten -nofsm -run :fine {*}$::env(SYNTH_ARGS)
 json -o $::env(RESULTS_DIR)/mem.json
 exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
   --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
