@@ -34,13 +34,13 @@ early:
 # Whole sign-off: the flow to GDS and the hand-off views, the project's own checks on
 # the routed design, then every check of signoff in both modes. Each part runs even
 # when an earlier one fails, so that every check gives a verdict.
-FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
+FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
 OWN_CHECKS = check-final scan-sim xcheck-sim
 
-check-final: flow-final
+check-final: flow-eco
 	$(PYTHON) scripts/cell_list.py check $(FINAL_NETLIST) > $(FLOW_REPORTS)/cell_list_final.txt; \
 		status=$$?; cat $(FLOW_REPORTS)/cell_list_final.txt; exit $$status
-	$(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=6_check_floorplan CLIC_CHECK_ODB=$(FLOW_RESULTS)/6_final.odb
+	$(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=6_check_floorplan CLIC_CHECK_ODB=$(ECO_RESULTS)/6_final.odb
 
 signoff: views
 	@status=0; \

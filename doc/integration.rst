@@ -57,8 +57,8 @@ constraints.
 Hand-off views
 ==============
 
-``make views`` writes the hand-off views of a routed run to
-``build/flow/views/VARIANT/``: the GDS, the routed netlist, the SPEF, the SDC
+``make views`` writes the hand-off views of the final run (``eco``, the
+closing ECO on the routed database) to ``build/flow/views/eco/``: the GDS, the routed netlist, the SPEF, the SDC
 the flow ended with, an abstract LEF, and a Liberty timing model for the slow
 and the fast corner. Each timing model is written in a session of its own,
 with only its corner loaded, and without the input driving cell, which the

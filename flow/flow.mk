@@ -17,20 +17,16 @@ CELL_LISTS = $(FLOW_ROOT)/cell_list
 # NUM_LAYERS is a package constant, so a run that overrides it reads a copy of the package.
 FLOW_PACKAGE = $(if $(NUM_LAYERS),$(FLOW_ROOT)/rtl/$(FLOW_VARIANT)/clic_pkg.sv)
 
-# The GDS merge reads GDS_ALLOW_EMPTY as one regular expression, so config.mk's list
-# of two patterns matched no macro and the merge stopped on the empty fakeram cells.
-# The pattern is given here, where it restarts no stage of the layout.
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_COMMON = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
-	GDS_ALLOW_EMPTY='fake.*' \
 	WORK_HOME=$(FLOW_ROOT) \
-	FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(NUM_CORES) \
 	$(if $(FLOW_PACKAGE),CLIC_PACKAGE=$(FLOW_PACKAGE)) \
 	DONT_USE_CELLS="$$(cat $(CELL_LISTS)/dont_use.txt)"
+ORFS = $(ORFS_COMMON) FLOW_VARIANT=$(FLOW_VARIANT)
 
 .PHONY: cell-list check-cell-list-bad flow-synth flow-floorplan flow-place place check-place-bad \
-	check-floorplan check-floorplan-bad bumps flow-cts flow-route flow-final views picture
+	check-floorplan check-floorplan-bad bumps flow-cts flow-route flow-final flow-eco views picture
 
 # Approved cells
 $(CELL_LISTS)/dont_use.txt: scripts/cell_list.py
@@ -105,22 +101,49 @@ flow-route: flow-cts
 flow-final: flow-route $(FLOW_RESULTS)/final_hooks.stamp
 	$(ORFS) finish
 
-# Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
-VIEWS = $(FLOW_ROOT)/views/$(FLOW_VARIANT)
+# Closing ECO on the routed database (flow/eco.tcl), as a run of its own. It starts
+# from the routed run and sign-off's extraction of it, and ends in its own final
+# report and GDS, which sign-off and the hand-off views take.
+ECO_VARIANT ?= eco
+ECO_RESULTS = $(FLOW_ROOT)/results/asap7/clic/$(ECO_VARIANT)
+ECO_PARASITICS = $(abspath build/signoff/$(FLOW_VARIANT)_parasitics)
+ORFS_ECO = $(ORFS_COMMON) FLOW_VARIANT=$(ECO_VARIANT)
 
-views: flow-final
+$(ECO_PARASITICS)/parasitics/SS.spef: $(FLOW_RESULTS)/6_final.odb
+	$(SIGNOFF) run signoff/clic.toml -D variant=$(FLOW_VARIANT) --only parasitics \
+		-j $(SIGNOFF_CORES) --out $(ECO_PARASITICS)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_PARASITICS)/parasitics/SS.spef flow/eco.tcl
+	mkdir -p $(ECO_RESULTS)
+	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_eco \
+		CLIC_ECO_BASE=$(FLOW_RESULTS) CLIC_ECO_SPEF=$(ECO_PARASITICS)/parasitics
+
+# The ECO changes no logic, so sign-off's synthesized netlist stays the routed run's
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS_ECO) do-6_report
+	$(ORFS_ECO) do-gds
+
+flow-eco: flow-final $(ECO_RESULTS)/6_final.gds
+
+# Hand-off views of the final database: GDS, LEF, Liberty at each corner, netlist,
+# SPEF and SDC
+VIEWS = $(FLOW_ROOT)/views/$(ECO_VARIANT)
+
+views: flow-eco
 	mkdir -p $(VIEWS)
 	for corner in slow fast; do \
-		$(ORFS) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=6_views_$$corner \
+		$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=6_views_$$corner \
 			CORNERS=$$corner CLIC_VIEWS_DIR=$(VIEWS) || exit 1; \
 	done
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_final.sdc $(VIEWS)/
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.sdc $(VIEWS)/
 	ls -l $(VIEWS)
 
-# Picture of the routed layout, from the final GDS with the kit's layer colours
-picture: flow-final
-	klayout -zz -r $(abspath scripts/layout_shot.py) -rd gds=$(FLOW_RESULTS)/6_final.gds \
-		-rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd png=$(FLOW_REPORTS)/final.png
+# Picture of the final layout, from its GDS with the kit's layer colours
+picture: flow-eco
+	klayout -zz -r $(abspath scripts/layout_shot.py) -rd gds=$(ECO_RESULTS)/6_final.gds \
+		-rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd png=$(FLOW_ROOT)/reports/asap7/clic/$(ECO_VARIANT)/final.png
 
 # Seen to fail: the placed database against constraints with one that matches nothing
 check-place-bad:

@@ -6,14 +6,21 @@ design = "design.json"
 # About 140,000 cells flat: every tool gets four times its usual time
 patience = 4
 
-# The flow's FLOW_VARIANT; -D variant=NAME judges another run
+# The run that is judged: the closing ECO on the routed run base (flow/eco.tcl).
+# -D variant=base judges the routed run itself.
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/asap7/clic/$variant/1_2_yosys.v"
 odb = "build/flow/results/asap7/clic/$variant/6_final.odb"
 gds = "build/flow/results/asap7/clic/$variant/6_final.gds"
+
+# The ECO may only resize and buffer, on the routed run's outline and pins
+[frozen]
+start = "build/flow/results/asap7/clic/base/6_final.odb"
+keep = ["logic", "ports", "pins", "pin_order", "outline"]
+reason = "the closing ECO repairs slew, setup and hold on the routed database by resizing cells and adding buffers"
 
 # Functional mode first; both hold the scan enable and test mode by case analysis
 [[mode]]

@@ -1,0 +1,155 @@
+# ECO on the routed database: repair what sign-off's extraction shows, then move and
+# reroute only what changed.
+#
+# Reads CLIC_ECO_BASE/6_final.odb (the routed run) and sign-off's parasitics of that
+# run (CLIC_ECO_SPEF/SS.spef and FF.spef, for the slow and fast corners). Repairs
+# slew and capacitance, setup at the slow corner and hold at both, with the constraints
+# of the flow (scan enable free, so that shift paths are timed too). Cells that were
+# there before stay locked while the new and resized ones are legalized; every net
+# whose pins changed or moved loses its wires and is routed again. Writes 6_1_fill.odb
+# and 6_1_fill.sdc of this run for the final report and the GDS.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+foreach name {CLIC_ECO_BASE CLIC_ECO_SPEF} {
+  if {![info exists ::env($name)]} {
+    utl::error FLW 950 "eco: $name is not set"
+  }
+}
+set base $::env(CLIC_ECO_BASE)
+set spef_dir $::env(CLIC_ECO_SPEF)
+foreach file [list $base/6_final.odb $spef_dir/SS.spef $spef_dir/FF.spef] {
+  if {![file exists $file]} {
+    utl::error FLW 951 "eco: $file is missing"
+  }
+}
+
+read_db $base/6_final.odb
+set block [ord::get_db_block]
+remove_fillers
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(CLIC_FLOW_DIR)/layer_rc.tcl
+source $::env(PLATFORM_DIR)/fastroute.tcl
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Nets that change get estimates from their global routes; the rest keep sign-off's
+# extraction at each corner. Fillers go first, because removing them after the
+# estimate leaves the estimator's state inconsistent (EST-0104).
+if {![grt::have_routes]} {
+  utl::error FLW 952 "eco: $base/6_final.odb holds no global routes"
+}
+estimate_parasitics -global_routing
+read_spef -corner slow $spef_dir/SS.spef
+read_spef -corner fast $spef_dir/FF.spef
+set ::clock_tree_built 1
+read_sdc $::env(CLIC_SDC)
+
+proc eco_report {stage} {
+  puts "eco: $stage"
+  report_worst_slack -max -digits 4
+  report_worst_slack -min -digits 4
+  foreach corner {slow fast} {
+    report_checks -path_delay min -corner $corner -format end -digits 4
+  }
+  report_tns -digits 4
+  report_check_types -max_slew -max_capacitance -violators -digits 4
+}
+eco_report "start"
+
+# Each net's pins, with their cells' masters and places, to find what the repair touched
+proc pin_signature {block} {
+  set signature [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [list [$bterm getName]]
+    }
+    dict set signature [$net getName] [lsort $pins]
+  }
+  return $signature
+}
+set before [pin_signature $block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+
+set_propagated_clock [all_clocks]
+repair_design -slew_margin 5 -cap_margin 5 -verbose
+eco_report "after repair_design"
+repair_timing -setup -setup_margin 10 -skip_buffer_removal -verbose
+eco_report "after setup repair"
+repair_timing -hold -hold_margin 15 -verbose
+eco_report "after hold repair"
+
+# Legalize the new and resized cells around the cells that stayed as they were
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Reroute every net whose pins changed or moved
+set after [pin_signature $block]
+set rerouted 0
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr added
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+set removed [expr {[dict size $masters] + $added - [llength [$block getInsts]]}]
+puts "eco: $added cells added, $resized resized, $removed removed, $rerouted nets to reroute"
+
+global_route -end_incremental
+eco_report "before detailed routing (changed nets estimated from their global routes)"
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+detailed_route {*}$route_args
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -54,9 +54,10 @@ and pytest.
 | `make bench` | the bench on the RTL through `signoff` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, floorplan, power grid, scan and global placement |
-| `make flow-final` | the rest of the flow: repair, clock tree, routing, fill and the final database |
-| `make views` | the hand-off views (GDS, LEF, Liberty at each corner, netlist, SPEF, SDC) |
-| `make signoff` | the flow to GDS and the views, the project's own checks on the routed design (cell list, outline and scan report, scan shift and reset simulations), and every check of `signoff run signoff/clic.toml`, recorded in runs/signoff.csv |
+| `make flow-final` | the rest of the flow: repair, clock tree, routing, fill and the routed database (run `base`) |
+| `make flow-eco` | the closing ECO on the routed database (run `eco`, `flow/eco.tcl`): slew, setup and hold repair against sign-off's extraction, incremental routing, the final report and the GDS |
+| `make views` | the hand-off views of run `eco` (GDS, LEF, Liberty at each corner, netlist, SPEF, SDC) |
+| `make signoff` | the flow to GDS with the ECO and the views, the project's own checks on the final design (cell list, outline and scan report, scan shift and reset simulations), and every check of `signoff run signoff/clic.toml` on run `eco`, recorded in runs/signoff.csv |
 
 `build/` holds every result and can be a link to a cache folder. Unchanged
 committed files keep the dates of the last build (`scripts/keep_dates.py`), so
