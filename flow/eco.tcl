@@ -1,13 +1,13 @@
-# ECO on the routed database: repair what sign-off's extraction shows, then move and
-# reroute only what changed.
+# ECO on the routed database: repair what sign-off's extraction shows, then move
+# what changed and unroute its nets.
 #
 # Reads CLIC_ECO_BASE/6_final.odb (the routed run) and sign-off's parasitics of that
 # run (CLIC_ECO_SPEF/SS.spef and FF.spef, for the slow and fast corners). Repairs
 # slew and capacitance, setup at the slow corner and hold at both, with the constraints
 # of the flow (scan enable free, so that shift paths are timed too). Cells that were
 # there before stay locked while the new and resized ones are legalized; every net
-# whose pins changed or moved loses its wires and is routed again. Writes 6_1_fill.odb
-# and 6_1_fill.sdc of this run for the final report and the GDS.
+# whose pins changed or moved loses its wires. Writes 6_eco_placed.odb and .sdc of this
+# run, which flow/eco_route.tcl routes.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -93,7 +93,7 @@ repair_design -slew_margin 5 -cap_margin 5 -verbose
 eco_report "after repair_design"
 repair_timing -setup -setup_margin 10 -skip_buffer_removal -verbose
 eco_report "after setup repair"
-repair_timing -hold -hold_margin 15 -verbose
+repair_timing -hold -hold_margin 8 -verbose
 eco_report "after hold repair"
 
 # Legalize the new and resized cells around the cells that stayed as they were
@@ -140,16 +140,7 @@ puts "eco: $added cells added, $resized resized, $removed removed, $rerouted net
 global_route -end_incremental
 eco_report "before detailed routing (changed nets estimated from their global routes)"
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route {*}$route_args
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+# Saved ahead of detailed routing (flow/eco_route.tcl), which a pin without an
+# access point can stop hours in
+orfs_write_db $::env(RESULTS_DIR)/6_eco_placed.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_eco_placed.sdc

@@ -113,10 +113,24 @@ $(ECO_PARASITICS)/parasitics/SS.spef: $(FLOW_RESULTS)/6_final.odb
 	$(SIGNOFF) run signoff/clic.toml -D variant=$(FLOW_VARIANT) --only parasitics \
 		-j $(SIGNOFF_CORES) --out $(ECO_PARASITICS)
 
-$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_PARASITICS)/parasitics/SS.spef flow/eco.tcl
+$(ECO_RESULTS)/6_eco_placed.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_PARASITICS)/parasitics/SS.spef flow/eco.tcl
 	mkdir -p $(ECO_RESULTS)
 	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_eco \
 		CLIC_ECO_BASE=$(FLOW_RESULTS) CLIC_ECO_SPEF=$(ECO_PARASITICS)/parasitics
+
+# A stop on a pin without an access point (DRT-1231) lists the pin, whose net is then
+# unrouted too, and routing starts again; any other failure ends the rule.
+ECO_UNROUTE = $(ECO_RESULTS)/eco_unroute.txt
+ECO_ROUTE_LOG = $(FLOW_ROOT)/logs/asap7/clic/$(ECO_VARIANT)/6_eco_route.log
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_eco_placed.odb flow/eco_route.tcl
+	rm -f $(ECO_UNROUTE)
+	for attempt in 1 2 3; do \
+		$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=6_eco_route \
+			CLIC_ECO_UNROUTE=$(ECO_UNROUTE) && exit 0; \
+		grep -o 'DRT-1231\] Pin [^ ]*' $(ECO_ROUTE_LOG) | sed 's/.* Pin //' >> $(ECO_UNROUTE) || exit 1; \
+		echo "eco: attempt $$attempt stopped on pins without access, routing again"; \
+	done; exit 1
 
 # The ECO changes no logic, so sign-off's synthesized netlist stays the routed run's
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
