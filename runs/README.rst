@@ -22,6 +22,12 @@ base            be4166b    global place   -163      -5.7      n/a     n/a       
 base            be4166b    clock tree     -11.8     -0.05     +10.0                                   second-pass.rst
 base            be4166b    global route   -29.9     -1.9      -1.6    0                20,328 cells   second-pass.rst
 base            be4166b    detail route                               0          2,913                second-pass.rst
+base            be4166b    sign-off       -25.2     -0.38     -25.4              1+265                signoff-base.rst
+eco             9c9e6b4    ECO repair     +10.1     0         +15.0                                   eco.rst
+eco             9c9e6b4    detail route   stopped                                1,258                eco.rst
+base            d8d5dc9    global place   -237.2    -8.1      n/a     n/a        n/a   18,441 cells   third-pass.rst
+base            d8d5dc9    clock tree     -35.2     -1.18     +10.0                                   third-pass.rst
+base            d8d5dc9    global route   -45.8     -4.2              0                               third-pass.rst
 =============== ========== ============== ========= ========= ======= ========== ===== ============== ===================
 
 The area of a synthesis row is yosys's chip area with macros. The ``ntd`` row
@@ -30,7 +36,13 @@ gives the standard-cell area after the scan swap. The second ``base`` run
 area with taps from the stage's metrics; its clock-tree row is after the
 bounded repair, and its
 detail-route row the violations after the second of the router's passes. Hold, overflow and DRC
-count come with the clock tree and routing, which no run has reached yet.
+count come with the clock tree and routing. The sign-off row of ``base``
+gives sign-off's setup (SS) and hold (SS) slack and TNS, and its DRC count is
+the routing check's one fault and the drc check's 265 markers in the windows
+it sampled. The ECO rows give the ECO's own timer before routing and the
+violations after the router's second pass, where DRT-1231 stopped it. The third
+``base`` run (commit ``d8d5dc9``, a new synthesis) gives the standard-cell area
+at the floorplan, and stops after global routing.
 
 Sign-off runs on the RTL (``signoff run signoff/clic.toml``):
 
@@ -50,4 +62,7 @@ coverage, mutants            eb4ac2b    pass (CI run); mutants 29 of 30 and 19 o
                                         4969df2
 early, on the CI placement   eb4ac2b    partial: lock, placement, exceptions, constrained
                                         and sdc pass
+all checks, make signoff     3c91828    fail on base of be4166b: 22 pass; routing, drc and
+                                        clocks fail; rtl, slack, electrical open
+                                        (signoff-base.rst)
 ============================ ========== =================================================
