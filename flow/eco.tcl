@@ -2,8 +2,8 @@
 # what changed and unroute its nets.
 #
 # Reads CLIC_ECO_BASE/6_final.odb (the routed run) and sign-off's parasitics of that
-# run (CLIC_ECO_SPEF/SS.spef and FF.spef, for the slow and fast corners). Repairs
-# slew and capacitance, setup at the slow corner and hold at both, with the constraints
+# run (CLIC_ECO_SPEF/SS.spef and FF.spef, for the slow and fast corners). Splits clock
+# leaves that reach too far (flow/clock_leaves.tcl), then repairs slew and capacitance, setup at the slow corner and hold at both, with the constraints
 # of the flow (scan enable free, so that shift paths are timed too). Cells that were
 # there before stay locked while the new and resized ones are legalized; every net
 # whose pins changed or moved loses its wires. Writes 6_eco_placed.odb and .sdc of this
@@ -29,6 +29,20 @@ foreach file [list $base/6_final.odb $spef_dir/SS.spef $spef_dir/FF.spef] {
 read_db $base/6_final.odb
 set block [ord::get_db_block]
 remove_fillers
+
+# The placer's grid must exist before the resizer inserts buffers, or a single-load
+# insertion stops with a floating-point exception in the legalizer. On the routed,
+# legal database this moves nothing, which is checked.
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict get $places [$inst getName]] ne [$inst getLocation]} {
+    utl::error FLW 954 "eco: the legalizer moved [$inst getName] on the routed database"
+  }
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(CLIC_FLOW_DIR)/layer_rc.tcl
 source $::env(PLATFORM_DIR)/fastroute.tcl
@@ -89,6 +103,12 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 set_propagated_clock [all_clocks]
+
+# Clock leaves first, so that the repairs see their arrivals
+source $::env(CLIC_FLOW_DIR)/clock_leaves.tcl
+puts "eco: [clock_leaf_split 30 $::env(CTS_BUF_LIST)] clock leaf buffers"
+eco_report "after the clock leaves"
+
 repair_design -slew_margin 5 -cap_margin 5 -verbose
 eco_report "after repair_design"
 repair_timing -setup -setup_margin 10 -skip_buffer_removal -verbose

@@ -77,9 +77,44 @@ above, and stops with FLW-0953 on a pin that does not exist); a whole
 second attempt has not run. The hold margin is now 8 ps in place of 15, so
 that fewer nets change.
 
+Second run of the repairs
+=========================
+
+The second run adds the clock leaves (``flow/clock_leaves.tcl``) ahead of
+the repairs, a hold margin of 8 ps, and a save of the database before
+routing. Its first try crashed in the resizer's insertion of a buffer before
+a single load (a floating-point exception in ``dpl::Opendp::pointOffMacro``),
+and an earlier version that rewired the leaves in the database directly
+stopped the next repair with EST-0104. The script now runs the legalizer once
+on the routed database first (it moved nothing, which the script checks) and
+lets the resizer insert the buffers:
+
+.. code-block:: text
+
+   eco: 41 clock leaf buffers
+   eco: after the clock leaves
+   worst slack max -29.0536
+   worst slack min -33.5290
+   [INFO RSZ-0038] Inserted 65 buffers in 39 nets.
+   [INFO RSZ-0051] Resized 94 instances: 42 up, 0 up match, 0 down, 52 VT
+   [INFO RSZ-0046] Found 611 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 114 hold buffers.
+   eco: 852 cells added, 87 resized, 0 removed, 1855 nets to reroute
+   worst slack max 6.5501
+   worst slack min 8.0037
+   tns max 0.0000
+
+The leaf buffers make setup 3.9 ps and hold 8.1 ps worse, since they delay
+the far sinks, and the repairs take both back. With the smaller margin a
+fifth as many nets change as in the first run. The leaves were judged
+beforehand on placement estimates of the routed database at typical: 14
+register clock pins over 60 ps before (worst 104.1 ps, an SRAM clock pin, and
+74.1 ps at ``in_data0_q[22]``), none after (worst 57.3 ps). The 611 hold
+endpoints are those within the 8 ps margin.
+
 Not run yet
 ===========
 
-The ECO's detailed route to the end, the final report, the GDS and
-sign-off on run ``eco``. The clock-pin slew at typical (clocks check) is not
-in the ECO yet.
+The detailed route of the second run (``flow/eco_route.tcl``), the final
+report, the GDS and sign-off on run ``eco``. A retry after DRT-1231 has not
+run.
