@@ -575,7 +575,8 @@ from the synthesized netlist and prints it.
   local density of at most about 60%.
 * North band: the large macros, upright, pins facing shared channels. At the
   west, G0 over G1 (MY) face G2 (N) across a channel that holds the grid
-  store's port registers. Further east, A0 (MY) faces A1 (N) and A2 (MY) faces
+  store's port registers. G1 stands 2 um (one halo) below G0, because G0's
+  lowest pin is only 48 nm above its bottom edge. Further east, A0 (MY) faces A1 (N) and A2 (MY) faces
   A3 (N), each pair across a channel that holds its port registers and hold
   buffers. With fewer than four layers, the columns freed by the missing
   anchors take logic.
@@ -593,7 +594,9 @@ Power grid
 ==========
 
 Followpins on M1 and M2, a mesh on M8 and M9, and only the via stacks and
-short straps needed to join them and to reach the macros' M4 pins. Signals use
+short straps needed to join them and to reach the macros' M4 pins. A via stack
+from M5 to M8 has at most eight rows of cuts, so that its M6 pad (0.61 um) stays
+within the 0.64 um that the deck allows M6 across its direction. Signals use
 M1 to M7. The grid is fed by bumps: each rail on a 50 um pitch, the two rails
 offset by half a pitch, each bump a set of points on the M9 straps under a
 16 um pad.
