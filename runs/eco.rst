@@ -112,9 +112,19 @@ register clock pins over 60 ps before (worst 104.1 ps, an SRAM clock pin, and
 74.1 ps at ``in_data0_q[22]``), none after (worst 57.3 ps). The 611 hold
 endpoints are those within the 8 ps margin.
 
+The detailed route of the second run started from that database (no pin
+had to be unrouted) and was stopped after its first pass, because the
+session ended. It again used 44 to 45 GB:
+
+.. code-block:: text
+
+   eco_route: 0 more nets unrouted for pins without access
+   [INFO DRT-0199]   Number of violations = 4195.      (pass 0, 47 minutes)
+
 Not run yet
 ===========
 
-The detailed route of the second run (``flow/eco_route.tcl``), the final
-report, the GDS and sign-off on run ``eco``. A retry after DRT-1231 has not
-run.
+The detailed route of the second run past its first pass, the final report,
+the GDS and sign-off on run ``eco``. A retry after DRT-1231 has not run. The
+ECO has so far run on the routed database of the second pass only; the third
+pass will need it again once it is routed.
