@@ -25,6 +25,8 @@ base            be4166b    detail route                               0         
 base            be4166b    sign-off       -25.2     -0.38     -25.4              1+265                signoff-base.rst
 eco             9c9e6b4    ECO repair     +10.1     0         +15.0                                   eco.rst
 eco             9c9e6b4    detail route   stopped                                1,258                eco.rst
+eco             4607b8c    ECO repair     +6.6      0         +8.0                                    eco.rst
+eco             4607b8c    detail route   stopped                                4,195                eco.rst
 base            d8d5dc9    global place   -237.2    -8.1      n/a     n/a        n/a   18,441 cells   third-pass.rst
 base            d8d5dc9    clock tree     -35.2     -1.18     +10.0                                   third-pass.rst
 base            d8d5dc9    global route   -45.8     -4.2              0                               third-pass.rst
@@ -40,7 +42,9 @@ count come with the clock tree and routing. The sign-off row of ``base``
 gives sign-off's setup (SS) and hold (SS) slack and TNS, and its DRC count is
 the routing check's one fault and the drc check's 265 markers in the windows
 it sampled. The ECO rows give the ECO's own timer before routing and the
-violations after the router's second pass, where DRT-1231 stopped it. The third
+violations after the router's last finished pass: the second for the first
+run, where DRT-1231 stopped it, and the first for the second run, which was
+stopped at the end of the session. The third
 ``base`` run (commit ``d8d5dc9``, a new synthesis) gives the standard-cell area
 at the floorplan, and stops after global routing.
 
