@@ -33,24 +33,34 @@ include tb/netlist.mk
 early:
 	$(SIGNOFF) run signoff/clic.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
-# Whole sign-off: the flow to GDS and the hand-off views, the project's own checks on
-# the routed design, then every check of signoff in both modes. Each part runs even
-# when an earlier one fails, so that every check gives a verdict.
+# Whole sign-off: the flow to GDS with the ECO, the project's own checks on the routed
+# design beside every check of signoff in both modes, then the hand-off views, which
+# take sign-off's own extraction when it has written every corner. Each part runs
+# even when an earlier one fails, so that every check gives a verdict.
 FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
 OWN_CHECKS = check-final scan-sim xcheck-sim
+OWN_LOG = build/signoff/own_checks.log
+SIGNOFF_SPEF = build/signoff/clic/parasitics
 
 check-final: flow-eco
 	$(PYTHON) scripts/cell_list.py check $(FINAL_NETLIST) > $(FLOW_REPORTS)/cell_list_final.txt; \
 		status=$$?; cat $(FLOW_REPORTS)/cell_list_final.txt; exit $$status
 	$(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=6_check_floorplan CLIC_CHECK_ODB=$(ECO_RESULTS)/6_final.odb
 
-signoff: views
-	@status=0; \
-	for check in $(OWN_CHECKS); do \
+signoff: flow-eco
+	@mkdir -p $(dir $(OWN_LOG)); status=0; \
+	{ own=0; for check in $(OWN_CHECKS); do \
 		echo "== signoff: $$check"; \
-		$(MAKE) --no-print-directory $$check NETLIST=$(FINAL_NETLIST) || { echo "signoff: $$check failed"; status=1; }; \
-	done; \
+		$(MAKE) --no-print-directory $$check NETLIST=$(FINAL_NETLIST) || { echo "signoff: $$check failed"; own=1; }; \
+	done; exit $$own; } > $(OWN_LOG) 2>&1 & own=$$!; \
 	$(SIGNOFF) run signoff/clic.toml -j $(SIGNOFF_CORES) --out build/signoff/clic --record || status=1; \
+	wait $$own || status=1; \
+	cat $(OWN_LOG); \
+	views=; \
+	if test -s $(SIGNOFF_SPEF)/SS.spef && test -s $(SIGNOFF_SPEF)/FF.spef && test -s $(SIGNOFF_SPEF)/TT.spef; then \
+		views="VIEWS_SPEF_DIR=$(abspath $(SIGNOFF_SPEF))"; fi; \
+	echo "== signoff: views $$views"; \
+	$(MAKE) --no-print-directory views $$views || { echo "signoff: views failed"; status=1; }; \
 	exit $$status
 
 # Scan shift and reset simulations of the placed netlist, and of bad inputs

@@ -56,11 +56,18 @@ $(VIEWS)/clic.v: $(VIEWS_DATABASE)
 	mkdir -p $(VIEWS)
 	cp $(ECO_RESULTS)/6_final.v $@
 
-# Sign-off's own extraction of the final database, one SPEF a corner
+# Sign-off's own extraction of the final database, one SPEF a corner. VIEWS_SPEF_DIR
+# names the folder of a whole sign-off run's extraction of the same database, which
+# make signoff passes; without it the views run that extraction themselves.
+VIEWS_SPEF_DIR ?=
+ifeq ($(VIEWS_SPEF_DIR),)
 VIEWS_EXTRACTION = $(VIEWS_WORK)/extraction/parasitics
 
 $(VIEWS_EXTRACTION)/SS.spef $(VIEWS_EXTRACTION)/FF.spef $(VIEWS_EXTRACTION)/TT.spef &: $(VIEWS_DATABASE)
 	$(SIGNOFF) run signoff/clic.toml -D variant=$(ECO_VARIANT) --only parasitics -j 1 --out $(VIEWS_WORK)/extraction
+else
+VIEWS_EXTRACTION = $(VIEWS_SPEF_DIR)
+endif
 
 $(VIEWS)/clic_%.spef: $(VIEWS_EXTRACTION)/%.spef
 	mkdir -p $(VIEWS)

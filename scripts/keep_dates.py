@@ -31,7 +31,11 @@ def main():
         else:
             known[name] = [digest, os.stat(path).st_mtime]
     record.parent.mkdir(parents=True, exist_ok=True)
-    record.write_text(json.dumps(known, indent=0, sort_keys=True))
+    # Written aside and moved into place, so that a make started beside this one
+    # never reads half a record
+    partial = record.with_name(f"{record.name}.{os.getpid()}")
+    partial.write_text(json.dumps(known, indent=0, sort_keys=True))
+    os.replace(partial, record)
     print(f"keep_dates: {restored} unchanged files dated back to their last build", file=sys.stderr)
     return 0
 

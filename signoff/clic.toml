@@ -69,8 +69,8 @@ reason = "held from the request until the acknowledge returns, and captured only
 
 # Bumps: each rail every 50 um, the two rails half a pitch apart, each bump the points
 # on its M9 straps under a 16 um pad. Written by flow/bumps.tcl (make bumps) from the
-# floorplan of the frozen outline (die 190.94 x 305.64 um, run p4); run it again
-# whenever the power grid moves.
+# floorplan of the frozen outline (die 190.94 x 305.64 um) with 2.0 um M9 straps. Run
+# it again whenever the power grid moves.
 [power]
 mode = "func"
 sources.VDD = [
