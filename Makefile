@@ -9,7 +9,7 @@ export TMPDIR ?= /tmp
 # so that a new checkout reruns only the stages whose inputs changed
 KEEP_DATES := $(shell $(PYTHON) scripts/keep_dates.py build/dates.json)
 
-.PHONY: all cases model-test bench bench-mutants early ci check-final signoff placed-sims
+.PHONY: all cases model-test bench bench-mutants mutant-proofs early ci check-final signoff placed-sims
 
 all: place
 
@@ -23,6 +23,10 @@ cases:
 # Bench, design and lock checks on the RTL
 bench:
 	$(SIGNOFF) run signoff/clic.toml --only lock,design,bench --out build/signoff/bench
+
+# Equivalence proofs of surviving mutants, each with a bad input that must fail
+mutant-proofs:
+	$(PYTHON) scripts/mutant_proofs.py --out build/mutants
 
 include flow/flow.mk
 include flow/views.mk
@@ -68,7 +72,7 @@ placed-sims:
 	$(MAKE) --no-print-directory scan-sim scan-sim-bad xcheck-sim xcheck-sim-bad NETLIST=$(FLOW_RESULTS)/3_9_place.v
 
 # Continuous integration: the README's test command
-CI_STEPS = model-test check-cell-list-bad bench-mutants place early placed-sims
+CI_STEPS = model-test check-cell-list-bad bench-mutants mutant-proofs place early placed-sims
 
 bench-mutants:
 	$(SIGNOFF) run signoff/clic.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci

@@ -673,20 +673,32 @@ in the channels.
 Power grid
 ==========
 
-Followpins on M1 and M2, a mesh on M8 and M9, and only the via stacks and
-short straps needed to join them and to reach the macros' M4 pins. A via stack
-from M5 to M8 has at most eight rows of cuts, so that its M6 pad (0.61 um) stays
-within the 0.64 um that the deck allows M6 across its direction. Signals use
-M1 to M7. The grid is fed by bumps: each rail on a 50 um pitch, the two rails
-offset by half a pitch, each bump a set of points on the M9 straps under a
-16 um pad.
+The grid has followpins on M1 and M2, a mesh of 2.0 um straps on M8 and M9
+(9.6 um pitch for each rail, the layers' maximum width), and only the via
+stacks and short straps needed to join them and to reach the macros' M4 pins.
+In the core, a 0.12 um M5 strap under each M9 strap picks up the rails. Over
+the macros, M5 straps of 0.216 um cross the M4 supply pins every 4.8 um, and
+every 1.2 um over the delay line register file, whose 1.5 mW would otherwise
+run along its 0.096 um pins. Signals use M1 to M7.
 
-The static drop must stay within 2% of the supply on each rail: 14 mV at the
-typical corner's 0.7 V. At about 30 mW of macro power (4 × 5 + 3 × 3 + 1.5 mW)
-and a similar amount of logic power on about 0.05 mm², a 50 um bump pitch
-gives each bump about 3 mW, which the M9 and M8 mesh carries with a few mV of
-drop. Flat timing across a hierarchy does not apply, because ``clic`` is one
-flat level.
+The via stacks from M5 to M8 are shaped by the deck. A stack has at most eight
+rows of cuts, so that its M6 pad (0.61 um) stays within the 0.64 um that M6
+allows across its direction. The macro stacks have two columns 0.12 um apart,
+which gives a 0.152 um M7 pad, because three columns gave 0.192 um, an even
+multiple of M7's minimum width (M7.W.3). The core stacks have one column.
+
+The grid is fed by bumps: each rail on a 50 um pitch, the two rails offset by
+half a pitch, each bump a set of points on the M9 straps under a 16 um pad.
+``flow/bumps.tcl`` (``make bumps``) writes the points from the floorplan into
+``signoff/clic.toml``. The static drop must stay within 2% of the supply on
+each rail: 14 mV at the typical corner's 0.7 V. At about 30 mW of macro power
+(4 × 5 + 3 × 3 + 1.5 mW) and a similar amount of logic power on about
+0.06 mm², a 50 um bump pitch gives each bump about 3 mW. The drop is largest
+where the power is densest and furthest from a bump: at the register file
+(four times the block's mean power density) and along the north edge, 40 um
+above the last row of VDD bumps. ``runs/power-grid.rst`` compares the grids
+that were tried. Flat timing across a hierarchy does not apply, because
+``clic`` is one flat level.
 
 RTL freeze
 ==========

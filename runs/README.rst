@@ -30,7 +30,7 @@ eco             4607b8c    detail route   stopped                               
 base            d8d5dc9    global place   -237.2    -8.1      n/a     n/a        n/a   18,441 cells   third-pass.rst
 base            d8d5dc9    clock tree     -35.2     -1.18     +10.0                                   third-pass.rst
 base            d8d5dc9    global route   -45.8     -4.2              0                               third-pass.rst
-t1 to t4        74bf3ba    clock tree     trials                                                 clock-tree.rst
+t1 to t4        74bf3ba    clock tree     trials                                                      clock-tree.rst
 p4              74bf3ba    placement      -210.7    -6.5      n/a     n/a        n/a                  clock-tree.rst
 p4              74bf3ba    clock tree     +10.3     0         +8.0                                    clock-tree.rst
 p4              74bf3ba    global route   +10.0     0         +8.0    0                               clock-tree.rst
@@ -91,6 +91,9 @@ lock, design, bench          bff97d9    pass, twelve runs, the lanes run with th
                                         probe
 coverage, mutants            bff97d9    pass; lines 98.0%, branches 96.5%; mutants 29 of 30
                                         and 18 of 20 (survivors 17, 95, 109)
+lock, design, bench,         a219b2d    pass; mutants 29 of 30 and 18 of 20, and the
+mutants                                 survivors 17, 95 and 109 change no output
+                                        (mutants.rst)
 routing, drc, ir, clocks,     730856d    on p5 routed, no ECO: routing and clocks pass; drc 12
 slack, electrical (--only)              M7.W.3; ir VSS 2.17%; hold -12.9 ps at FF (33
                                         endpoints); slew 26 pins (burn-down.rst)

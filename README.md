@@ -27,7 +27,7 @@ fix for sweeps cut short by TLAST (`bff97d9`), made for the bench run that faile
 | bench against the reference model | bit-exact | twelve of twelve runs pass | `make bench` | 4969df2 |
 | gate-level bench on the synthesized and routed netlists | every run from three random starts and all ones | 24 of 24 items pass (signoff `gatesim`, both halves) | base (runs/second-pass.rst) | be4166b |
 | coverage | 90% of lines and branches | 98.0% of lines, 96.5% of branches | signoff `coverage` | 80eb476 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; survivors 17, 95 and 109 have no test that kills them yet, open | signoff `mutants` | bff97d9 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; the survivors 17, 95 and 109 change no output, so no bench case can catch them: 95 and 109 proved equivalent (`make mutant-proofs`), 17 by argument only (runs/mutants.rst) | signoff `mutants`, `make mutant-proofs` | a219b2d (RTL of bff97d9) |
 | synthesized size | about 50,000 cells | 132,112 at two layers on the RTL with the cut-sweep fix (size check's ceiling 150,000), open | p5 (runs/README.rst) | bff97d9 |
 | approved cells, SLVT share | 0 outside, at most 25% | 0 outside; SLVT 23.0% at synthesis, 21.8% routed (139,924 cells) | p5 (runs/burn-down.rst) | 82197b3 |
 | outline | frozen die, 58,300 to 58,420 um2 | 190.94 x 305.64 um (58,359 um2, 1.6007), fixed in the flow; starting utilization 53.02% on the frozen RTL, 52.91% on the RTL with the cut-sweep fix | CI run, p5 | eb4ac2b, 74bf3ba |
@@ -50,7 +50,7 @@ typical-only views and are estimates. The layout picture is the routed run `base
 ## Use
 
 The tools come with the machine: OpenROAD-flow-scripts in `$FLOW_HOME`,
-Yosys with `read_slang`, Verilator, Icarus Verilog, OpenROAD, KLayout, and the
+Yosys with `read_slang`, SymbiYosys with Yices, Verilator, Icarus Verilog, OpenROAD, KLayout, and the
 `signoff` command, which is the project's sign-off. Python 3.11 needs numpy
 and pytest. Detailed routing preloads jemalloc (Debian's `libjemalloc2`), without
 which the router's memory grows past the machine's (runs/README.rst, router memory).
@@ -58,9 +58,10 @@ which the router's memory grows past the machine's (runs/README.rst, router memo
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs the Python packages, then `make ci` |
-| `make ci` | model tests, the cell-list check on a bad netlist, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks (unconstrained endpoints, unmatched constraints, macros, supplies, floorplan and scan targets, the cell list), `signoff run --early` on the placed database, and the scan shift and reset simulations of the placed netlist with their bad inputs |
+| `make ci` | model tests, the cell-list check on a bad netlist, `signoff run --only lock,design,bench,mutants,coverage`, the mutant proofs, the flow through global placement with its checks (unconstrained endpoints, unmatched constraints, macros, supplies, floorplan and scan targets, the cell list), `signoff run --early` on the placed database, and the scan shift and reset simulations of the placed netlist with their bad inputs |
 | `make bench` | the bench on the RTL through `signoff` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
+| `make mutant-proofs` | proves surviving mutants 95 and 109 equivalent to the RTL (sby, k-induction) and shows the proofs failing on two mutants that do change the block |
 | `make place` | synthesis, floorplan, power grid, scan and global placement |
 | `make flow-final` | the rest of the flow: repair, clock tree, routing, fill and the routed database (run `base`) |
 | `make flow-eco` | the closing ECO on the routed database (run `eco`, `flow/eco.tcl`): slew, setup and hold repair against sign-off's extraction, incremental routing, the final report and the GDS |
