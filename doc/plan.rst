@@ -577,20 +577,20 @@ The budget is for ``clk`` at SS with the late derate. The path from the pin to
 a register is the trunk, four H-tree levels, a cluster buffer and a leaf
 driver.
 
-============================= ========== =======================================
-stage                         budget     basis
-============================= ========== =======================================
-trunk, pin to root buffer     120 ps     about 160 um, repair buffers on M5
-H-tree, four levels           190 ps     BUFx12 or BUFx16f, 20 to 45 um segments
-cluster buffer                 45 ps     BUFx12, 12 leaf drivers within 20 um
-leaf driver                    25-60 ps  ICG or buffer, 1 to 24 sinks within 25 um
+============================= ========================= =========================================
+stage                         budget                    basis
+============================= ========================= =========================================
+trunk, pin to root buffer     120 ps                    about 160 um, repair buffers on M5
+H-tree, four levels           190 ps                    BUFx12 or BUFx16f, 20 to 45 um segments
+cluster buffer                45 ps                     BUFx12, 12 leaf drivers within 20 um
+leaf driver                   25-60 ps                  ICG or buffer, 1 to 24 sinks within 25 um
 insertion                     at most 480 ps
 skew, all registers           at most 100 ps
 skew, within a leaf group     at most 15 ps
 macro clock pins              40 ps early to 20 ps late against the register mean
-clock-pin slew                at most 60 ps at TT, every pin
-hold buffers                  at most 3,500, for the macro inputs and the ports
-============================= ========== =======================================
+clock-pin slew                at most 60 ps             at TT, every pin
+hold buffers                  at most 3,500             for the macro inputs and the ports
+============================= ========================= =========================================
 
 The macros are clocked a little early on purpose: their inputs need about
 55 ps of hold, and their read paths gain what the input side loses.
