@@ -32,14 +32,14 @@ run     change                                            insertion    skew    g
 p3      stock tree, BUFx12 only                           581-772      191     98-328      1,818, 85, 1,248
 t1      nested gates on the root clock with an AND of     498-653      155     97-160      2,087, 22, 515
         both enables, gates cloned to 24 sinks
-t2      + clk pin at the top's middle, ICGx4, nothing     375-583      208     31-105      550, 0, 81
+t2      \+ clk pin at the top's middle, ICGx4, nothing    375-583      208     31-105      550, 0, 81
         built below a gate
-t3      + a leaf buffer for each group of free registers  385-509      125     27-60       129, 0, 100
+t3      \+ a leaf buffer for each group of free registers 385-509      125     27-60       129, 0, 100
         (24 sinks within 25 um), the tree ends at the
         leaf drivers
-t4      + leaf drivers sized to their group, BUFx12       357-487      130     20-58       198, 0, 142
+t4      \+ leaf drivers sized to their group, BUFx12      357-487      130     20-58       198, 0, 142
         cluster buffers of 12 within 20 um
-p4      + a driver per macro from placement on, clk pin   382-484      102     20-60       198, 0, 148
+p4      \+ a driver per macro from placement on, clk pin  382-484      102     20-60       198, 0, 148
         over the A0-A1 channel, frozen outline
 ======= ================================================= ============ ======= =========== ======================
 

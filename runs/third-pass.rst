@@ -1,6 +1,6 @@
-=========================================
+==========================================
 Third pass: new synthesis, to global route
-=========================================
+==========================================
 
 Run ``base`` of commit ``d8d5dc9`` takes the frozen RTL through the flow with
 the three fixes that the sign-off run of the second pass asked for
