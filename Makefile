@@ -49,7 +49,8 @@ SIGNOFF_SPEF = build/signoff/clic/parasitics
 check-final: flow-eco
 	$(PYTHON) scripts/cell_list.py check $(FINAL_NETLIST) > $(FLOW_REPORTS)/cell_list_final.txt; \
 		status=$$?; cat $(FLOW_REPORTS)/cell_list_final.txt; exit $$status
-	$(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=6_check_floorplan CLIC_CHECK_ODB=$(ECO_RESULTS)/6_final.odb
+	$(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=6_check_floorplan CLIC_CHECK_ODB=$(ECO_RESULTS)/6_final.odb \
+		CLIC_CHECK_FLOORPLAN=$(FLOW_RESULTS)/2_1_floorplan.odb
 
 signoff: flow-eco
 	@mkdir -p $(dir $(OWN_LOG)); status=0; \

@@ -1,7 +1,12 @@
 # Floorplan and scan targets on the placed database, against the flow's settings
 
 set placed $::env(CLIC_CHECK_ODB)
-set floorplan [file join [file dirname $placed] 2_1_floorplan.odb]
+# The closing ECO's run has no floorplan of its own: it names the routed run's
+if {[info exists ::env(CLIC_CHECK_FLOORPLAN)]} {
+  set floorplan $::env(CLIC_CHECK_FLOORPLAN)
+} else {
+  set floorplan [file join [file dirname $placed] 2_1_floorplan.odb]
+}
 foreach path [list $placed $floorplan] {
   if {![file exists $path]} {
     puts "CHECK FLOORPLAN FAIL: missing $path"
