@@ -96,21 +96,25 @@ covers it. Bench runs are described in ``tests/cases/README.rst``.
      - serious
      - The logic region is sized by area for about 60% local density, and
        columns freed by missing anchors take logic.
-     - placement run at the chosen ``NUM_LAYERS`` (``runs/``), floorplan
-       check ``scripts/check_floorplan.py``
+     - release run (``runs/release.rst``): the south band is 46.7% full at
+       placement; the floorplan check (``scripts/check_floorplan.tcl``) passes
+       in CI and on the final database
    * - 11
      - Shift-mode hold of clock-gated flops was never repaired, because the
        flow held ``scan_en`` at 1.
      - serious
      - The flow's shift constraints hold only ``test_mode``. Sign-off holds
        both.
-     - sign-off hold slack in shift at the fast corner
+     - sign-off's ``slack`` check in shift at FF, release run
+       (``runs/release.rst``): shift hold misses only at the four ``xch``
+       input ports that also miss in the functional mode (-7.5 ps)
    * - 12
      - Hold buffers at the macro inputs were not budgeted.
      - minor
      - About 3,500 buffers counted in the size estimate, placed in the
        channels.
-     - cell count after hold repair in the run record
+     - the clock report of the release run's final database: 3,957 hold
+       buffers, over the 3,500 counted (``runs/release.rst``)
    * - 13
      - The DMRS sequence was counted from the subband's edge, and one
        ``c_init`` could not serve two runs with different n\ :sub:`SCID`.

@@ -2,9 +2,10 @@
 Integration notes
 =====================
 
-``clic`` is one flat hard macro, one instance per 100 MHz carrier. It sits
-between the uplink stream switch and the uplink equalizer, and its register
-node is one hop of the SoC's register ring.
+``clic`` is one flat hard macro. The SoC has four instances, one for each
+100 MHz subband-full-duplex carrier. Each sits between the uplink stream
+switch and the uplink equalizer of its carrier, and its register node is one
+hop of the SoC's register ring.
 
 Connections
 ===========
@@ -19,7 +20,10 @@ Connections
   subband's ``start_crb``.
 * The uplink subband must start on a multiple of four CRBs of the carrier grid,
   so that the neighbor's precoding bundles line up with the subband's first
-  PRB.
+  PRB. The block cannot check this rule, and a subband that breaks it is
+  cancelled with bundles that straddle two precoders.
+* Both received lanes must carry their beats in the same cycles, and TUSER
+  must stay constant within a sweep (``doc/interface.rst``, Received lanes).
 * The ring enters on ``ring_in_*`` and leaves on ``ring_out_*`` two
   ``ring_clk`` cycles later. The node counts down the hop count, so its
   address is its position in the chain.
@@ -30,10 +34,19 @@ Clocks and resets
 =================
 
 ``clk`` runs at 1.0 GHz and ``ring_clk`` at 100 MHz, asynchronous to each
-other. Both resets are asynchronous inputs, synchronized inside, with the
-minimum lengths of ``doc/plan.rst`` (16 ``clk`` cycles and 8 ``ring_clk``
-cycles, with the clocks running). Resetting only the core keeps the ring's
-registers, and the core takes them again by itself.
+other. In scan shift both run at 100 MHz. Both resets are asynchronous,
+active-low inputs, synchronized inside by two flops each.
+
+============== ============ ==================================================
+reset          clock        minimum length
+============== ============ ==================================================
+``rst_n``      ``clk``      16 ``clk`` cycles with ``clk`` running
+``ring_rst_n`` ``ring_clk`` 8 ``ring_clk`` cycles with ``ring_clk`` running
+============== ============ ==================================================
+
+Resetting only the core keeps the ring's registers, and the core takes them
+again by itself. TREADY is low during a core reset and for at most four
+cycles after it.
 
 Timing budgets
 ==============
@@ -54,6 +67,30 @@ other ports                  45% of period  45% of period
 Each port is driven by a BUFx2 and loaded with 5 fF in the block's
 constraints.
 
+Scan
+====
+
+The block has eight scan chains of SDFH flops, stitched by location after
+placement. Chains 0 to 6 hold the ``clk`` flops and chain 7 the ``ring_clk``
+flops, because no lockup latch is on the approved cell list.
+
+===== ============ ======= ================
+chain clock        flops   polarity
+===== ============ ======= ================
+0-6   ``clk``      2,182   direct
+7     ``ring_clk`` 229     inverted
+===== ============ ======= ================
+
+Each chain enters on ``scan_in[k]`` and leaves on ``scan_out[k]``. The
+synchronizers' first stages (``u_core_reset_sync.stage1_q``,
+``u_ring_reset_sync.stage1_q``) are on no chain. Shift runs at 10 ns on both
+clocks with ``scan_en`` and ``test_mode`` at 1. ``scan_en`` also drives the
+test enable of every clock gate, so every flop shifts. ``test_mode`` holds both
+synchronized resets inactive, so capture controls every flop, and it must
+stay at 1 through capture. In functional mode both are 0 and static. The
+block's constraints time shift at 10 ns with every port budget at 45% of the
+period.
+
 Pin order
 =========
 
@@ -62,7 +99,7 @@ uplink stream switch's port order from west to east: exchange, lane 0 in,
 lane 0 out, lane 1 in, lane 1 out. Within each interface the pins run TVALID,
 TREADY, the TDATA bits LSB first, the TUSER bits LSB first, then TLAST. The
 other 56 pins (clocks, resets, ring and test ports) are on the north edge, also
-on M5. This is the south edge of run base of be4166b, measured from the die's
+on M5. This is the south edge of the release run, measured from the die's
 west edge:
 
 ========= ==== ================= ================ ========== ========
@@ -75,16 +112,51 @@ interface pins first pin         last pin         from (um)  to (um)
 ``cx1``   51   ``cx1_tvalid``    ``cx1_tlast``    150.588    184.188
 ========= ==== ================= ================ ========== ========
 
-On the north edge of that run, ``clk`` is at 187.308 um and the other 55 pins
-lie between 21.9 and 167.1 um in the order that the pin placer chose.
-``doc/pins.rst`` lists every pin with its direction, edge, position along the
+On the north edge, ``clk`` is at 115.98 um, over the channel between the
+anchor SRAMs, and the other 55 pins lie between 21.8 and 159.8 um in the order
+that the pin placer chose. ``doc/pins.rst`` lists every pin with its direction, edge, position along the
 edge, layer and coordinates. It is generated from the final database by
 ``scripts/pin_order.tcl`` (``make pin-order``) and must be generated again
 whenever the pins move.
 
-VDD and VSS are pins on the supply straps: every M9 strap (vertical, 1.6 um
+Power
+=====
+
+VDD and VSS are pins on the supply straps: every M9 strap (vertical, 2.0 um
 wide, 9.6 um pitch for each net) and, in the LEF, every M8 strap (horizontal,
 same width and pitch). The top's grid joins the block on these straps.
+
+The block expects the bump pattern of ``doc/plan.rst``: each rail on a 50 um
+pitch, the two rails offset by half a pitch, each bump a 16 um pad over the M9
+straps. Measured from the die's south-west corner, the VDD bumps are centred
+at (12.5 + 50 i, 12.5 + 50 j) um and the VSS bumps at (37.5 + 50 i,
+37.5 + 50 j) um, 24 of each. Sign-off feeds the grid at the points of the M9
+straps under each pad (``signoff/clic.toml``, ``[power]``), with these macro
+powers added to the Liberty power of the netlist:
+
+==================== ========= ==========
+macro                instances power each
+==================== ========= ==========
+fakeram7_2048x39     2         5.0 mW
+fakeram_256x128      3         3.0 mW
+fakeregfile_64x64    1         1.5 mW
+==================== ========= ==========
+
+On the released layout, sign-off's static analysis at TT gives these drops,
+with the grid fed only at the bump points. They are estimates, because the
+SRAM views carry no power of their own and the macro powers above stand in.
+
+====== ================== ======== =================================================
+rail   worst drop         limit    worst node
+====== ================== ======== =================================================
+VDD    12.1 mV (1.73%)    14 mV    north edge, a macro clock driver at (133.27, 301.59) um,
+                                   40 um above the last row of VDD bumps
+VSS    8.4 mV (1.19%)     14 mV    the delay line register file, (117.99, 59.18) um
+====== ================== ======== =================================================
+
+The drop of the top's grid adds to these. With the requirements' 2% for the
+whole path, the SoC's grid may drop at most 0.27% on VDD and 0.81% on VSS up
+to the bumps, or the top must feed the north edge more closely.
 
 Hand-off views
 ==============
@@ -131,19 +203,15 @@ command                      what it does
 Parasitics
 ----------
 
-Each corner's SPEF is sign-off's own extraction of the final database, which
-``make views`` runs as ``signoff run --only parasitics`` into the views' work
-folder (``build/flow/views/eco_work/extraction/``). This is the extraction
-that sign-off times, and the same run checks at each corner that every loaded
-net is annotated, so a SPEF that does not cover the layout fails the target.
-``build/signoff/clic/parasitics/`` cannot serve, because ``make signoff``
-builds the views before its sign-off run writes that folder. ASAP7 has one set
-of extraction rules, so the three files hold the same parasitics under the
-names that a top-level flow expects. On run base of be4166b they were
-identical to each other and, apart from the ``*DATE`` line, to the flow's own
-``6_final.spef``. The extraction and its three annotation checks took about
-30 minutes there, and a whole ``make views-only`` from an empty folder 42
-minutes.
+Each corner's SPEF is sign-off's own extraction of the final database. ``make
+signoff`` builds the views after its sign-off run and passes that run's
+extraction (``build/signoff/clic/parasitics/``) to them, so the views carry
+exactly the parasitics that were signed off. ``make views`` on its own runs the
+same extraction as ``signoff run --only parasitics`` into the views' work
+folder (``build/flow/views/eco_work/extraction/``), which also checks at each
+corner that every loaded net is annotated. ASAP7 has one set of extraction
+rules, so the three files hold the same parasitics under the names that a
+top-level flow expects.
 
 Timing models and constraints
 -----------------------------
@@ -156,21 +224,21 @@ would count the clock port's driver into every arc, and at the top that delay
 belongs to the top's own clock network. ``write_timing_model`` gives VDD and
 VSS as plain inputs, so ``flow/views.tcl`` makes them ``pg_pin`` groups with a
 ``voltage_map`` at the corner's voltage. The models carry the clock insertion
-delay as minimum and maximum clock tree path arcs. On run base of be4166b they
-give 416 and 586 ps for the rising edge of ``clk`` at SS and 255 and 370 ps at
-FF, and 115 and 146 ps for ``ring_clk`` at SS and 76 and 89 ps at FF.
+delay as minimum and maximum clock tree path arcs. In the release run's views
+they give 252 and 338 ps for the rising edge of ``clk`` at SS and 163 and
+226 ps at FF, and 144 and 164 ps for ``ring_clk`` at SS and 95 and 107 ps at FF.
 
 The SDC of each mode is written after ``constraints/clic.sdc`` has been read
 with ``CLIC_MODE`` set to ``func`` or ``shift`` and ``CLIC_SCAN_EN=held``, on
 the routed netlist with the SS parasitics. It is in ps and fF, like the ASAP7
 libraries, and keeps the BUFx2 drivers and 5 fF loads. The budgets count from
 the clock pin of the register nearest the mean clock arrival
-(``-reference_pin``), as sign-off does. On run base of be4166b at SS that is
-``in_data0_q[29]$_DFFE_PP_/CLK`` for ``clk`` and
-``u_ring_node.in_data_q[1]$_DFF_P_/CLK`` for ``ring_clk`` in the functional
-mode. Read at FF, the same constraints chose
-``u_grid_store.u_parser.tail_q[19]$_DFFE_PP_/CLK`` for ``clk``, as sign-off
-also picks the register again at each corner. The SDCs name internal pins, so they serve the flat netlist, not
+(``-reference_pin``), as sign-off does. In the release run at SS that is
+``u_output_side.g_lane[0].g_layer[0].u_interpolator.product_q[26]$_DFFE_PP_/CLK``
+for ``clk`` and ``u_ring_node.committed_threshold_q[1]$_SDFFE_PP0P_/CLK`` for
+``ring_clk`` in the functional mode. Read at FF, the same constraints chose
+``u_grid_store.u_alloc.c_init_q[10][5]$_DFFE_PP_/CLK`` for ``clk``, the
+register that sign-off picks at FF too. The SDCs name internal pins, so they serve the flat netlist, not
 the models.
 
 The check
@@ -184,9 +252,9 @@ It fails when the LEF, the three models, the three SPEFs and the netlist
 disagree on the set of pins or on their directions, bus bits expanded, when
 an SDC leaves a port other than the two clocks without an input or output
 delay, and when VDD or VSS lacks LEF shapes on M8 or M9. Each difference is
-printed with the pin and the file. On run base of be4166b it printed::
+printed with the pin and the file. On the release run it printed::
 
-  check-views: 12 views in .../base_be4166b, none missing or empty
+  check-views: 12 views in .../views/eco, none missing or empty
   check-views: 321 pins (191 inputs, 130 outputs) agree in clic.v, clic.lef, clic_SS.lib,
     clic_SS.spef, clic_FF.lib, clic_FF.spef, clic_TT.lib, clic_TT.spef
   check-views: clic_func.sdc, clic_shift.sdc delay every port but the clocks
@@ -203,31 +271,30 @@ shift SDC. The check failed on each, for example::
   check-views FAIL: clic_FF.lib: pin xch_tready is input, output in clic.v
   check-views FAIL: 1 problem in .../bad/liberty_direction
 
-The views of run base of be4166b had these sizes:
+The views of the release run have these sizes:
 
 ======================================== ============
 file                                     bytes
 ======================================== ============
-``clic.gds``                             180,203,310
-``clic.lef``                             53,847
-``clic.v``                               18,058,201
-``clic_SS.lib``                          252,898
-``clic_FF.lib``                          252,342
-``clic_TT.lib``                          252,523
-``clic_SS.spef``, ``_FF``, ``_TT``       219,906,065 each
-``clic_func.sdc``                        133,543
-``clic_shift.sdc``                       140,675
-``clic_pins.rst``                        25,308
+``clic.gds``                             176,622,530
+``clic.lef``                             53,848
+``clic.v``                               17,381,627
+``clic_SS.lib``                          252,910
+``clic_FF.lib``                          252,358
+``clic_TT.lib``                          252,601
+``clic_SS.spef``, ``_FF``, ``_TT``       214,460,398 each
+``clic_func.sdc``                        162,371
+``clic_shift.sdc``                       140,018
+``clic_pins.rst``                        25,182
 ======================================== ============
 
 Timing models against the block
 ===============================
 
 The tables compare the models with the block's own timing at the same corner,
-at a few named ports. All figures are in ps and come from one ``make
-views-only`` on run base of be4166b, which is not signed off: its sign-off
-failed on routing, DRC and clock-pin slew and left setup and hold open
-(``runs/signoff-base.rst``). They describe that layout, not the closing ECO.
+at a few named ports. All figures are in ps and come from the views of the release run
+(``runs/release.rst``), which is not signed off: its hold misses at FF at
+four ``xch_tdata`` bits, by up to 7.5 ps.
 
 For an input, the model's setup and hold are the constraints of its arc to
 ``clk`` or ``ring_clk`` (the larger of rise and fall). The block's figure is
@@ -239,12 +306,12 @@ The slacks are the block's own against the budgets above.
 =================== ====== ============ ============ =========== =========== =========== ==========
 port                corner setup, model setup, block hold, model hold, block setup slack hold slack
 =================== ====== ============ ============ =========== =========== =========== ==========
-``rx0_tdata[0]``    SS     -313.9       -283.2       358.3       400.3       243.2       81.3
-``xch_tdata[0]``    SS     -365.8       -303.4       449.8       455.8       213.4       25.7
-``ring_in_data[0]`` SS     -39.0        -67.9        82.2        135.4       5851.0      18.8
-``rx0_tdata[0]``    FF     -221.0       -202.0       250.5       273.4       378.9       20.7
-``xch_tdata[0]``    FF     -247.4       -218.4       292.9       302.6       345.3       -8.5
-``ring_in_data[0]`` FF     -34.9        -42.5        57.2        77.8        5907.0      5.6
+``rx0_tdata[0]``    SS     -139.8       -119.0       185.2       211.1       312.5       58.6
+``xch_tdata[0]``    SS     -109.6       -58.3        200.2       208.7       202.3       61.0
+``ring_in_data[0]`` SS     17.5         21.6         32.7        62.3        5764.0      90.0
+``rx0_tdata[0]``    FF     -112.0       -99.9        141.5       156.1       408.5       15.4
+``xch_tdata[0]``    FF     -99.1        -76.4        142.1       150.8       335.0       20.7
+``ring_in_data[0]`` FF     0.3          4.3          23.0        38.1        5848.0      55.1
 =================== ====== ============ ============ =========== =========== =========== ==========
 
 For an output, the model's clock-to-output is its arc at the constraints'
@@ -254,42 +321,37 @@ lane 0 stream ``cx0`` has outputs only, so two of its outputs are shown.
 ==================== ====== ====================== =========== ============ =========== ==========
 port                 corner clock to output, model block, late block, early setup slack hold slack
 ==================== ====== ====================== =========== ============ =========== ==========
-``rx0_tready``       SS     801.4                  843.8       727.9        236.2       230.4
-``cx0_tdata[0]``     SS     796.2                  837.5       719.7        242.5       222.2
-``cx0_tlast``        SS     691.6                  745.3       643.8        334.7       146.3
-``xch_tready``       SS     779.0                  820.5       709.8        209.5       212.3
-``ring_out_data[0]`` SS     335.5                  387.9       331.8        5769.0      161.7
-``rx0_tready``       FF     473.9                  498.2       433.4        365.0       123.3
-``cx0_tdata[0]``     FF     463.7                  487.3       427.2        375.9       117.0
-``cx0_tlast``        FF     416.6                  445.7       390.1        417.5       79.9
-``xch_tready``       FF     475.1                  499.5       431.2        313.7       121.0
-``ring_out_data[0]`` FF     181.2                  201.3       175.4        5874.0      76.0
+``rx0_tready``       SS     575.1                  603.6       511.7        242.9       225.9
+``cx0_tdata[0]``     SS     544.5                  570.5       473.5        276.0       187.7
+``cx0_tlast``        SS     475.7                  514.1       431.6        332.4       145.8
+``xch_tready``       SS     490.7                  550.5       459.8        245.9       174.1
+``ring_out_data[0]`` SS     415.9                  443.9       382.0        5712.0      213.7
+``rx0_tready``       FF     354.2                  371.6       314.0        359.9       126.5
+``cx0_tdata[0]``     FF     310.8                  325.8       281.1        405.6       93.6
+``cx0_tlast``        FF     278.2                  298.5       258.5        432.9       71.0
+``xch_tready``       FF     308.9                  340.3       291.5        341.2       104.0
+``ring_out_data[0]`` FF     243.2                  257.7       220.9        5829.0      111.7
 ==================== ====== ====================== =========== ============ =========== ==========
 
-The model is easier than the block almost everywhere: by 6 to 62 ps in setup
-and hold at the ``rx0`` and ``xch`` inputs, and 20 to 54 ps earlier than the
+The model is easier than the block at the inputs, by 4 to 51 ps in setup and
+by 9 to 30 ps in hold, and its clock-to-output is 14 to 60 ps earlier than the
 block's late arrival at the outputs. Two things that the top must supply
 itself cause it. The model leaves out the constraints' 5% derates, and the
 block counts the delay of the BUFx2 that its constraints put on every input,
-``clk`` and ``ring_clk`` included. ``scripts/mode_sdc.tcl`` run once more at
-SS with the models' constraints, which have no drivers, gave a block 8 to
-34 ps harder than the model at the three inputs and 2.5 to 37 ps later at the
-outputs, which is the derate alone. The driver on ``ring_clk`` works the other
-way, so at ``ring_in_data[0]`` the model is harder in setup than the block as
-signed off, by 29 ps at SS and 8 ps at FF. The hold slack of −8.5 ps at ``xch_tdata[0]`` at FF is one of
-this run's open hold misses.
+``clk`` and ``ring_clk`` included. The hold slack of the block at
+``xch_tdata[0]`` is met, but four other ``xch_tdata`` bits miss at FF
+(``signoff/pending``, ``clic:slack``).
 
 Caveats of the views
 ====================
 
-* The views of the judged run are those that ``make views`` writes for run
-  ``eco``. Every figure in these notes is from run base of be4166b, which is
-  not signed off.
+* The views are those that ``make signoff`` wrote for run ``eco`` of the
+  release run, which is not signed off (``runs/release.rst``).
 * The models have no derates. A top that times the block by its model must
-  add its own 5% on the model's arcs, or it reads the block up to 62 ps easier
+  add its own 5% on the model's arcs, or it reads the block up to 60 ps easier
   than the block's own timing (table above).
 * A model has one clock-to-output table per arc, from the late path. The
-  block's early arrival is 4 to 77 ps before it at SS and 6 to 44 ps at FF, so
+  block's early arrival is 31 to 71 ps before it at SS and 17 to 40 ps at FF, so
   the top's hold check against a block output is optimistic by that much. Hold
   at the block's outputs must be taken from the early figures or timed flat
   with the netlist, SPEF and SDC.
@@ -297,7 +359,7 @@ Caveats of the views
   are held at 0 there and have no arcs. Shift mode at the top needs the flat
   netlist with ``clic_shift.sdc``.
 * The models carry no power. The block's power at TT comes from sign-off's
-  power check, 84.7 mW on the workload for run base of be4166b, an estimate
+  power check, 83.4 mW on the workload for the release run, an estimate
   because the SRAM views carry no power of their own.
 * The abstract obstructs M1 to M9 from x = 2.16 to 188.784 um over the die's
   full height, the pin shapes included, so nothing of the top may route over
@@ -308,3 +370,27 @@ Caveats of the views
 * Timing through the SRAM macros rests on their typical-only views at every
   corner and is an estimate. No path in the tables above passes through a
   macro, because every macro path is registered at both ends.
+
+Known limitations
+=================
+
+* The subband's CRB alignment and the lanes' rules above are the integrator's
+  to keep; the block does not check the alignment.
+* The release is not signed off. These rows of ``signoff/pending`` stand open:
+
+  ====================== ==========================================================
+  row                    what is open
+  ====================== ==========================================================
+  ``clic:slack``         hold at FF, -7.5 ps at four ``xch_tdata`` inputs into the
+                         exchange parser, in both modes
+  ``clic:rtl``           ``tool:`` the rtl check pairs 14 next states wrongly,
+                         through registers that synthesis replaced by constants;
+                         gatesim of the final netlist stands in
+  ``clic-place-timing``  placed setup slack -226.6 ps against -50 ps, repaired after
+                         the clock tree
+  ``clic-size``          132,112 synthesized cells against the planned 50,000
+  ``clic-hold-buffers``  3,957 hold buffers against the clock budget's 3,500
+  ====================== ==========================================================
+
+* Timing and power through the SRAM macros rest on their typical-only views at
+  every corner and are estimates.

@@ -39,6 +39,13 @@ p5              82197b3    global place   -226.6    -5.6      n/a     n/a       
 p5              82197b3    clock tree     +10.2     0         +8.0                                    burn-down.rst
 p5              82197b3    global route   +10.4     0         +8.0    0                               burn-down.rst
 p5              82197b3    detail route                               0          0     139,924 cells  router-memory.rst
+release         a3697f4    synthesis                                                   132,112 cells  release.rst
+release         a3697f4    global place   -226.6    -5.6      n/a     n/a        n/a   18,549 um2     release.rst
+release         a3697f4    clock tree     +10.2     0         +8.0                                    release.rst
+release         a3697f4    global route   met       0         met     0                               release.rst
+release         a3697f4    detail route                                          0                    release.rst
+release         a3697f4    ECO repair     +14.3     0         +8.0                                    release.rst
+release         68f61b9    sign-off       +14.3     0         -7.5               0     140,142 cells  release.rst
 =============== ========== ============== ========= ========= ======= ========== ===== ============== ===================
 
 The area of a synthesis row is yosys's chip area with macros. The ``ntd`` row
@@ -64,7 +71,11 @@ estimates with the 10 ps setup and 8 ps hold margins met. p5 is the RTL with
 the cut-sweep fix through the same flow; its synthesis has 23.0% SLVT (15.4%
 in the third pass, with the same script), and its global-placement row is the
 flow's report at global placement, and its detail-route row gives the router's
-violations after its last pass and the routed netlist's cell count.
+violations after its last pass and the routed netlist's cell count. The release
+run is one ``make signoff`` from a fresh clone (``release.rst``). Its global-route
+row says met for slacks that the report gives only as 0 or better, and its
+sign-off row gives setup at SS, hold at FF and the drc check's markers outside
+the stock rules, on sign-off's extraction.
 
 Sign-off runs on the RTL (``signoff run signoff/clic.toml``):
 

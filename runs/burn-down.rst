@@ -6,11 +6,12 @@ One row per class of sign-off miss, with its count and worst figure at each
 run. Only the sign-off run is judged by ``signoff``; the other columns come
 from the flow's own estimates at the stage named, and a dash means that the
 stage does not show the class. Records: ``signoff-base.rst``,
-``third-pass.rst``, ``clock-tree.rst``, ``port-hold.rst``.
+``third-pass.rst``, ``clock-tree.rst``, ``port-hold.rst``, ``power-grid.rst``,
+``release.rst``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 20 16 18 18 18
+   :widths: 9 17 13 15 15 15 16
 
    * - class
      - base, ``be4166b``, sign-off
@@ -18,11 +19,13 @@ stage does not show the class. Records: ``signoff-base.rst``,
      - p4, ``74bf3ba``, global route
      - p5, ``82197b3``, global route
      - p5 routed, sign-off without the ECO
+     - release, ``68f61b9``, sign-off after the ECO
    * - routing
      - 1 (M4 spacing, G0 over G1)
      - --
      - --
      - --
+     - no fault
      - no fault
    * - drc
      - 265 M6.W.2 (M5-M8 stacks)
@@ -30,45 +33,53 @@ stage does not show the class. Records: ``signoff-base.rst``,
      - --
      - --
      - 12 M7.W.3 in 124 of 620 windows; M6.W.2 gone
+     - no marker outside the stock rules in 124 of 620 windows (macro stacks of two columns)
    * - clocks
      - 20 pins over 60 ps at TT (75.6 ps)
      - --
      - 1 pin over 60 ps at TT (114 ps)
      - 3 pins over 60 ps at TT (68.8 ps); skew 114 ps at SS
      - pass
+     - pass; final database: skew 73.4 ps at SS, worst 47.9 ps at TT
    * - setup
      - 49 endpoints, -25.2 ps (SS)
      - -45.8 ps
      - met, +10.0 ps (10 ps margin)
      - met, +10.4 ps (10 ps margin)
      - met at every corner and mode
+     - met at every corner and mode, +14.3 ps (SS)
    * - hold
      - 95 endpoints, -25.4 ps (SS), -19.5 ps (FF)
      - 13,954 buffers after the tree
      - met, +8.0 ps (8 ps margin), 3,522 buffers
      - met, +8.0 ps (8 ps margin), 3,732 buffers
      - 33 endpoints at FF, -12.9 ps (scan_in[5]); -9.1 ps at SS
+     - 4 endpoints at FF, -7.5 ps (xch_tdata[21]); met at SS and TT
    * - electrical
      - 91 pins, 0.604 ns slew (SS)
      - --
      - --
      - --
      - 26 pins at SS, 0.399 ns (clone test enables)
+     - pass
    * - rtl
      - 2 outputs, 1,490 next states (register naming)
      - 14 next states through 18 constant registers (unplaced netlist)
      - --
      - --
      - 9 next states through 9 constant registers (p5 synthesis, unplaced)
+     - 14 next states through constant registers (final netlist), ``tool:`` row
    * - ir
      - met: VDD 1.50%, VSS 1.85%
      - --
      - --
      - --
      - VSS 2.17%, VDD within
+     - met: VDD 1.73%, VSS 1.19%
    * - goals
      - die not yet frozen
      - die 58,143 um2, off the goal
+     - die 58,359 um2, in the goal
      - die 58,359 um2, in the goal
      - die 58,359 um2, in the goal
      - die 58,359 um2, in the goal

@@ -16,36 +16,56 @@ and registers are in [doc/interface.rst](doc/interface.rst), the RTL units in
 `80eb476` (doc/plan.rst, RTL freeze); its one change since is the anchor store's
 fix for sweeps cut short by TLAST (`bff97d9`), made for the bench run that failed on it.
 
-![routed layout of run p5 (RTL bff97d9), cells by unit with the power grid left out, drawn by make pictures-of](runs/route.png)
+![routed layout of the release run, cells by unit with the power grid left out, drawn by make pictures-of](runs/route.png)
+
+Release 1.0 is the layout of the release run (runs/release.rst): one `make
+signoff` from a fresh clone, with the flow and the ECO from `a3697f4` and
+sign-off judging against the pending rows of `68f61b9`, which changes no input
+of the flow. It is **not
+signed off**: sign-off gave SIGNOFF FAIL with 27 checks passed, `slack`
+failed (hold at FF, -7.5 ps at four `xch_tdata` input ports) and `rtl` open
+under its `tool:` row. Everything else passes, DRC, LVS, IR drop and clocks
+included.
 
 ## Targets and measured results
 
-| target | limit | measured | run (runs/README.rst) | commit |
-|---|---|---|---|---|
-| bench: one latency for every RE | spread 0, at most 72 cycles | 71 cycles on every RE of all twelve runs | `make bench` | 4969df2 |
-| bench: throughput | 24,576 cycles per 32-antenna symbol | 24,576 | `make bench`, `+test=workload` | 4969df2 |
-| bench against the reference model | bit-exact | twelve of twelve runs pass | `make bench` | 4969df2 |
-| gate-level bench on the synthesized and routed netlists | every run from three random starts and all ones | 24 of 24 items pass (signoff `gatesim`, both halves) | base (runs/second-pass.rst) | be4166b |
-| coverage | 90% of lines and branches | 98.0% of lines, 96.5% of branches | signoff `coverage` | 80eb476 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; the survivors 17, 95 and 109 change no output, so no bench case can catch them: 95 and 109 proved equivalent (`make mutant-proofs`), 17 by argument only (runs/mutants.rst) | signoff `mutants`, `make mutant-proofs` | a219b2d (RTL of bff97d9) |
-| synthesized size | about 50,000 cells | 132,112 at two layers on the RTL with the cut-sweep fix (size check's ceiling 150,000), open | p5 (runs/README.rst) | bff97d9 |
-| approved cells, SLVT share | 0 outside, at most 25% | 0 outside; SLVT 23.0% at synthesis, 21.8% routed (139,924 cells) | p5 (runs/burn-down.rst) | 82197b3 |
-| outline | frozen die, 58,300 to 58,420 um2 | 190.94 x 305.64 um (58,359 um2, 1.6007), fixed in the flow; starting utilization 53.02% on the frozen RTL, 52.91% on the RTL with the cut-sweep fix | CI run, p5 | eb4ac2b, 74bf3ba |
-| placed setup slack at SS | WNS no worse than -50 ps | -226.6 ps after global placement (user1_pipe[8] to cx1_tuser, an output register far from its pin), before repair, open | p5 (runs/README.rst) | 82197b3 |
-| setup slack after the clock tree at SS | 0 | met with the 10 ps margin on the flow's estimates: +10.2 ps after the tree, +10.4 ps at global routing; hold +8.0 ps with 3,732 hold buffers (13,954 in the third pass) | p5 (runs/burn-down.rst) | 82197b3 |
-| clock tree at SS | insertion at most 480 ps, skew at most 100 ps, 3,500 hold buffers (doc/plan.rst) | 385 to 499 ps, skew 114 ps, macros 33 ps early to 21 ps late, 3 clock pins of 16,415 over 60 ps at TT (placement estimates at global routing), 3,732 hold buffers; open | p5 (runs/burn-down.rst) | 82197b3 |
-| sign-off clocks check | clock-pin slew at most 60 ps at TT, port registers near the mean | pass at every corner on routed p5 (sign-off's extraction) | p5 | 82197b3 |
-| detailed routing | no violations, within the machine's 48 GB | 0 violations after 5 passes, 1 h 05 min, peak 39.7 GB (base: 64 passes, 3 h 21 min, 47.7 GB) | p5 (runs/router-memory.rst) | 82197b3 |
-| scan shift simulation | every chain reproduces its pattern | 8 chains (2,182 flops each on clk, 229 on ring_clk), 0 mismatches, on the routed netlist | p5 (runs/README.rst) | 82197b3 |
-| four-state reset simulation | no control output unknown after reset | pass on the routed netlist, 478 clk edges | p5 (runs/README.rst) | 82197b3 |
-| routed and signed off | SIGNOFF PASS | not signed off. Last whole verdict: SIGNOFF FAIL from `make signoff` on base of be4166b (runs/signoff-base.rst). On routed p5, before the ECO, `signoff run --only` gave: routing pass (no fault at the grid SRAMs), clocks pass, drc 12 M7.W.3 markers (M6.W.2 gone), ir VSS 2.17%, slack hold -12.9 ps at FF (33 endpoints), electrical 26 clone test enables over 0.32 ns; open | p5 (runs/burn-down.rst) | 82197b3 |
-| setup and hold after routing, sign-off's extraction | 0 at every corner and mode | setup met at every corner in both modes; hold misses at 33 of 32,222 endpoints at FF, worst -12.9 ps (-9.1 ps at SS), from scan_in[5] into its chain's first flop; routed p5 without the ECO, open | p5 (`signoff run --only` routing, drc, ir, clocks, slack, electrical) | 82197b3 |
-| static IR drop, bump feed of the specification | at most 2% | VSS 2.17% on routed p5 (worst at the delay line register file), VDD within; base of be4166b had VDD 1.50%, VSS 1.85% with 20-row via stacks (estimates: the SRAM views carry no power of their own), open | p5 | 82197b3 |
-| power at TT, workload run | none stated | 84.7 mW (estimate, typical-only SRAM views) | base (runs/signoff-base.rst) | 3c91828 (layout of be4166b) |
+All figures are from the release run unless the row names another. Timing and
+power through the SRAM macros rest on their typical-only views and are
+estimates.
 
-The design is not signed off. What is open stands in `signoff/pending` and
-runs/README.rst. Timing figures through the SRAM macros rest on their
-typical-only views and are estimates. The layout picture is the routed run `base` of be4166b, cells coloured by unit without the power grid; `make picture` draws the same three pictures (units, density, clock tree) of the final database, and runs/p4-*.png show run p4 at global routing.
+| target | limit | measured | run | commit |
+|---|---|---|---|---|
+| bench: one latency for every RE | spread 0, at most 72 cycles | `FIGURE latency_cycles` 71 on every RE, spread 0, on the RTL (16 of 16 bench items) and through gatesim on the final netlist (all four workload runs) | release (signoff `bench`, `gatesim`) | 68f61b9 |
+| bench: throughput | 24,576 cycles per 32-antenna symbol | `FIGURE symbol_cycles` 24,576 on the RTL and through gatesim on the final netlist | release (signoff `bench`, `gatesim`) | 68f61b9 |
+| bench against the reference model | bit-exact | every run passes (16 of 16 items) | release (signoff `bench`) | 68f61b9 |
+| gate-level bench on the synthesized and final netlists | every run from three random starts and all ones | 24 of 24 items pass | release (signoff `gatesim`) | 68f61b9 |
+| coverage | 90% of lines and branches | 98.0% of lines, 96.5% of branches | release (signoff `coverage`) | 68f61b9 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; the survivors 17, 95 and 109 change no output: 95 and 109 proved equivalent (`make mutant-proofs`), 17 by argument only (runs/mutants.rst) | release (signoff `mutants`) | 68f61b9 |
+| synthesized size | about 50,000 cells | 132,112 at two layers (size check's ceiling 150,000), open (`clic-size`) | release | a3697f4 |
+| approved cells, SLVT share | 0 outside, at most 25% | 0 outside; SLVT 23.0% at synthesis, 21.7% on the final netlist (140,142 cells) | release (`check-final`) | a3697f4 |
+| outline | frozen die, 58,300 to 58,420 um2 | 190.94 x 305.64 um (58,359 um2, aspect 1.6007), starting utilization 52.91% | release (signoff `goals`) | a3697f4 |
+| placed setup slack at SS | WNS no worse than -50 ps | -226.6 ps after global placement (cx1_tuser[2], its output pipeline clumped 325 um from the pin), open (`clic-place-timing`) | release | a3697f4 |
+| setup and hold after the clock tree at SS | 0, with the 10 ps and 8 ps margins | +10.2 ps and +8.0 ps after the tree (3,091 hold buffers); met at global routing (3,686) | release | a3697f4 |
+| clock tree at SS | insertion at most 480 ps, skew at most 100 ps, macros 40 ps early to 20 ps late, slew at most 60 ps at TT, 3,500 hold buffers (doc/plan.rst) | on the final database with its SPEF: 295.5 to 368.9 ps, skew 73.4 ps, macros 27.2 ps early to 16.3 ps late, worst clock-pin slew 47.9 ps at TT; 3,957 hold buffers, over the budget | release (flow/clock_report.tcl) | a3697f4 |
+| sign-off clocks check | clock-pin slew at most 60 ps at TT, port registers near the mean | pass (16 of 16 items), clock slew 46.7 ps, skew 67.0 ps | release (signoff `clocks`) | 68f61b9 |
+| detailed routing | no violations, within the machine's 48 GB | 0 violations after 5 passes in 79 min, peak 41.7 GB; the ECO's route 0 violations, peak 40.4 GB | release | a3697f4 |
+| setup and hold after routing, sign-off's extraction | 0 at every corner and mode | setup met everywhere (+14.3 ps at SS); hold met at SS (+17.4 ps) and TT (+0.8 ps), -7.5 ps at FF at 4 of 32,222 endpoints (xch_tdata[21] into u_parser.tail_q[21]), in both modes, open | release (signoff `slack`) | 68f61b9 |
+| DRC, LVS, routing | no class beyond a stock block's, LVS clean | drc pass (0 markers outside the 16 stock rules in 124 of 620 windows), lvs pass, routing pass | release | 68f61b9 |
+| static IR drop, bump feed of the specification | at most 2% per rail | VDD 1.73% (12.1 mV, north edge), VSS 1.19% (8.4 mV, delay line register file), estimates | release (signoff `ir`) | 68f61b9 |
+| power at TT, workload run | none stated | 83.4 mW (estimate, typical-only SRAM views) | release (signoff `power`) | 68f61b9 |
+| scan shift simulation | every chain reproduces its pattern | 8 chains (2,182 flops each on clk, 229 on ring_clk), 0 mismatches, on the final netlist | release (`scan-sim`) | 68f61b9 |
+| four-state reset simulation | no control output unknown after reset | pass on the final netlist, 478 clk edges | release (`xcheck-sim`) | 68f61b9 |
+| routed and signed off | SIGNOFF PASS | SIGNOFF FAIL: 27 passed, `slack` failed, `rtl` open (`tool:` row) | release | 68f61b9 |
+
+What is closed: the clock tree as designed (skew and slew on the final
+database within budget), the scan enable tree, the frozen outline, the power
+grid (IR and DRC), detailed routing within the machine's memory, electrical
+rules, the views and the pin table. What is open stands in `signoff/pending`:
+hold at four exchange inputs at FF, the rtl check's pairing (`tool:`), the
+placed setup slack, the synthesized size, and the hold-buffer budget of the
+clock tree. runs/README.rst lists every run.
+
+The commit of release 1.0 is `68f61b9`.
 
 ## Use
 
@@ -68,7 +88,7 @@ which the router's memory grows past the machine's (runs/README.rst, router memo
 | `make views` | the hand-off views of run `eco` (GDS, abstract LEF, Liberty at SS, FF and TT, netlist, sign-off's SPEF at each corner, SDC of each mode, pin table), checked against each other; `make views-only` does the same on an existing final database, and `make check-views-bad` shows the check failing on broken views |
 | `make pictures-of ODB=db OUT=dir` | pictures of cells by unit, cell density and the clock tree of any placed database |
 | `make bumps` | the bump feed points of the sign-off configuration, from the floorplan's M9 straps |
-| `make signoff` | the flow to GDS with the ECO and the views, the project's own checks on the final design (cell list, outline and scan report, scan shift and reset simulations), and every check of `signoff run signoff/clic.toml` on run `eco`, recorded in runs/signoff.csv |
+| `make signoff` | the flow to GDS with the ECO, then the project's own checks on the final design (cell list, outline and scan report, scan shift and reset simulations) beside every check of `signoff run signoff/clic.toml` on run `eco`, recorded in runs/signoff.csv, and last the views, on sign-off's own extraction |
 
 `build/` holds every result and can be a link to a cache folder. Unchanged
 committed files keep the dates of the last build (`scripts/keep_dates.py`), so
