@@ -613,6 +613,13 @@ buffers are over their budget there. The latest groups are those whose leaf
 drivers the builder reaches last (446 ps at the driver against 380 to 420 for
 most) and that carry 15 to 16 sinks.
 
+Those are placement estimates. On the release run's final database, timed
+with its own extraction at SS, the registers see 295.5 to 368.9 ps (mean
+326.9, skew 73.4 ps), the macro clock pins are 27.2 ps early to 16.3 ps late,
+and the worst clock-pin slew at TT is 47.9 ps, so the tree meets its budget
+there. The one miss is the hold repair, which adds 3,957 buffers in all
+against the 3,500 allowed (``runs/release.rst``).
+
 Scan enable
 -----------
 
@@ -637,6 +644,9 @@ the count and the choice are recorded in ``runs/``.
 
 Floorplan
 =========
+
+.. image:: ../runs/route.png
+   :alt: cells of the release run by unit, with the macros and pins and without the power grid
 
 The die is a rectangle 1.6 times as tall as wide, sized for 53% starting
 utilization: standard cells of the floorplanned netlist (scan flops included)

@@ -128,6 +128,24 @@ corners at once would explain a gap of this size. The next step is a hold
 repair of the ports in a session with only the fast corner loaded, as
 sign-off times it, which has not been run.
 
+IR report
+=========
+
+Sign-off's ``ir`` check on the final database, static at TT, with the grid fed
+only at the bump points of ``signoff/clic.toml`` (each rail on a 50 um pitch,
+the rails offset by half a pitch, 336 VDD and 288 VSS points on the M9 straps
+under 16 um pads) and the macro powers of the limits (fakeram7_2048x39 5.0 mW,
+fakeram_256x128 3.0 mW, fakeregfile_64x64 1.5 mW each):
+
+====== ================== ===================================================
+rail   worst drop         worst node
+====== ================== ===================================================
+VDD    12.1 mV (1.73%)    ``clock_macro_5`` at (133.27, 301.59) um, north edge
+VSS    8.4 mV (1.19%)     the delay line register file at (117.99, 59.18) um
+====== ================== ===================================================
+
+These are estimates, because the SRAM views carry no power of their own.
+
 Views
 =====
 
