@@ -121,12 +121,20 @@ tail register, at FF, in both modes::
 The input delay counts from a reference register near the mean arrival, which
 sign-off picks again at each corner: at FF it is
 ``u_grid_store.u_alloc.c_init_q[10][5]``, 51 ps earlier than the capture
-register. The ECO read the constraints once, with the slow and fast corners
-loaded together, and repaired hold to +8.0 ps on its own timer. Which
-reference it took at FF was not read back, but a reference chosen for both
-corners at once would explain a gap of this size. The next step is a hold
-repair of the ports in a session with only the fast corner loaded, as
-sign-off times it, which has not been run.
+register. The ECO repaired hold to +8.0 ps on its own timer, before its route,
+with the changed nets estimated from their global routes.
+
+To see whether the ECO's session, which loads the slow and fast corners
+together, times these ports against another reference, we timed the final
+database with sign-off's SPEF in two OpenROAD sessions of our own, one with both
+corners and one with the fast corner alone. Both read -7.5 ps at FF on this
+path. The two-corner session picks another reference register
+(``u_estimator.g_lane[1].u_lane.energy_partial_b5[26]``), but at 179.4 ps
+against 179.5 ps, so the reference is not the cause. Where the 15 ps between
+the ECO's estimate and the routed result come from has not been traced. The
+nets that the ECO added or rerouted are the first to look at. The next step is a hold repair on
+the routed ECO database with sign-off's extraction, followed by a route of the
+few nets it touches.
 
 IR report
 =========
