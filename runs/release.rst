@@ -50,7 +50,9 @@ ECO report, GDS          18 min     5.2 GB       final database, GDS
 
 The flow's figures match run p5 at every stage up to routing, because the
 netlist, the floorplan and the settings are the same apart from the power
-grid.
+grid. ``make pictures-of`` drew the final database as ``route.png`` (cells by
+unit), ``release-density.png`` (mean density 48%, 95th percentile 68%, highest
+tile 84% at (50, 150) um) and ``release-clock.png`` (the clock tree).
 
 Own checks and sign-off
 =======================
