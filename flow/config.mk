@@ -62,14 +62,14 @@ export CLIC_RESET_SYNCS = u_core_reset_sync u_ring_reset_sync
 # Scan enable tree, leaves first: loads per buffer, buffer, name
 export CLIC_SCAN_EN_TREE = 24 BUFx4_ASAP7_75t_R scan_en_leaf 12 BUFx8_ASAP7_75t_R scan_en_branch 8 BUFx12_ASAP7_75t_R scan_en_trunk
 export PLACE_DENSITY = 0.60
-# Global placement can be timing-driven through CLIC_GPL_ARGS = -timing_driven
+# Global placement is timing-driven through CLIC_GPL_ARGS = -timing_driven
 # (pre_place.tcl). ORFS's own switch stays off, because it first removes the
 # 7,296 synthesis buffers, after which the placer's repair fixed under one net a
-# second. The default stays wirelength-driven: the placer's repair buffers flop
-# outputs that also feed the next SI, and flow/scan_order.tcl cannot yet trace a
-# chain through such a buffer (FLW-0944 at the tree stage).
+# second. The placer's repair buffers flop outputs that also feed the next SI;
+# flow/scan_order.tcl follows such buffers and removes those the new order leaves
+# without loads. CLIC_GPL_ARGS= (empty) gives wirelength-driven placement.
 export GPL_TIMING_DRIVEN = 0
-export CLIC_GPL_ARGS ?=
+export CLIC_GPL_ARGS ?= -timing_driven
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

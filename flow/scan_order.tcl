@@ -39,14 +39,59 @@ proc scan_inputs_on {net} {
   return $found
 }
 
+# Buffers that placement's repair put on a chain net
+# The timing-driven placer buffers a QN net that also feeds logic, and the next SI may
+# then hang behind the buffer. The tracer follows such buffers, and the stitch below
+# joins each SI to its flop's QN net itself, so that a buffer left without loads goes.
+set ::scan_buffers {}
+proc is_buffer {inst} {
+  string match BUF* [[$inst getMaster] getName]
+}
+
+# Scan inputs and the way on to scan_out behind a net and its buffers
+# Returns the SI pins found and the tail: the port or the input of the buffer that
+# drives it, or "" if neither lies behind the net.
+proc reach {net port} {
+  set scan_inputs {}
+  set tail ""
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets here]
+    lappend scan_inputs {*}[scan_inputs_on $here]
+    foreach bterm [$here getBTerms] {
+      if {[$bterm getName] eq $port} {
+        set tail $bterm
+      }
+    }
+    foreach iterm [$here getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![is_buffer $inst]} {
+        continue
+      }
+      set out [[$inst findITerm Y] getNet]
+      if {$out eq "NULL"} {
+        continue
+      }
+      if {$port in [lmap bterm [$out getBTerms] {$bterm getName}]} {
+        set tail $iterm
+      } else {
+        dict set ::scan_buffers [$inst getName] 1
+        lappend nets $out
+      }
+    }
+  }
+  return [list $scan_inputs $tail]
+}
+
 # One chain from scan_in through SI and QN to scan_out
 # Returns the net before the first SI, the flops in order and the pin or port that
-# leads on to scan_out. Only the port buffers may sit between a port and the chain.
+# leads on to scan_out. Between a flop and the next, and at both ends, only buffers
+# may stand.
 proc trace_chain {block index} {
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
   if {![llength [scan_inputs_on $net]] && [llength [$net getITerms]] == 1} {
     set buffer [[lindex [$net getITerms] 0] getInst]
-    if {[string match BUF* [[$buffer getMaster] getName]]} {
+    if {[is_buffer $buffer]} {
       set net [[$buffer findITerm Y] getNet]
     }
   }
@@ -55,7 +100,7 @@ proc trace_chain {block index} {
   set flops {}
   set seen {}
   while 1 {
-    set loads [scan_inputs_on $net]
+    lassign [reach $net $port] loads tail
     if {[llength $loads] > 1} {
       utl::error FLW 941 "chain $index splits at [$net getName] into [llength $loads] scan inputs"
     }
@@ -72,22 +117,38 @@ proc trace_chain {block index} {
       }
       continue
     }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq $port} {
-        return [list $head $flops $bterm]
-      }
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-        set out [[$inst findITerm Y] getNet]
-        if {$out ne "NULL" && $port in [lmap bterm [$out getBTerms] {$bterm getName}]} {
-          return [list $head $flops $iterm]
-        }
-      }
+    if {$tail ne ""} {
+      return [list $head $flops $tail]
     }
     utl::error FLW 944 "chain $index breaks after [llength $flops] flops at [$net getName]"
   }
+}
+
+# Buffers without loads, after the stitch, and the nets they drove
+proc remove_idle_buffers {block} {
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach name [dict keys $::scan_buffers] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL" && ([llength [$out getITerms]] > 1 || [llength [$out getBTerms]])} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$out ne "NULL"} {
+        odb::dbNet_destroy $out
+      }
+      dict unset ::scan_buffers $name
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
 }
 
 # Path through points from start to end
@@ -250,6 +311,8 @@ foreach entry $orders {
   lset totals 2 [expr {[lindex $totals 2] + $before}]
   lset totals 3 [expr {[lindex $totals 3] + $after}]
 }
+set removed [remove_idle_buffers $block]
+puts "scan order: $removed buffers left without loads by the stitch removed"
 foreach inst [$block getInsts] {
   if {[is_scan_flop $inst] && ![dict exists $on_chains [$inst getName]]} {
     puts $report "off [$inst getName]"
