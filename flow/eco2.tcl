@@ -18,7 +18,9 @@
 # (inconsistent parasitics state), so the buffers come in a session of their own
 # (CLIC_ECO2_PHASE buffer), which reads 6_eco2_swap.odb with the same extraction. An
 # endpoint still short gets a buffer at its pin, whose new wire is a few microns
-# long; only the buffer's two nets are unrouted. This phase writes 6_eco_placed.odb
+# long; only the buffer's two nets are unrouted. An input port whose net is over a
+# slew or capacitance limit gets a buffer beside it (CLIC_ECO2_PORT_BUFFER), since
+# repair_design leaves a port that case analysis holds. This phase writes 6_eco_placed.odb
 # and .sdc of this run, and CLIC_ECO2_ROUTE, the count of nets that
 # flow/eco_route.tcl must route (0 when every repair was a swap).
 
@@ -27,7 +29,7 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 foreach name {CLIC_ECO2_PHASE CLIC_ECO_BASE CLIC_ECO_SPEF CLIC_ECO2_HOLD_MARGIN CLIC_ECO2_ROUTE
-  CLIC_ECO2_BUFFER} {
+  CLIC_ECO2_BUFFER CLIC_ECO2_PORT_BUFFER} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     utl::error FLW 960 "eco2: $name is not set"
   }
@@ -264,11 +266,75 @@ if {$phase eq "swap"} {
   exit
 }
 
-# Buffers at the pins of the endpoints still short
+# Pins over a slew or capacitance limit, as report_check_types lists them
+proc limit_pins {} {
+  with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -violators -digits 4
+  }
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)$} [string trim $line] -> name]} {
+      lappend pins $name
+    }
+  }
+  if {[llength $pins] < [limit_misses]} {
+    utl::error FLW 966 "eco2: [limit_misses] slew and capacitance misses, [llength $pins] read from the report"
+  }
+  return $pins
+}
+
+# Input ports whose nets miss a slew or capacitance limit
+# repair_design leaves the net of a port that case analysis holds (test_mode, in both
+# modes), yet sign-off checks its slew. On the timing-driven placement of a7eb423,
+# test_mode's wire reached the core reset gate _160352_/B at 320.13 ps against 320
+# at the slow corner. Such a net gets a buffer beside its port, which drives every
+# load of the net.
+proc port_nets_over_limits {block} {
+  set ports {}
+  foreach name [limit_pins] {
+    set slash [string last "/" $name]
+    if {$slash < 0} {
+      set bterm [$block findBTerm $name]
+      set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    } else {
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 967 "eco2: no instance for the pin $name over a limit"
+      }
+      set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+    }
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT" && [lsearch -exact $ports [$bterm getName]] < 0} {
+        lappend ports [$bterm getName]
+      }
+    }
+  }
+  return $ports
+}
+
+# Buffers at the pins of the endpoints still short, and at ports over a limit
 set still [short_endpoints $hold_margin]
+set port_nets [port_nets_over_limits $block]
 set new_insts {}
-if {[llength $still] > 0} {
+if {[llength $still] > 0 || [llength $port_nets] > 0} {
   global_route -start_incremental
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach port $port_nets {
+    set box [[$block findBTerm $port] getBBox]
+    set net_name [[[$block findBTerm $port] getNet] getName]
+    set buffer [insert_buffer -buffer_cell $::env(CLIC_ECO2_PORT_BUFFER) -net [get_nets $net_name] \
+      -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]] \
+      -buffer_name eco2_port_$count -net_name eco2_port_net_$count]
+    set name [[sta::sta_to_db_inst $buffer] getName]
+    lappend new_insts $name
+    incr count
+    puts "eco2: buffer $name at input port $port ($::env(CLIC_ECO2_PORT_BUFFER))"
+  }
+  puts "eco2: slew and capacitance misses after the port buffers [limit_misses]"
   set count 0
   foreach pin $still {
     set pin_name [get_full_name $pin]

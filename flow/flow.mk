@@ -245,6 +245,8 @@ ECO2_RESULTS = $(FLOW_ROOT)/results/asap7/clic/$(ECO2_VARIANT)
 ECO2_PARASITICS = $(abspath build/signoff/$(ECO2_VARIANT)_start)
 ECO2_HOLD_MARGIN ?= 5
 ECO2_BUFFER ?= BUFx2_ASAP7_75t_R
+# Drives the loads of an input port whose net is over a slew or capacitance limit
+ECO2_PORT_BUFFER ?= BUFx4_ASAP7_75t_R
 FINAL_VARIANT = $(ECO2_VARIANT)
 FINAL_RESULTS = $(ECO2_RESULTS)
 
@@ -256,7 +258,7 @@ $(ECO2_PARASITICS)/parasitics/SS.spef: $(ECO_RESULTS)/6_final.odb
 ECO2_RUN = $(ORFS_COMMON) FLOW_VARIANT=$(ECO2_VARIANT) run RUN_SCRIPT=$(abspath flow/eco2.tcl) \
 	CLIC_ECO_BASE=$(ECO_RESULTS) CLIC_ECO_SPEF=$(ECO2_PARASITICS)/parasitics \
 	CLIC_ECO2_HOLD_MARGIN=$(ECO2_HOLD_MARGIN) CLIC_ECO2_BUFFER=$(ECO2_BUFFER) \
-	CLIC_ECO2_ROUTE=$(ECO2_RESULTS)/eco2_route.txt
+	CLIC_ECO2_PORT_BUFFER=$(ECO2_PORT_BUFFER) CLIC_ECO2_ROUTE=$(ECO2_RESULTS)/eco2_route.txt
 
 $(ECO2_RESULTS)/6_eco2_swap.odb: $(ECO_RESULTS)/6_final.odb $(ECO2_PARASITICS)/parasitics/SS.spef flow/eco2.tcl
 	mkdir -p $(ECO2_RESULTS)

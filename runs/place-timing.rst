@@ -144,8 +144,17 @@ The placer's repair put ``place7011`` (BUFx3) on the QN net of
 ``u_output_side.u_scaled_symbols.level_i_q[1][3]``, and the next flop's SI
 now hangs behind it with functional loads. The chain tracer follows QN nets
 to SI pins directly, so it stops there. The scan shift simulation of CI passes
-on such a placement, so the chains work. Until the tracer follows buffers,
-``CLIC_GPL_ARGS`` is empty by default and placement stays wirelength-driven.
+on such a placement, so the chains work.
+
+The tracer now follows buffers (``a7eb423``): from each flop's QN net it
+walks through every BUF cell to the next SI pin or to the scan-out port, and
+the stitch joins each SI to its flop's QN net itself, then removes the
+buffers that are left without loads. In a throwaway session on run ``tdk``'s
+``3_place.odb`` (scan order alone, without the clock groups), all eight
+chains traced (2,184 to 2,185 flops on the core chains, 229 on the ring
+chain), were stitched again and traced again in their new order, and 20
+buffers were removed (138,520 to 138,500 instances, 2 min 25 s). With that,
+``CLIC_GPL_ARGS`` is ``-timing_driven`` by default again.
 
 Not checked
 ===========

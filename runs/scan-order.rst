@@ -111,6 +111,11 @@ The script's trace was seen to stop on a bad input: with the SI pin of the
 ``3_place.odb``), it stopped with ``[ERROR FLW-0944] chain 0 breaks after
 999 flops``.
 
+Timing-driven placement buffers some QN nets that also feed the next SI.
+Since ``a7eb423`` the trace walks through BUF cells on the way, and the
+stitch removes the buffers that the new order leaves without loads (20 on
+run ``tdk``'s placement, runs/place-timing.rst).
+
 What was not run or not checked
 ===============================
 
