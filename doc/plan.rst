@@ -620,6 +620,13 @@ and the worst clock-pin slew at TT is 47.9 ps, so the tree meets its budget
 there. The one miss is the hold repair, which adds 3,957 buffers in all
 against the 3,500 allowed (``runs/release.rst``).
 
+Run ``close``, with timing-driven placement and the chains in leaf order, moves
+the other way (``runs/close-run.rst``): on its final database at SS the registers
+see 257.7 to 363.6 ps (mean 324.5, skew 105.9 ps), the macro clock pins are
+15.2 ps early to 13.2 ps late, the worst clock-pin slew at TT is 46.9 ps, and
+the hold repairs add 1,909 buffers. The hold buffers meet the budget there and
+the skew does not: it is 5.9 ps over.
+
 Scan enable
 -----------
 
@@ -630,7 +637,10 @@ branches of at most 12 leaves and BUFx12 trunks of at most 8 branches, each
 group formed by halving across the longer side. The tree is kept as built
 through global placement and then freed for the resizer, which buffers the
 long upper nets. ``test_mode`` only reaches the two reset gates, so it needs
-no tree.
+no tree. It needs a buffer at its port, though: on the timing-driven placement
+of run ``close`` its wire reached the core reset gate at 320.13 ps against the
+320 ps limit at SS, and the flow's ``repair_design`` leaves a net that case
+analysis holds. The second ECO round (``flow/eco2.tcl``) puts that buffer in.
 
 Size
 ====

@@ -67,6 +67,14 @@ keep            34f48de    synthesis                                            
 tdk             5496912    global place   +24.8     0         n/a     n/a        n/a                  place-timing.rst
 tdk             5496912    clock tree     stopped                                                     place-timing.rst
 td              0c0ef2f    global place   +45.7     0         n/a     n/a        n/a                  place-timing.rst
+close           a7eb423    global place   +24.8     0         n/a     n/a        n/a                  close-run.rst
+close           a7eb423    clock tree     +10.49    0         +8.0                                    close-run.rst
+close           a7eb423    global route   +10.60    0         met     0                               close-run.rst
+close           a7eb423    detail route                                          0                    close-run.rst
+close           a7eb423    ECO repair     +16.7     0         +8.0                                    close-run.rst
+close           a7eb423    ECO route                                             0                    close-run.rst
+close           41b3bbc    2nd ECO round  +30.2     0         +5.1                                    close-run.rst
+close           41b3bbc    sign-off       +30.2     0         +4.5               0     134,547 cells  close-run.rst
 =============== ========== ============== ========= ========= ======= ========== ===== ============== ===================
 
 The area of a synthesis row is yosys's chip area with macros. The ``ntd`` row
@@ -120,6 +128,12 @@ stopped. Run ``keep`` is the synthesis that keeps the constant registers for
 the rtl check, and its cell count is the standard cells of the netlist. Run
 ``tdk`` is a full ``make signoff`` of the flow with both changes, started
 from an empty build folder; its tree stage stopped on FLW-0944.
+Run ``close`` is the first full run of the current flow, in two invocations
+of ``make signoff`` (``a7eb423`` up to the second ECO round, ``41b3bbc`` from
+it on), with the synthesis of run ``tdk`` (``close-run.rst``). Its ECO rows
+give each round's own timer before routing and the router's violations at the
+end, and its sign-off row (SIGNOFF PASS) setup at SS, hold at FF, the
+router's violations and the final netlist's cell count.
 Run scan is the tree stage alone with the chains restitched along the leaf
 groups (``flow/scan_order.tcl``, as committed with its record), on the placed
 database of the full run of ``1297ee7``.

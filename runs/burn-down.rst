@@ -7,11 +7,11 @@ run. Only the sign-off run is judged by ``signoff``; the other columns come
 from the flow's own estimates at the stage named, and a dash means that the
 stage does not show the class. Records: ``signoff-base.rst``,
 ``third-pass.rst``, ``clock-tree.rst``, ``port-hold.rst``, ``power-grid.rst``,
-``release.rst``.
+``release.rst``, ``close-run.rst``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 9 15 11 12 12 14 14 13
+   :widths: 9 14 10 11 11 13 13 12 12
 
    * - class
      - base, ``be4166b``, sign-off
@@ -21,6 +21,7 @@ stage does not show the class. Records: ``signoff-base.rst``,
      - p5 routed, sign-off without the ECO
      - release, ``68f61b9``, sign-off after the ECO
      - clean, ``8c2a637``, sign-off after the second ECO round
+     - close, ``41b3bbc``, sign-off after the second ECO round
    * - routing
      - 1 (M4 spacing, G0 over G1)
      - --
@@ -29,6 +30,7 @@ stage does not show the class. Records: ``signoff-base.rst``,
      - no fault
      - no fault
      - no fault (0 of 140,729 nets open)
+     - no fault (0 of 135,121 nets open)
    * - drc
      - 265 M6.W.2 (M5-M8 stacks)
      - --
@@ -36,6 +38,7 @@ stage does not show the class. Records: ``signoff-base.rst``,
      - --
      - 12 M7.W.3 in 124 of 620 windows; M6.W.2 gone
      - no marker outside the stock rules in 124 of 620 windows (macro stacks of two columns)
+     - no marker outside the stock rules in 124 of 620 windows
      - no marker outside the stock rules in 124 of 620 windows
    * - clocks
      - 20 pins over 60 ps at TT (75.6 ps)
@@ -45,6 +48,7 @@ stage does not show the class. Records: ``signoff-base.rst``,
      - pass
      - pass; final database: skew 73.4 ps at SS, worst 47.9 ps at TT
      - pass; slew 46.7 ps at TT
+     - pass; slew 46.9 ps at TT; final database: skew 105.9 ps at SS (plan's budget 100 ps)
    * - setup
      - 49 endpoints, -25.2 ps (SS)
      - -45.8 ps
@@ -53,6 +57,7 @@ stage does not show the class. Records: ``signoff-base.rst``,
      - met at every corner and mode
      - met at every corner and mode, +14.3 ps (SS)
      - met at every corner and mode, +14.3 ps (SS)
+     - met at every corner and mode, +30.2 ps (SS)
    * - hold
      - 95 endpoints, -25.4 ps (SS), -19.5 ps (FF)
      - 13,954 buffers after the tree
@@ -61,6 +66,7 @@ stage does not show the class. Records: ``signoff-base.rst``,
      - 33 endpoints at FF, -12.9 ps (scan_in[5]); -9.1 ps at SS
      - 4 endpoints at FF, -7.5 ps (xch_tdata[21]); met at SS and TT
      - met at every corner and mode, +3.3 ps (FF, SRAM input, an estimate)
+     - met at every corner and mode, +4.5 ps (FF, xch_tdata[5]); 1,909 hold buffers
    * - electrical
      - 91 pins, 0.604 ns slew (SS)
      - --
@@ -69,6 +75,7 @@ stage does not show the class. Records: ``signoff-base.rst``,
      - 26 pins at SS, 0.399 ns (clone test enables)
      - pass
      - pass
+     - pass (test_mode buffered at its port by the second ECO round)
    * - rtl
      - 2 outputs, 1,490 next states (register naming)
      - 14 next states through 18 constant registers (unplaced netlist)
@@ -77,6 +84,7 @@ stage does not show the class. Records: ``signoff-base.rst``,
      - 9 next states through 9 constant registers (p5 synthesis, unplaced)
      - 14 next states through constant registers (final netlist), ``tool:`` row
      - 14 next states through constant registers, ``tool:`` row
+     - pass, 7 of 7 items (constant registers kept through synthesis)
    * - ir
      - met: VDD 1.50%, VSS 1.85%
      - --
@@ -85,9 +93,11 @@ stage does not show the class. Records: ``signoff-base.rst``,
      - VSS 2.17%, VDD within
      - met: VDD 1.73%, VSS 1.19%
      - met: VDD 1.73%, VSS 1.20%
+     - met: VDD 1.51%, VSS 1.19%
    * - goals
      - die not yet frozen
      - die 58,143 um2, off the goal
+     - die 58,359 um2, in the goal
      - die 58,359 um2, in the goal
      - die 58,359 um2, in the goal
      - die 58,359 um2, in the goal
@@ -116,3 +126,10 @@ synthesis, the rtl check passes 7 of 7 items on a placed database
 (``rtl-cone-proofs.rst``). At the tree stage
 of the same netlist, chains restitched along the clock leaves need 1,288 hold
 buffers against 3,091 (``scan-order.rst``).
+
+Run ``close`` (``close-run.rst``) is the first full run of the current flow:
+timing-driven placement, the constant registers kept, the chains in leaf
+order and both ECO rounds. Its last column is the whole sign-off of its
+second round's final database, SIGNOFF PASS with 29 checks passed. Its second
+round also buffered ``test_mode`` at its port, whose wire had reached
+320.13 ps against 320 at the core reset gate on sign-off's extraction.

@@ -156,8 +156,22 @@ chain), were stitched again and traced again in their new order, and 20
 buffers were removed (138,520 to 138,500 instances, 2 min 25 s). With that,
 ``CLIC_GPL_ARGS`` is ``-timing_driven`` by default again.
 
-Not checked
-===========
+Run close
+=========
+
+With the tracer fixed, the full run ``close`` (``close-run.rst``) took the
+timing-driven placement of the current netlist through the tree, routing,
+both ECO rounds and sign-off: +24.8 ps after global placement, +10.49 ps
+setup and +8.00 ps hold after the tree, +10.60 ps at global routing, and
+SIGNOFF PASS with setup +30.2 ps at SS on sign-off's extraction. The placer's
+picture of that run is ``close-units.png``. Two costs showed: the clock skew
+of the registers on the final database rose to 105.9 ps at SS (73.4 ps on
+the release run's wirelength-driven placement), and ``test_mode``'s wire to
+the core reset gate grew past the slew limit, which the second ECO round now
+buffers.
+
+Not checked (before run close)
+==============================
 
 * ``make flow-place`` with the committed settings. Run ``td`` took them from
   the make command line, with a first version of ``flow/pre_place.tcl`` that
