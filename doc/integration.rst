@@ -82,9 +82,16 @@ flop.
 ===== ============ ======= ================
 chain clock        flops   polarity
 ===== ============ ======= ================
-0-6   ``clk``      2,182   direct
+0-2   ``clk``      2,184   direct
+3     ``clk``      2,185   inverted
+4-5   ``clk``      2,184   direct
+6     ``clk``      2,185   inverted
 7     ``ring_clk`` 229     inverted
 ===== ============ ======= ================
+
+These are the chains of run close, as ``make scan-sim`` traced them on its
+final netlist. Synthesis now keeps 16 more flops, so two chains are one flop
+longer, and a chain of odd length inverts as a whole (SDFH has only QN).
 
 Each chain enters on ``scan_in[k]`` and leaves on ``scan_out[k]``. The
 synchronizers' first stages (``u_core_reset_sync.stage1_q``,
@@ -104,8 +111,8 @@ uplink stream switch's port order from west to east: exchange, lane 0 in,
 lane 0 out, lane 1 in, lane 1 out. Within each interface the pins run TVALID,
 TREADY, the TDATA bits LSB first, the TUSER bits LSB first, then TLAST. The
 other 56 pins (clocks, resets, ring and test ports) are on the north edge, also
-on M5. This is the south edge of the release run, measured from the die's
-west edge:
+on M5. This is the south edge of run close, the signed-off layout
+(``runs/close-run.rst``), measured from the die's west edge:
 
 ========= ==== ================= ================ ========== ========
 interface pins first pin         last pin         from (um)  to (um)
@@ -118,8 +125,8 @@ interface pins first pin         last pin         from (um)  to (um)
 ========= ==== ================= ================ ========== ========
 
 On the north edge, ``clk`` is at 115.98 um, over the channel between the
-anchor SRAMs, and the other 55 pins lie between 21.8 and 159.8 um in the order
-that the pin placer chose. ``doc/pins.rst`` lists every pin with its direction, edge, position along the
+anchor SRAMs, and the other 55 pins lie between 21.9 and 164.0 um in the order
+that the pin placer chose, which follows the placement. ``doc/pins.rst`` lists every pin with its direction, edge, position along the
 edge, layer and coordinates. It is generated from the final database by
 ``scripts/pin_order.tcl`` (``make pin-order``) and must be generated again
 whenever the pins move.
@@ -147,27 +154,26 @@ fakeram_256x128      3         3.0 mW
 fakeregfile_64x64    1         1.5 mW
 ==================== ========= ==========
 
-On the released layout, sign-off's static analysis at TT gives these drops,
+On the layout of run close, sign-off's static analysis at TT gives these drops,
 with the grid fed only at the bump points. They are estimates, because the
 SRAM views carry no power of their own and the macro powers above stand in.
 
 ====== ================== ======== =================================================
 rail   worst drop         limit    worst node
 ====== ================== ======== =================================================
-VDD    12.1 mV (1.73%)    14 mV    north edge, a macro clock driver at (133.27, 301.59) um,
-                                   40 um above the last row of VDD bumps
-VSS    8.4 mV (1.19%)     14 mV    the delay line register file, (117.99, 59.18) um
+VDD    10.6 mV (1.51%)    14 mV    a cell at (133.35, 234.09) um, in the north half
+VSS    8.3 mV (1.19%)     14 mV    the delay line register file, (117.99, 59.18) um
 ====== ================== ======== =================================================
 
 The drop of the top's grid adds to these. With the requirements' 2% for the
-whole path, the SoC's grid may drop at most 0.27% on VDD and 0.81% on VSS up
-to the bumps, or the top must feed the north edge more closely.
+whole path, the SoC's grid may drop at most 0.49% on VDD and 0.81% on VSS up
+to the bumps. The release layout read 1.73% on VDD at the north edge.
 
 Hand-off views
 ==============
 
-``make views`` runs the flow through the closing ECO and writes the views of
-its final database (run ``eco``) to ``build/flow/views/eco/``:
+``make views`` runs the flow through both rounds of the closing ECO and writes
+the views of its final database (run ``eco2``) to ``build/flow/views/eco2/``:
 
 ================ ===================================== =================================================
 view             files                                 made by
@@ -213,7 +219,7 @@ signoff`` builds the views after its sign-off run and passes that run's
 extraction (``build/signoff/clic/parasitics/``) to them, so the views carry
 exactly the parasitics that were signed off. ``make views`` on its own runs the
 same extraction as ``signoff run --only parasitics`` into the views' work
-folder (``build/flow/views/eco_work/extraction/``), which also checks at each
+folder (``build/flow/views/eco2_work/extraction/``), which also checks at each
 corner that every loaded net is annotated. ASAP7 has one set of extraction
 rules, so the three files hold the same parasitics under the names that a
 top-level flow expects.
@@ -229,21 +235,23 @@ would count the clock port's driver into every arc, and at the top that delay
 belongs to the top's own clock network. ``write_timing_model`` gives VDD and
 VSS as plain inputs, so ``flow/views.tcl`` makes them ``pg_pin`` groups with a
 ``voltage_map`` at the corner's voltage. The models carry the clock insertion
-delay as minimum and maximum clock tree path arcs. In the release run's views
-they give 252 and 338 ps for the rising edge of ``clk`` at SS and 163 and
-226 ps at FF, and 144 and 164 ps for ``ring_clk`` at SS and 95 and 107 ps at FF.
+delay as minimum and maximum clock tree path arcs. In the views of run close
+they give 219 and 332 ps for the rising edge of ``clk`` at SS and 144 and
+227 ps at FF, and 140 and 199 ps for ``ring_clk`` at SS and 97 and 145 ps at FF.
 
 The SDC of each mode is written after ``constraints/clic.sdc`` has been read
 with ``CLIC_MODE`` set to ``func`` or ``shift`` and ``CLIC_SCAN_EN=held``, on
 the routed netlist with the SS parasitics. It is in ps and fF, like the ASAP7
 libraries, and keeps the BUFx2 drivers and 5 fF loads. The budgets count from
 the clock pin of the register nearest the mean clock arrival
-(``-reference_pin``), as sign-off does. In the release run at SS that is
-``u_output_side.g_lane[0].g_layer[0].u_interpolator.product_q[26]$_DFFE_PP_/CLK``
-for ``clk`` and ``u_ring_node.committed_threshold_q[1]$_SDFFE_PP0P_/CLK`` for
-``ring_clk`` in the functional mode. Read at FF, the same constraints chose
-``u_grid_store.u_alloc.c_init_q[10][5]$_DFFE_PP_/CLK`` for ``clk``, the
-register that sign-off picks at FF too. The SDCs name internal pins, so they serve the flat netlist, not
+(``-reference_pin``), as sign-off does. In run close at SS that is
+``u_output_side.g_lane[0].g_layer[1].u_interpolator.h_sum[5]$_SDFF_PN0_/CLK``
+for ``clk`` and ``u_ring_node.committed_threshold_q[0]$_SDFFE_PP1P_/CLK`` for
+``ring_clk`` in the functional mode, and
+``u_output_side.u_lane1.sum_q_c3[18]$_DFF_P_/CLK`` and
+``u_ring_node.theta_q[1]$_SDFFE_PP0P_/CLK`` in the shift mode. Read at FF, the
+functional constraints chose ``u_estimator.u_rotator.cosine_q[11]$_DFF_P_/CLK``
+for ``clk`` and ``u_ring_node.in_data_q[0]$_DFF_P_/CLK`` for ``ring_clk``. The SDCs name internal pins, so they serve the flat netlist, not
 the models.
 
 The check
@@ -257,9 +265,9 @@ It fails when the LEF, the three models, the three SPEFs and the netlist
 disagree on the set of pins or on their directions, bus bits expanded, when
 an SDC leaves a port other than the two clocks without an input or output
 delay, and when VDD or VSS lacks LEF shapes on M8 or M9. Each difference is
-printed with the pin and the file. On the release run it printed::
+printed with the pin and the file. On run close it printed::
 
-  check-views: 12 views in .../views/eco, none missing or empty
+  check-views: 12 views in .../views/eco2, none missing or empty
   check-views: 321 pins (191 inputs, 130 outputs) agree in clic.v, clic.lef, clic_SS.lib,
     clic_SS.spef, clic_FF.lib, clic_FF.spef, clic_TT.lib, clic_TT.spef
   check-views: clic_func.sdc, clic_shift.sdc delay every port but the clocks
@@ -276,30 +284,30 @@ shift SDC. The check failed on each, for example::
   check-views FAIL: clic_FF.lib: pin xch_tready is input, output in clic.v
   check-views FAIL: 1 problem in .../bad/liberty_direction
 
-The views of the release run have these sizes:
+The views of run close have these sizes:
 
 ======================================== ============
 file                                     bytes
 ======================================== ============
-``clic.gds``                             176,622,530
-``clic.lef``                             53,848
-``clic.v``                               17,381,627
-``clic_SS.lib``                          252,910
-``clic_FF.lib``                          252,358
-``clic_TT.lib``                          252,601
-``clic_SS.spef``, ``_FF``, ``_TT``       214,460,398 each
-``clic_func.sdc``                        162,371
-``clic_shift.sdc``                       140,018
-``clic_pins.rst``                        25,182
+``clic.gds``                             167,207,804
+``clic.lef``                             53,828
+``clic.v``                               16,844,305
+``clic_SS.lib``                          253,088
+``clic_FF.lib``                          252,564
+``clic_TT.lib``                          252,825
+``clic_SS.spef``, ``_FF``, ``_TT``       198,545,570 each
+``clic_func.sdc``                        160,119
+``clic_shift.sdc``                       144,178
+``clic_pins.rst``                        25,103
 ======================================== ============
 
 Timing models against the block
 ===============================
 
 The tables compare the models with the block's own timing at the same corner,
-at a few named ports. All figures are in ps and come from the views of the release run
-(``runs/release.rst``), which is not signed off: its hold misses at FF at
-four ``xch_tdata`` bits, by up to 7.5 ps.
+at a few named ports. All figures are in ps and come from the views of run close
+(``runs/close-run.rst``), which is signed off. ``scripts/port_timing.py``
+writes the tables (``make views``, in ``build/flow/views/eco2_work/port_timing.rst``).
 
 For an input, the model's setup and hold are the constraints of its arc to
 ``clk`` or ``ring_clk`` (the larger of rise and fall). The block's figure is
@@ -311,54 +319,58 @@ The slacks are the block's own against the budgets above.
 =================== ====== ============ ============ =========== =========== =========== ==========
 port                corner setup, model setup, block hold, model hold, block setup slack hold slack
 =================== ====== ============ ============ =========== =========== =========== ==========
-``rx0_tdata[0]``    SS     -139.8       -119.0       185.2       211.1       312.5       58.6
-``xch_tdata[0]``    SS     -109.6       -58.3        200.2       208.7       202.3       61.0
-``ring_in_data[0]`` SS     17.5         21.6         32.7        62.3        5764.0      90.0
-``rx0_tdata[0]``    FF     -112.0       -99.9        141.5       156.1       408.5       15.4
-``xch_tdata[0]``    FF     -99.1        -76.4        142.1       150.8       335.0       20.7
-``ring_in_data[0]`` FF     0.3          4.3          23.0        38.1        5848.0      55.1
+``rx0_tdata[0]``    SS     -126.7       -111.4       172.2       204.7       307.8       63.5
+``xch_tdata[0]``    SS     -109.9       -74.5        178.3       198.1       220.7       70.0
+``ring_in_data[0]`` SS     -11.7        -43.3        64.1        130.6       5783.0      58.3
+``rx0_tdata[0]``    FF     -103.8       -93.7        133.6       151.1       404.1       19.3
+``xch_tdata[0]``    FF     -102.5       -84.3        141.5       154.3       344.7       16.2
+``ring_in_data[0]`` FF     -20.0        -25.2        45.5        70.7        5862.0      36.2
 =================== ====== ============ ============ =========== =========== =========== ==========
 
 For an output, the model's clock-to-output is its arc at the constraints'
 5 fF, beside the arrival at the port of the block's late and early paths. The
 lane 0 stream ``cx0`` has outputs only, so two of its outputs are shown.
+``xch_tready`` is driven by a large buffer, so its model's table starts at
+11.52 fF, and its figure at 5 fF (marked \*) follows the line through the
+table's two lowest loads, as a timer extrapolates it.
 
 ==================== ====== ====================== =========== ============ =========== ==========
 port                 corner clock to output, model block, late block, early setup slack hold slack
 ==================== ====== ====================== =========== ============ =========== ==========
-``rx0_tready``       SS     575.1                  603.6       511.7        242.9       225.9
-``cx0_tdata[0]``     SS     544.5                  570.5       473.5        276.0       187.7
-``cx0_tlast``        SS     475.7                  514.1       431.6        332.4       145.8
-``xch_tready``       SS     490.7                  550.5       459.8        245.9       174.1
-``ring_out_data[0]`` SS     415.9                  443.9       382.0        5712.0      213.7
-``rx0_tready``       FF     354.2                  371.6       314.0        359.9       126.5
-``cx0_tdata[0]``     FF     310.8                  325.8       281.1        405.6       93.6
-``cx0_tlast``        FF     278.2                  298.5       258.5        432.9       71.0
-``xch_tready``       FF     308.9                  340.3       291.5        341.2       104.0
-``ring_out_data[0]`` FF     243.2                  257.7       220.9        5829.0      111.7
+``rx0_tready``       SS     578.1                  607.2       520.7        236.3       236.6
+``cx0_tdata[0]``     SS     487.4                  512.3       436.9        331.2       152.8
+``cx0_tlast``        SS     440.0                  472.6       399.5        370.9       115.4
+``xch_tready``       SS     532.9 *                575.1       488.2        218.4       204.1
+``ring_out_data[0]`` SS     465.3                  535.5       457.7        5664.0      252.7
+``rx0_tready``       FF     371.9                  390.5       327.1        339.2       140.7
+``cx0_tdata[0]``     FF     288.5                  302.9       260.6        426.7       74.2
+``cx0_tlast``        FF     261.3                  279.0       240.8        450.6       54.4
+``xch_tready``       FF     339.8 *                363.6       308.3        316.1       121.9
+``ring_out_data[0]`` FF     266.5                  293.4       252.5        5810.0      129.6
 ==================== ====== ====================== =========== ============ =========== ==========
 
-The model is easier than the block at the inputs, by 4 to 51 ps in setup and
-by 9 to 30 ps in hold, and its clock-to-output is 14 to 60 ps earlier than the
-block's late arrival at the outputs. Two things that the top must supply
-itself cause it. The model leaves out the constraints' 5% derates, and the
-block counts the delay of the BUFx2 that its constraints put on every input,
-``clk`` and ``ring_clk`` included. The hold slack of the block at
-``xch_tdata[0]`` is met, but four other ``xch_tdata`` bits miss at FF in the
-release run. The ECO's second round repairs them (``runs/clean-run.rst``,
-hold +3.3 ps at FF after sign-off), and views of its database have not been
-written yet.
+At ``rx0_tdata[0]`` and ``xch_tdata[0]`` the model is easier than the block
+in setup, by 10 to 35 ps, and at ``ring_in_data[0]`` harder, by 5 to 32 ps.
+In hold the model is easier at every input, by 13 to 67 ps, and its
+clock-to-output is 14 to 70 ps earlier than the block's late arrival at the
+outputs. Two things that the top must supply itself cause most of it. The
+model leaves out the constraints' 5% derates, and the block counts the delay
+of the BUFx2 that its constraints put on every input, ``clk`` and
+``ring_clk`` included.
 
 Caveats of the views
 ====================
 
-* The views are those that ``make signoff`` wrote for run ``eco`` of the
-  release run, which is not signed off (``runs/release.rst``).
+* The views are those of run close's final database (run ``eco2``), which
+  sign-off passed (``runs/close-run.rst``). ``make signoff`` wrote all but the
+  port timing table, which stopped on ``xch_tready``'s table until
+  ``scripts/port_timing.py`` extrapolated it; ``make views`` then finished the
+  table and the check on the same views.
 * The models have no derates. A top that times the block by its model must
-  add its own 5% on the model's arcs, or it reads the block up to 60 ps easier
+  add its own 5% on the model's arcs, or it reads the block up to 70 ps easier
   than the block's own timing (table above).
 * A model has one clock-to-output table per arc, from the late path. The
-  block's early arrival is 31 to 71 ps before it at SS and 17 to 40 ps at FF, so
+  block's early arrival is 8 to 57 ps before it at SS and 14 to 45 ps at FF, so
   the top's hold check against a block output is optimistic by that much. Hold
   at the block's outputs must be taken from the early figures or timed flat
   with the netlist, SPEF and SDC.
@@ -366,7 +378,7 @@ Caveats of the views
   are held at 0 there and have no arcs. Shift mode at the top needs the flat
   netlist with ``clic_shift.sdc``.
 * The models carry no power. The block's power at TT comes from sign-off's
-  power check, 83.4 mW on the workload for the release run, an estimate
+  power check, 82.3 mW on the workload for run close, an estimate
   because the SRAM views carry no power of their own.
 * The abstract obstructs M1 to M9 from x = 2.16 to 188.784 um over the die's
   full height, the pin shapes included, so nothing of the top may route over
@@ -383,24 +395,16 @@ Known limitations
 
 * The subband's CRB alignment and the lanes' rules above are the integrator's
   to keep; the block does not check the alignment.
-* The release is not signed off. Its hold misses at FF at four ``xch_tdata``
-  inputs (-7.5 ps) are repaired by the ECO's second round. Sign-off of that
-  round's final database in the clean run gives SIGNOFF OPEN, with every
-  check but ``rtl`` passed (``runs/clean-run.rst``). That run has no views
-  yet. These rows of ``signoff/pending`` stand open:
+* Run close is signed off (SIGNOFF PASS, ``runs/close-run.rst``). These rows
+  of ``signoff/pending`` stand open:
 
   ====================== ==========================================================
   row                    what is open
   ====================== ==========================================================
-  ``clic:rtl``           ``tool:`` the rtl check pairs 14 next states wrongly,
-                         through registers that synthesis replaced by constants;
-                         ``make rtl-cone-proofs`` proves them on the synthesized
-                         netlist, and gatesim of the final netlist stands in
-  ``clic-place-timing``  placed setup slack -226.6 ps against -50 ps on the release,
-                         +45.7 ps with timing-driven placement (run td), which
-                         no full run has taken past placement yet
-  ``clic-size``          132,112 synthesized cells against the planned 50,000
-  ``clic-hold-buffers``  3,957 hold buffers against the clock budget's 3,500
+  ``clic-size``          132,010 synthesized cells against the planned 50,000
+  ``clic-clock-skew``    105.9 ps of register skew at SS on the final database,
+                         against the clock budget's 100 ps; sign-off's clocks
+                         check passes
   ====================== ==========================================================
 
 * Timing and power through the SRAM macros rest on their typical-only views at

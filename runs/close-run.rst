@@ -55,12 +55,11 @@ second ECO round               7 min      5.1 GB       15 swaps, 16 hold buffers
 second ECO round, route        28 min     39.2 GB      129, 6, 6 and 0 violations (router 22 min 17 s)
 report and GDS                 11 min                  final database at 15:17, GDS at 15:26
 sign-off                       27 min                  SIGNOFF PASS, 29 passed
-views                          see below
+views                          9 min                   12 views, check-views PASS (see below)
 ============================== ========== ============ =======================================================
 
-From synthesis to the sign-off verdict the stages add up to 4 h 59 min. With
-the views (the release run's took 18 minutes) that is about 5 h 17 min,
-within the six hours, because no ECO route stopped on DRT-1231 this time.
+From synthesis to the sign-off verdict the stages add up to 4 h 59 min, and
+with the views to 5 h 08 min, within the six hours, because no ECO route stopped on DRT-1231 this time.
 No swap was used (``free -m`` every 30 s); the largest process was the
 router's at 40.6 GB. CI ran beside the first 90 minutes (placement and tree).
 
@@ -162,6 +161,28 @@ percentile 65%, highest 76% at (25, 220) um, 15 tiles over 70%) and
 ``close-clock.png`` (941 buffers and inverters on clk, 142 of them dummy
 loads, 901 clock gates, 9 stages from the port at most).
 
+Views
+=====
+
+``make signoff`` wrote all twelve views (15:55 to 16:03), then stopped on the
+port timing table: ``scripts/port_timing.py`` interpolated clock-to-output
+only inside a model's load table, and ``xch_tready``'s table starts at
+11.52 fF, above the constraints' 5 fF, because its driver is a large buffer::
+
+    port timing FAIL: load 5.0 fF lies outside the table
+
+The script now extrapolates along the line through the two nearest loads, as
+a timer does, and marks such figures. ``make views`` with sign-off's
+extraction then wrote the table and passed ``check-views`` on the same views
+(1 min 19 s), and ``make check-views-bad`` failed as it should on all seven
+broken copies (23 min)::
+
+    check-views: 321 pins (191 inputs, 130 outputs) agree in clic.v, clic.lef, clic_SS.lib, ...
+    check-views PASS
+
+``make pin-order`` wrote ``doc/pins.rst`` again: the south pins are where
+they were, and the north pins moved with the placement.
+
 Not run or not checked
 ======================
 
@@ -171,5 +192,7 @@ Not run or not checked
   bad input.
 * ``make hold-report`` on this run's global routing, so its 1,741 hold
   buffers at global routing are not classed.
-* CI on ``41b3bbc``; CI passed on ``a7eb423`` (9 of 9, 90 min), whose only
-  difference is the second ECO round.
+* The port timing script's extrapolation was checked by hand on a table of
+  three loads (below, inside and above it) and seen to fail on a table whose
+  loads do not rise and on tables of the wrong length; it has no bad-input
+  target of its own.

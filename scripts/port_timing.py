@@ -57,23 +57,38 @@ def numbers(table, name):
 
 
 def clock_to_output(pin, load):
+    """Worst clock-to-output delay at a load, and whether a table was extrapolated."""
     delays = []
+    extrapolated = False
     for timing in pin["groups"]:
         if timing["kind"] == "timing" and timing["attributes"].get("timing_type") == "rising_edge":
             for table in timing["groups"]:
                 if table["kind"] in ("cell_rise", "cell_fall"):
-                    delays.append(interpolate(numbers(table, "index_1"), numbers(table, "values"), load))
+                    delay, outside = interpolate(numbers(table, "index_1"), numbers(table, "values"), load)
+                    delays.append(delay)
+                    extrapolated = extrapolated or outside
     if not delays:
         raise ViewError(f"{pin['arguments'][0]} has no clock-to-output arc")
-    return max(delays)
+    return max(delays), extrapolated
 
 
 def interpolate(points, delays, load):
-    for low in range(len(points) - 1):
-        if points[low] <= load <= points[low + 1]:
-            share = (load - points[low]) / (points[low + 1] - points[low])
-            return delays[low] + share * (delays[low + 1] - delays[low])
-    raise ViewError(f"load {load} fF lies outside the table")
+    """Delay at a load along a one-row table, and whether the load lies outside it.
+
+    Outside the table the delay follows the line through the two nearest points,
+    as a timer extrapolates a Liberty table. write_timing_model takes the load
+    index from the port's driver, so a port driven by a strong cell has a table
+    that starts above a small load.
+    """
+    if len(points) < 2 or len(points) != len(delays):
+        raise ViewError(f"a table of {len(points)} loads and {len(delays)} values")
+    if any(high <= low for low, high in zip(points, points[1:])):
+        raise ViewError("a table whose loads do not rise")
+    low = 0
+    while low < len(points) - 2 and load > points[low + 1]:
+        low += 1
+    share = (load - points[low]) / (points[low + 1] - points[low])
+    return delays[low] + share * (delays[low + 1] - delays[low]), not points[0] <= load <= points[-1]
 
 
 def block_figures(checks, port):
@@ -124,6 +139,7 @@ def main():
                "setup slack", "hold slack"]]
     outputs = [["port", "corner", "clock to output, model", "block, late", "block, early",
                 "setup slack", "hold slack"]]
+    extrapolated = []
     try:
         for report in args.reports:
             corner, path = report.split("=", 1)
@@ -137,7 +153,10 @@ def main():
                                f"{block['max']['slack']:.1f}", f"{block['min']['slack']:.1f}"])
             for port in args.outputs:
                 block = block_figures(checks, port)
-                outputs.append([f"``{port}``", corner, f"{clock_to_output(pins[port], args.load):.1f}",
+                delay, outside = clock_to_output(pins[port], args.load)
+                if outside:
+                    extrapolated.append(f"``{port}`` at {corner}")
+                outputs.append([f"``{port}``", corner, f"{delay:.1f}{' *' if outside else ''}",
                                 f"{block['max']['arrival']:.1f}", f"{block['min']['arrival']:.1f}",
                                 f"{block['max']['slack']:.1f}", f"{block['min']['slack']:.1f}"])
     except (ViewError, KeyError, OSError, ValueError) as error:
@@ -148,6 +167,9 @@ def main():
     print(row_table(inputs))
     print()
     print(row_table(outputs))
+    if extrapolated:
+        print(f"\n\\* The model's table for {', '.join(extrapolated)} starts above {args.load:g} fF, "
+              "so the figure follows the line through its two lowest loads, as a timer extrapolates it.")
     return 0
 
 

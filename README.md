@@ -29,7 +29,7 @@ up to the second ECO round, then `41b3bbc`, whose only change is that round's
 buffer for an input port over a slew limit (`test_mode`, 320.13 ps against
 320 at SS). Its synthesis came from run `tdk` of the same inputs. So it is
 not one uninterrupted run from an empty build folder; its stages add up to
-about 5 h 17 min.
+5 h 08 min.
 
 Release 1.0 (runs/release.rst, commit `68f61b9`) was the earlier layout, and
 was not signed off: SIGNOFF FAIL, with `slack` failed (hold at FF, -7.5 ps at
@@ -64,7 +64,7 @@ estimates.
 | power at TT, workload run | none stated | 82.3 mW (estimate, typical-only SRAM views) | close (signoff `power`) | 41b3bbc |
 | scan shift simulation | every chain reproduces its pattern | 8 chains (2,184 or 2,185 flops each on clk, 229 on ring_clk), 0 mismatches, on the final netlist | close (`scan-sim`) | 41b3bbc |
 | four-state reset simulation | no control output unknown after reset | pass on the final netlist | close (`xcheck-sim`) | 41b3bbc |
-| clean `make signoff` | within six hours on this machine, no swap | stages add up to about 5 h 17 min (4 h 59 min to the verdict, views from the release run's 18 min); two invocations, not one uninterrupted run | close (runs/close-run.rst) | a7eb423; 41b3bbc |
+| clean `make signoff` | within six hours on this machine, no swap | stages add up to 5 h 08 min (4 h 59 min to the verdict, 9 min of views); two invocations, not one uninterrupted run | close (runs/close-run.rst) | a7eb423; 41b3bbc |
 | routed and signed off | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed; `rtl` passes 7 of 7 items (17 of 48,930 compare points rest on random cycles) | close | 41b3bbc |
 
 What is open stands in `signoff/pending`: the synthesized size against the
