@@ -152,6 +152,27 @@ placed by wirelength, read 73.4 ps. That stays open as ``clic-clock-skew``.
 The tree stage read 145.7 ps on placement estimates, against 113.7 ps in
 run ``order``, so the timing-driven placement spreads the leaves further.
 
+A session on the final database with sign-off's SS extraction and the
+functional constraints (``get_property arrival_max_rise`` on every register
+clock pin) shows where the skew comes from. Three registers set it:
+
+=========================================== ============ =============================================
+register                                    arrival (ps) leaf driver
+=========================================== ============ =============================================
+``u_estimator.j_b2[1]``, ``j_b2[5]``        257.7        ``u_estimator.u_clock_gate.u_icg_clone278``,
+                                                         2 sinks, its clock pin at 233.8 ps
+``u_delay_line.write_data_q[43]``           265.2        ``clock_leaf_clk_39``, 1 sink
+every other register of clk (15,288)        290.8 to     groups of up to 24 sinks
+                                            363.6
+=========================================== ============ =============================================
+
+Without those two drivers the registers of clk would span 72.8 ps. The small
+groups come from ``flow/clock_groups.tcl``, which leaves a group of one or
+two sinks where a gate's clone or a free leaf has few neighbours, and the
+tree builder reaches their drivers early and they drive little. Merging such
+groups into a neighbour, or loading their drivers as much as a full group, is
+the fix to try; it starts at the tree stage.
+
 Pictures
 ========
 

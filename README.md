@@ -55,7 +55,7 @@ estimates.
 | outline | frozen die, 58,300 to 58,420 um2 | 190.94 x 305.64 um (58,359 um2, aspect 1.6007), starting utilization 52.92% | close (signoff `goals`) | 41b3bbc |
 | placed setup slack at SS | WNS no worse than -50 ps | +24.8 ps after timing-driven global placement (TNS 0, 0 failing endpoints, 30 min on 8 threads); the release's wirelength-driven placement read -226.6 ps | close (runs/place-timing.rst) | a7eb423 |
 | setup and hold after the clock tree at SS | 0, with the 10 ps and 8 ps margins | +10.49 ps and +8.00 ps after the tree (1,575 hold buffers); +10.60 ps at global routing, no overflow (166 more) | close | a7eb423 |
-| clock tree at SS | insertion at most 480 ps, skew at most 100 ps, macros 40 ps early to 20 ps late, slew at most 60 ps at TT, 3,500 hold buffers (doc/plan.rst) | on the final database with its SPEF: 257.7 to 363.6 ps, skew 105.9 ps, over the budget, open (`clic-clock-skew`); macros 15.2 ps early to 13.2 ps late, worst clock-pin slew 46.9 ps at TT, 1,909 hold buffers | close (flow/clock_report.tcl) | 41b3bbc |
+| clock tree at SS | insertion at most 480 ps, skew at most 100 ps, macros 40 ps early to 20 ps late, slew at most 60 ps at TT, 3,500 hold buffers (doc/plan.rst) | on the final database with its SPEF: 257.7 to 363.6 ps, skew 105.9 ps, over the budget, open (`clic-clock-skew`: three registers on two leaf drivers of one and two sinks; the other 15,288 span 72.8 ps); macros 15.2 ps early to 13.2 ps late, worst clock-pin slew 46.9 ps at TT, 1,909 hold buffers | close (flow/clock_report.tcl) | 41b3bbc |
 | sign-off clocks check | clock-pin slew at most 60 ps at TT, port registers near the mean | pass (16 of 16 items), clock slew 46.9 ps, port registers within 33.4 ps of the mean on clk, skew figure 95.7 ps | close (signoff `clocks`) | 41b3bbc |
 | detailed routing | no violations, within the machine's 48 GB | 0 violations after 7 passes in 63 min, peak 40.6 GB; the two ECO routes 38 and 28 min, 0 violations, peak 39.2 GB, no DRT-1231 stop; no swap used | close | a7eb423; 41b3bbc |
 | setup and hold after routing, sign-off's extraction | 0 at every corner and mode | setup +30.2 ps at SS; hold +13.6 ps at SS, +10.6 ps at TT, +4.5 ps at FF (`xch_tdata[5]` into the exchange parser) | close (signoff `slack`) | 41b3bbc |
