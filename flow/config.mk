@@ -58,7 +58,7 @@ export PRE_GLOBAL_PLACE_TCL = $(CLIC_FLOW)/pre_place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CLIC_FLOW)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(CLIC_FLOW)/post_place.tcl
 export CLIC_SYNC_FIRST_STAGE = stage1_q
-export CLIC_RESET_SYNCS = u_core_reset_sync u_ring_reset_sync
+export CLIC_RESET_SYNCS = u_core_reset_sync u_ring_reset_sync u_ring_reset_core_sync
 # Scan enable tree, leaves first: loads per buffer, buffer, name
 export CLIC_SCAN_EN_TREE = 24 BUFx4_ASAP7_75t_R scan_en_leaf 12 BUFx8_ASAP7_75t_R scan_en_branch 8 BUFx12_ASAP7_75t_R scan_en_trunk
 export PLACE_DENSITY = 0.60

@@ -53,6 +53,8 @@ module clic
   logic core_reset;
   logic ring_reset_synced;
   logic ring_reset;
+  logic ring_reset_core_synced;
+  logic ring_reset_seen;
 
   clic_sync u_core_reset_sync (
     .clk(clk),
@@ -66,8 +68,16 @@ module clic
     .data_out(ring_reset_synced)
   );
 
+  // The core also sees the ring reset, through a synchronizer of its own
+  clic_sync u_ring_reset_core_sync (
+    .clk(clk),
+    .data_in(!ring_rst_n),
+    .data_out(ring_reset_core_synced)
+  );
+
   assign core_reset = core_reset_synced && !test_mode;
   assign ring_reset = ring_reset_synced && !test_mode;
+  assign ring_reset_seen = ring_reset_core_synced && !test_mode;
 
   // Receive ready
   logic rx_ready_q;
@@ -127,6 +137,7 @@ module clic
   logic [1:0]  slot_dmrs;
   logic [1:0]  slot_release;
   logic        cfg_switch_early;
+  logic        cfg_applied;
   logic [1:0]  beat_valid;
   logic [1:0]  beat_last;
   logic [31:0] beat_data0;
@@ -165,6 +176,7 @@ module clic
     .slot_tag1(slot_tag1),
     .slot_dmrs(slot_dmrs),
     .cfg_switch_early(cfg_switch_early),
+    .cfg_applied(cfg_applied),
     .beat_valid(beat_valid),
     .beat_last(beat_last),
     .beat_data0(beat_data0),
@@ -448,7 +460,9 @@ module clic
   clic_core_config u_core_config (
     .clk(clk),
     .core_reset(core_reset),
+    .ring_reset_seen(ring_reset_seen),
     .cfg_switch_early(cfg_switch_early),
+    .cfg_applied(cfg_applied),
     .tap_cfg_switch_early(tap_cfg_switch_early),
     .event_lane_error(event_lane_error),
     .event_late_symbol(event_late_symbol),

@@ -1,17 +1,23 @@
 // Core side of the configuration and the sticky status
 // A set that arrives from the ring waits as pending until the next slot
-// boundary, where the input side takes it; the output side copies it when that
-// beat reaches the tap. Status clears act on arrival. The core sends its status,
-// the input side's theta and, after a core reset, a request for the committed
-// set back to the ring whenever that transfer is idle.
+// boundary, where the input side takes it; the set then queues until that
+// beat reaches the tap, where the output side takes it. Status clears act on
+// arrival. We take no transfer from the ring while the ring reset is seen or
+// soon after a core reset, so nothing the ring node held before its own reset
+// reaches the core. The core sends its status, the input side's theta and,
+// after a core reset, a request for the committed set back to the ring
+// whenever that transfer is idle.
 module clic_core_config
   import clic_pkg::*;
 (
   input  logic         clk,
   input  logic         core_reset,
+  input  logic         ring_reset_seen,
 
-  // slot boundary at the input (A + 1) and one cycle ahead of the tap (A + 54)
+  // slot boundary at the input (A + 1), whether the input side applies a set
+  // there, and the beat of an applied set one cycle ahead of the tap (A + 54)
   input  logic         cfg_switch_early,
+  output logic         cfg_applied,
   input  logic         tap_cfg_switch_early,
 
   // status events
@@ -47,17 +53,34 @@ module clic_core_config
   // cover the ring node's synchronizer at its 10 ns clock.
   localparam int STATUS_RESTART_CYCLES = 32;
 
+  // After a core reset we take no transfer from the ring for this long, so
+  // that a ring reset asserted with ours is seen before the ring node's
+  // request can be taken.
+  localparam int CONFIG_WAIT_CYCLES = 32;
+  localparam logic [5:0] CONFIG_WAIT_START = 6'(CONFIG_WAIT_CYCLES);
+
   // Set from the ring
   logic [CONFIG_BITS-1:0] config_word;
   logic                   config_received;
+  logic                   config_reset;
   logic                   set_received;
   logic [5:0]             clear_mask;
+  logic [5:0]             config_wait_q;
+
+  always_ff @(posedge clk) begin
+    if (core_reset)
+      config_wait_q <= CONFIG_WAIT_START;
+    else if (config_wait_q != '0)
+      config_wait_q <= config_wait_q - 6'd1;
+  end
+
+  assign config_reset = core_reset || ring_reset_seen || config_wait_q != '0;
 
   clic_handshake_receive #(
     .WIDTH(CONFIG_BITS)
   ) u_config_receive (
     .clk(clk),
-    .reset(core_reset),
+    .reset(config_reset),
     .req(config_req),
     .data_in(config_hold),
     .ack(config_ack),
@@ -87,8 +110,40 @@ module clic_core_config
       pending_valid_q <= 1'b0;
     else if (set_received)
       pending_valid_q <= 1'b1;
-    else if (cfg_switch_early)
+    else if (cfg_applied)
       pending_valid_q <= 1'b0;
+  end
+
+  // Sets on their way to the tap
+  // Two can be in flight, since the ring's handshake lets sets arrive at most
+  // once in about 50 cycles and a boundary beat takes 53 to reach the tap; a
+  // set that would be a third stays pending until a later boundary.
+  logic        queue_full;
+  logic [1:0]  queue_count_q;
+  logic        queue_write_q;
+  logic        queue_read_q;
+  logic [16:0] queue_q [2];
+
+  assign queue_full = queue_count_q == 2'd2;
+  assign cfg_applied = cfg_switch_early && pending_valid_q && !queue_full;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      queue_count_q <= '0;
+      queue_write_q <= 1'b0;
+      queue_read_q <= 1'b0;
+    end else begin
+      queue_count_q <= queue_count_q + {1'b0, cfg_applied} - {1'b0, tap_cfg_switch_early};
+      if (cfg_applied)
+        queue_write_q <= !queue_write_q;
+      if (tap_cfg_switch_early)
+        queue_read_q <= !queue_read_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cfg_applied)
+      queue_q[queue_write_q] <= {pending_enable_q, pending_theta_q};
   end
 
   // Input side set
@@ -101,7 +156,7 @@ module clic_core_config
       in_enable_q <= 1'b1;
       in_theta_q <= '0;
       in_threshold_q <= THRESHOLD_DEFAULT;
-    end else if (cfg_switch_early && pending_valid_q) begin
+    end else if (cfg_applied) begin
       in_enable_q <= pending_enable_q;
       in_theta_q <= pending_theta_q;
       in_threshold_q <= pending_threshold_q;
@@ -112,7 +167,8 @@ module clic_core_config
   assign in_theta = in_theta_q;
   assign in_threshold = in_threshold_q;
 
-  // Output side set
+  // Output side set, taken from the queue when the beat that applied it
+  // reaches the tap
   logic        tap_enable_q;
   logic [15:0] tap_theta_q;
 
@@ -121,8 +177,7 @@ module clic_core_config
       tap_enable_q <= 1'b1;
       tap_theta_q <= '0;
     end else if (tap_cfg_switch_early) begin
-      tap_enable_q <= in_enable_q;
-      tap_theta_q <= in_theta_q;
+      {tap_enable_q, tap_theta_q} <= queue_q[queue_read_q];
     end
   end
 

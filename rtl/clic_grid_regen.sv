@@ -170,11 +170,13 @@ module clic_grid_regen
   logic        feed_ready_q;
   logic        feed_write;
   logic [5:0]  consume_pairs;
+  logic [7:0]  count_next;
+  logic [15:0] remaining_next;
   logic [159:0] buffer_wrapped;
   logic [31:0] window;
 
-  // The ready register ignores this cycle's consumption, so it may lag the
-  // buffer by a cycle but never lets a beat overwrite unread bits.
+  // The ready register counts this cycle's write and consumption, so a beat
+  // may follow whenever the bits left after this cycle fit in one half.
   assign feed_ready = feed_ready_q;
   assign feed_write = feed_valid && feed_ready_q;
   assign buffer_wrapped = {half_q[0][31:0], half_q[1], half_q[0]};
@@ -227,6 +229,8 @@ module clic_grid_regen
                    && (!b_valid_q || b_go)
                    && !(d_valid_q && d_k_q[1:0] == 2'd3 && word_block);
   assign consume_pairs = (advance && b_valid_q) ? {1'b0, b_total_q} : 6'd0;
+  assign count_next = count_q - {1'b0, consume_pairs, 1'b0} + (feed_write ? 8'd64 : 8'd0);
+  assign remaining_next = feed_write ? remaining_q - 16'd1 : remaining_q;
   assign last_push = advance && d_valid_q && d_k_q == LAST_SUBCARRIER;
 
   // control
@@ -334,14 +338,12 @@ module clic_grid_regen
       end
 
       if (state_q != REGEN_IDLE) begin
-        feed_ready_q <= !walk_done_q
-                        && (feed_write ? count_q == 8'd0 : count_q <= 8'd64)
-                        && (feed_write ? remaining_q > 16'd1 : remaining_q != 16'd0);
-        count_q <= count_q - {1'b0, consume_pairs, 1'b0} + (feed_write ? 8'd64 : 8'd0);
+        feed_ready_q <= !walk_done_q && count_next <= 8'd64 && remaining_next != 16'd0;
+        count_q <= count_next;
+        remaining_q <= remaining_next;
         read_pair_q <= read_pair_q + consume_pairs;
         if (feed_write) begin
           write_half_q <= !write_half_q;
-          remaining_q <= remaining_q - 16'd1;
         end
       end
     end

@@ -30,8 +30,10 @@ module clic_sequencer
   input  logic [7:0]   slot_tag1,
   input  logic [1:0]   slot_dmrs,
 
-  // slot boundary, one cycle ahead of the beat bus
+  // slot boundary, one cycle ahead of the beat bus, and whether a set was
+  // applied there
   output logic         cfg_switch_early,
+  input  logic         cfg_applied,
 
   // beat bus (A + 2)
   output logic [1:0]   beat_valid,
@@ -177,9 +179,11 @@ module clic_sequencer
   end
 
   // Estimate validity
-  // Entering any other slot count clears the antenna bits, so a slot whose
-  // DMRS symbol was late has none, even when the 4-bit slot count has wrapped
-  // onto the kept one. A symbol that starts inside a sweep spoils that sweep.
+  // Entering any other slot count clears the antenna bits, and so does a
+  // symbol whose tag is not after the previous symbol's, as when the traffic
+  // comes back to the kept slot count after a pause. A slot whose DMRS symbol
+  // was late thus has none, and the symbol that clears them already has none.
+  // A symbol that starts inside a sweep spoils that sweep.
   logic [3:0]  estimate_count_q;
   logic [31:0] estimate_bits_q;
   logic [31:0] estimate_bits_next;
@@ -188,11 +192,17 @@ module clic_sequencer
   logic        sweep_bad;
   logic        sweep_done;
   logic        dmrs_start;
+  logic [7:0]  tag_step;
+  logic        tag_after;
+  logic        tag_back;
   logic        slot_left;
   logic [1:0]  no_estimate;
 
   assign dmrs_start = sym_start && claim_dmrs;
-  assign slot_left = sym_start && tag[0][7:4] != estimate_count_q;
+  assign tag_step = tag[0] - cur_tag_q;
+  assign tag_after = tag_step != 8'd0 && !tag_step[7];
+  assign tag_back = sym_start && !tag_after;
+  assign slot_left = tag_back || (sym_start && tag[0][7:4] != estimate_count_q);
   assign sweep_bad = (sweep_start ? 1'b0 : sweep_bad_q) || lane_error || (sym_start && !sweep_start);
   assign sweep_done = in_valid[0] && in_last[0] && dmrs && !sweep_bad;
 
@@ -223,7 +233,7 @@ module clic_sequencer
   always_comb begin
     for (int n = 0; n < 2; n++)
       no_estimate[n] = in_valid[n] && !dmrs
-                    && !(tag[n][7:4] == estimate_count_q && estimate_bits_q[antenna[n]]);
+                    && !(tag[n][7:4] == estimate_count_q && estimate_bits_q[antenna[n]] && !tag_back);
   end
 
   // Beat bus
@@ -258,7 +268,7 @@ module clic_sequencer
       beat_no_estimate <= no_estimate;
       beat_dmrs <= any_valid && dmrs;
       beat_sweep_start <= sweep_start;
-      beat_cfg_switch <= cfg_switch_early;
+      beat_cfg_switch <= cfg_applied;
       event_lane_error <= error_now;
       event_late_symbol <= sym_start && !sym_claim;
     end

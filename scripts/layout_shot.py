@@ -27,7 +27,8 @@ UNITS = [
     ("output", "anchor store, scaled symbols, rotation and output control", "#bcbd22", ("u_output_side",)),
     ("delay", "delay line and sideband", "#8c564b", ("u_delay_line",)),
     ("control", "sequencer, configuration, ring node and top level", "#9467bd",
-     ("u_sequencer", "u_core_config", "u_ring_node", "u_core_reset_sync", "u_ring_reset_sync")),
+     ("u_sequencer", "u_core_config", "u_ring_node", "u_core_reset_sync", "u_ring_reset_sync",
+      "u_ring_reset_core_sync")),
 ]
 CLASSES = UNITS + [
     ("clock", "clock buffers and clock gates", "#d62728", ()),
