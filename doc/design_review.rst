@@ -105,9 +105,10 @@ covers it. Bench runs are described in ``tests/cases/README.rst``.
      - serious
      - The flow's shift constraints hold only ``test_mode``. Sign-off holds
        both.
-     - sign-off's ``slack`` check in shift at FF, release run
-       (``runs/release.rst``): shift hold misses only at the four ``xch``
-       input ports that also miss in the functional mode (-7.5 ps)
+     - sign-off's ``slack`` check in func at FF, which times the gated
+       flops' scan-input hold (the shift mode holds ``scan_en`` at 1 and
+       times none of them), release run (``runs/release.rst``): hold misses
+       only at the four ``xch`` input ports (-7.5 ps)
    * - 12
      - Hold buffers at the macro inputs were not budgeted.
      - minor

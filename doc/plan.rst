@@ -227,8 +227,8 @@ the ±1 cover and QPSK signs, so no multiplier is needed. The estimate is *G* =
 
 The gate follows the noise-scaled threshold step of "Hardware Implementation
 of Proposed CAMP algorithm for Pulsed Radar" (section 3, where the threshold
-estimation follows the noise estimation, at the false-alarm probability of
-10\ :sup:`-6` used in section 4). For each lane, anchor and CDM group *g*:
+estimation follows the noise estimation). For each lane, anchor and CDM group
+*g*:
 
 * *E* = Σ (*y'*\ :sub:`I`\ ² + *y'*\ :sub:`Q`\ ²) over the group's 12 REs in
   the anchor, exact.
@@ -241,11 +241,13 @@ estimation follows the noise estimation, at the false-alarm probability of
   ((12 − *n*) × 3 × *S*\ :sub:`l`) × 128 > *T* × *R*, with *T* the 16-bit
   ``gate_threshold`` register in units of 1/256.
 
-The test compares 24\|*G*\|\ ² with *T* times the noise variance *R* / (12 −
-*n*). Under noise alone 24\|*G*\|\ ² / σ² is exponential with mean 1, so the
-false-alarm probability is e\ :sup:`−T`, and the default *T* = 3537/256 = 13.82
-= ln 10\ :sup:`6` gives 10\ :sup:`−6`. Where *S* and *R* are both zero the
-anchor fails.
+The test compares 24\|*G*\|\ ² with *T* times the noise estimate *R* / (12 −
+*n*), which has only 12 − *n* complex degrees of freedom. Under noise alone the
+false-alarm probability is therefore (1 + *T* / (12 − *n*))\ :sup:`−(12 − n)`.
+The default *T* = 3537/256 = 13.82 gives 1.3 × 10\ :sup:`−4` with one present
+layer in the group and 1.7 × 10\ :sup:`−4` with two. The 10\ :sup:`−6` used in
+section 4 of the radar paper needs *T* = 7,072/256 (*n* = 1) or 7,632/256
+(*n* = 2). Where *S* and *R* are both zero the anchor fails.
 
 The anchor word is {0, present, gate, *G*\ :sub:`Q`\ [17:0], *G*\ :sub:`I`\
 [17:0]}, 39 bits. An absent anchor is written with present = 0, gate = 0 and
