@@ -298,6 +298,9 @@ late record against its symbol's first beat  the symbol is late if the record's
                                              last grid word was not written by
                                              the cycle before; the record then
                                              completes and its slot is emptied
+record waiting for a slot against its        the record is stale, read and
+symbol's first beat                          discarded, ``stale_record`` set; the
+                                             symbol is late
 ring commit during an open transfer          remembered; the latest committed set
                                              is sent when the transfer ends
 status clear and a new event in one cycle    the event wins

@@ -343,8 +343,12 @@ and DMRS flag. A slot is empty, filling, ready or in use.
 * A slot in use is emptied when the output side sees a valid beat that no
   longer uses it.
 
-A header is judged stale when it is accepted. Before the first symbol after a
-reset no record is stale. A record is good when all its coded beats were
+The parser judges a header in every cycle that it holds it at the head of its
+input buffer, not when the header is accepted, so a header that waits for an
+empty slot is judged again throughout the wait. When its own symbol starts
+during the wait, the record is read and discarded as stale and sets
+``stale_record`` (the symbol is late either way). Before the first symbol after
+a reset no record is stale. A record is good when all its coded beats were
 loaded and fewer than 64 bits were left unread.
 
 Tags are compared as 8-bit numbers {slot count, symbol}: a tag is after
