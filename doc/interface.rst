@@ -64,8 +64,14 @@ seen, so they are processed as in a whole sweep. The sweeps that follow are
 processed as if the cut sweep had been whole, and a DMRS sweep that follows
 gives the same anchors and estimates as it would after a whole sweep.
 
-There is one exception, in the bundle where a data sweep is cut. Let A(*k*) be
-the cycle in which subcarrier *k* of the cut sweep is accepted on lane 0, and
+In the bundle where a DMRS sweep is cut, the bundle's second anchor never
+comes, so the REs ahead of the TLAST pass uncancelled with ``no_estimate`` and
+set ``anchor_late``. A TLAST on the bundle's last subcarrier (48\ *b* + 47)
+still delivers that anchor, as absent. Without a gap in the bundle it comes in
+time, and the REs ahead use the first anchor alone.
+
+In the bundle where a data sweep is cut, the anchor fetch can fail. Let A(*k*)
+be the cycle in which subcarrier *k* of the cut sweep is accepted on lane 0, and
 *b* the bundle of its TLAST. The anchors of bundle *b* are read from the anchor
 store from A(48\ *b*) + 55 and loaded into the interpolators in
 A(48\ *b*) + 61, through staging registers that the anchor bus also writes.
@@ -119,7 +125,10 @@ bit   flag             set when
 ``late`` and ``lane_error`` are independent of each other. ``no_estimate`` is
 judged only on beats without either of them and with cancellation enabled. An
 RE that no layer occupies is cancelled by zero: it leaves with its received
-value and no flag, even in a slot without estimates.
+value and no flag, even in a slot without estimates. A layer occupies an RE,
+and is active there, where ``doc/plan.rst`` (Scaled symbols) gives it a
+non-zero scaled symbol. A port on the other CDM group's DMRS RE with ``nd2``
+set occupies nothing and needs no anchor there.
 
 Exchange record
 ===============
@@ -161,7 +170,8 @@ bits    field         meaning
 
 Runs must be sorted and must not overlap: first ≤ last ≤ 127 and each run's
 first is greater than the previous run's last. Ports of layers at or above
-``NUM_LAYERS`` are ignored.
+``NUM_LAYERS`` are ignored and carry no coded bits in the record (the sender
+leaves them out).
 
 Coded bits
 ----------
@@ -185,22 +195,24 @@ A record is dropped, and its symbol is late, when:
 * the number of coded-bit beats differs from the number the allocation needs.
 
 Every dropped record sets the ``record_error`` status bit. A record whose tag
-is not after the input's current symbol is read and discarded, and sets
-``stale_record``. The parser holds ``xch_tready`` low while it waits for an
-empty grid slot and while the regenerator's bit buffer is full, and high
-otherwise, except in reset.
+is not after the input's current symbol is read and discarded without further
+checks, and sets ``stale_record`` alone, never ``record_error``. The parser
+holds ``xch_tready`` low while it waits for an empty grid slot and while the
+regenerator's bit buffer is full, and high otherwise, except in reset.
 
 Timing of a record
 ------------------
 
 A symbol is on time when its record has been completely written to a grid
 slot before the symbol's first beat is accepted. With no gaps on the stream, a
-record takes 1,546 cycles plus one per run to regenerate, and each run of a
-DMRS symbol adds 66 + ⌈(``start_crb`` + first PRB) / 2⌉ cycles, less 12 for
-each empty PRB before the run, to advance its Gold sequence. A full 770-beat
-record takes 1,547 cycles. A record may arrive as soon as a slot is empty,
-which is at the latest about 70 cycles after the previous symbol's first
-beat.
+record takes a time *T* of 1,546 cycles plus one per run to regenerate. Each
+run of a DMRS symbol adds 66 + ⌈(``start_crb`` + first PRB) / 2⌉ cycles to
+advance its Gold sequence, less 12 for each empty PRB between the run and the
+previous run (from PRB 0 for the first run), and never less than 0. With the
+header accepted in cycle *H*, a first beat accepted in cycle *H* + *T* − 1 or
+later is on time. A full 770-beat record takes 1,547 cycles. A record may
+arrive as soon as a slot is empty, which is at the latest about 70 cycles
+after the previous symbol's first beat.
 
 Register ring
 =============
@@ -222,9 +234,12 @@ A node that receives a hop count of 0 executes the frame and forwards it with
 the hop count set to 127, with the write data unchanged or the read data in
 place. A node forwards a frame with hop count 127 unchanged and any other
 frame with the hop count less one. A frame that starts while the node is in
-reset is not forwarded. ``ring_in_valid`` high for one word only, or for more
-than two, is a framing error: the node drops the words and waits for
-``ring_in_valid`` to be low for one cycle.
+reset is not forwarded. ``ring_in_valid`` high for one word only is a framing
+error, and the node drops the word. A burst of more than two words leaves as
+its header alone, because the header is forwarded before the third word
+arrives. The node drops the rest of the burst and waits for ``ring_in_valid``
+to be low for one cycle, and the next node drops the lone header as a framing
+error.
 
 Registers
 ---------
@@ -245,8 +260,9 @@ addr    name               access reset    meaning
 0x07    ``active_theta``   RO     0        θ in use at the core's input side
 ======= ================== ====== ======== ========================================
 
-Reads of undefined addresses return 0 and writes to them are ignored. RW
-registers are shadows: a read returns the last value written.
+Reads of ``commit`` and of undefined addresses return 0, and writes to
+undefined addresses are ignored. RW registers are shadows: a read returns the
+last value written.
 
 Status bits: 0 ``lane_error``, 1 ``late_symbol``, 2 ``record_error``, 3
 ``stale_record``, 4 ``anchor_late`` (a DMRS bundle whose anchors came too
