@@ -270,8 +270,9 @@ late), 5 ``no_estimate`` (an RE passed for lack of an estimate). Only an RE of
 the DMRS symbol sets ``anchor_late``, when it passes with ``no_estimate`` because
 its bundle's anchors came too late. An RE of a later symbol that has no estimate
 sets ``no_estimate`` alone. The core sets a bit on each event and sends its
-status set to the ring node whenever the core-to-ring handshake is idle, so the
-ring's copy lags the core by a few ``ring_clk`` cycles.
+status set to the ring node whenever the core-to-ring handshake is idle. A
+status transfer starts every 6 ``ring_clk`` cycles and reaches the ring's copy
+within 4, so the copy lags the core by less than 10 ``ring_clk`` cycles.
 
 Commit and clear
 ----------------
@@ -288,6 +289,14 @@ transfer scheme, merged with any clear still pending. The clear acts in the
 core as soon as it arrives. An event in the same core cycle as the clear wins,
 so the bit stays set. The ring's copy of ``status`` shows the cleared bit only
 after the next status transfer.
+
+Outside resets, and counted from the ``ring_clk`` edge that samples the data
+word of a commit or of a write to ``status``, the set is pending in the core,
+or the clear has acted, within 3 ``ring_clk`` cycles when no transfer is open.
+A transfer that has just started holds the new one back until 6 cycles after
+its own start, so the longest time is 8 ``ring_clk`` cycles, and the ring's
+copy of ``status`` shows the clear at most 18 ``ring_clk`` cycles after the
+data word.
 
 After a core reset the core's status transfer asks for the committed set, and
 the node sends it as if committed again.
