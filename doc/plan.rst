@@ -49,8 +49,9 @@ Data flow
 The two received lanes advance together. In every cycle with valid data,
 lane 0 and lane 1 carry the same symbol and subcarrier for two different
 antennas. Each lane sweeps one antenna from subcarrier 0 to 1,535 (TLAST on
-the last), then the next antenna. The regenerated grid is common to all
-antennas, so one grid read serves both lanes.
+the last), then the next antenna. A symbol may hold fewer than 16 sweeps, each
+of a different antenna pair, in any order. The regenerated grid is common to
+all antennas, so one grid read serves both lanes.
 
 Every unit advances only on valid beats, except the output side, which runs a
 fixed number of cycles behind the input. A received beat is written into the
@@ -376,7 +377,7 @@ Lane errors
 -----------
 
 Each lane counts its own subcarriers from its last TLAST, and a count with no
-TLAST stops at 2,047. A beat where the
+TLAST stops at 2,047. A core reset sets both counts to 0. A beat where the
 lanes disagree (TVALID, symbol tag, TLAST or subcarrier count), or a TLAST at
 any subcarrier but 1,535, or subcarrier 1,535 without TLAST, is a lane error.
 From a lane error until both lanes start a sweep in the same cycle, both lanes
@@ -482,11 +483,16 @@ Core reset
 core reset alone clears every valid bit of the pipeline and the sideband,
 empties both grid slots, invalidates the estimates, clears the pending
 configuration and the sticky status, and holds every TREADY and TVALID low.
-TREADY rises no later than the fourth cycle after the synchronized reset ends.
-After a core reset the exchange parser discards beats up to and including the
-first TLAST. The ring node keeps its registers: the core asks for the
-committed set in its next status transfer, and applies it at the next slot
-boundary. Until then the core uses the register defaults.
+The reset passes the two-flop synchronizer first, so TREADY can stay high on
+the first three ``clk`` edges after ``rst_n`` falls (four when the fall is too
+close to the first edge for the synchronizer to take it), and beats
+transferred on them are lost with the pipeline. After that every TREADY and
+cancelled TVALID is low. TREADY rises no later than the fourth cycle after the
+synchronized reset ends. After a core reset the exchange parser discards beats
+up to and including the first TLAST, and sets no status bit for them. The ring
+node keeps its registers: the core asks for the committed set in its next
+status transfer, and applies it at the next slot boundary. Until then the core
+uses the register defaults.
 
 Ring reset
 ----------
