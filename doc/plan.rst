@@ -369,6 +369,13 @@ Otherwise it passes uncancelled and flagged ``no_estimate``. A late DMRS
 symbol leaves its whole slot without estimates. After a core reset no slot has
 estimates.
 
+A symbol whose tag is not after the previous symbol's also clears the bits,
+and has no estimates itself unless it is an on-time DMRS symbol. This covers
+traffic that comes back to the kept slot count after a pause of a multiple of
+16 slots, when its first symbol is at or before the last one seen. The tags
+are the block's only measure of time, so traffic that comes back with a later
+symbol of that slot count is taken as the same slot and keeps its estimates.
+
 In every on-time DMRS symbol the estimator writes all 64 anchors of every
 swept antenna and layer, absent ones with the presence bit clear, so a later
 symbol can never use a channel left from an earlier slot.
@@ -397,7 +404,12 @@ a set as pending and applies it at the next slot boundary, the first beat whose
 slot count differs from the previous beat's, or the first beat after a reset.
 Symbol starts and slot boundaries follow lane 0.
 The input side switches at that beat, and the output side switches when that
-beat reaches it, so every RE is processed with one set throughout.
+beat reaches it, so every RE is processed with one set throughout. An applied
+set waits in a two-entry queue until its beat reaches the output side, so
+boundaries may follow each other at any distance. The handshake delivers a
+set at most once in about 50 cycles and a beat takes 53 to reach the output
+side, so two entries are enough. A set that would be a third would stay
+pending until a later boundary.
 
 Memories
 ========
@@ -473,8 +485,10 @@ ring_clk    10 ns                     ring node and its side of the crossings
 
 The two clocks are asynchronous. Each reset is synchronized into its own domain
 by two flip-flops and then used synchronously, because ASAP7's scan flip-flops
-have no asynchronous reset. Only control state is reset. ``test_mode`` holds
-both synchronized resets inactive, so scan capture controls every flop.
+have no asynchronous reset. ``ring_rst_n`` also has a synchronizer on ``clk``,
+which holds off the core's configuration receiver. Only control state is
+reset. ``test_mode`` holds every synchronized reset inactive, so scan capture
+controls every flop.
 
 Core reset
 ----------
@@ -492,26 +506,38 @@ synchronized reset ends. After a core reset the exchange parser discards beats
 up to and including the first TLAST, and sets no status bit for them. The ring
 node keeps its registers: the core asks for the committed set in its next
 status transfer, and applies it at the next slot boundary. Until then the core
-uses the register defaults.
+uses the register defaults. The core takes no transfer from the ring during
+the 32 cycles after its synchronized reset ends.
 
 Ring reset
 ----------
 
 ``ring_rst_n`` must stay low for at least 8 ``ring_clk`` cycles with
 ``ring_clk`` running. A ring reset alone returns the registers to their
-defaults and commits them to the core as an ordinary update. A transfer that
-was open is abandoned on the ring side; the core side completes it with the
-data it holds, because the handshake returns to idle from either end.
+defaults and commits them to the core as an ordinary update. The core sees
+``ring_rst_n`` through its own synchronizer and takes no transfer from the ring
+while it is low, so nothing the ring node held before its reset reaches the
+core. A transfer that was open is abandoned on the ring side, and the core
+completes it only if it took the word before it saw the ring reset. The
+committed defaults follow either way.
 
 After a reset of its own side, a sender waits before it loads its holding
 register again (32 ``clk`` cycles in the core, 2 ``ring_clk`` cycles in the
 ring node). Without the wait, a new request could change the held data while
 the other side is still capturing a request that the reset cut.
 
-The 16-cycle and 8-cycle minimums cover the two-flop synchronizer, one cycle
-of synchronous clear, and a margin for the other domain's view through its own
-synchronizer, which is not needed for correctness because both handshakes
-return to idle from either side.
+The 16-cycle minimum covers the two-flop synchronizer and one cycle of
+synchronous clear, with margin. The 8-cycle minimum also keeps the core's view
+of the ring reset on until the ring node's request to the core is low. The
+ring node clears it on the third or fourth ``ring_clk`` edge after
+``ring_rst_n`` falls, at most 40 ns, and the core sees the reset from about
+3 ns after the fall until about 3 ns after the rise, at least 80 ns later.
+
+After power-up both resets must be applied, because neither side has defined
+registers before its own reset. They may come in either order. When the core
+reset ends first, ``ring_rst_n`` must fall no later than 24 ``clk`` cycles after
+``rst_n`` rises, so that the core sees the ring reset before its 32-cycle hold
+ends.
 
 Modes
 -----

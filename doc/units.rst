@@ -67,14 +67,15 @@ signal                 width  meaning
 ``beat_no_estimate``   2      per lane: no valid estimates for this beat
 ``beat_dmrs``          1      on time, and the slot's DMRS symbol
 ``beat_sweep_start``   1      both lanes at subcarrier 0 in this beat
-``beat_cfg_switch``    1      first beat of a new slot count
+``beat_cfg_switch``    1      first beat of a new slot count, where a set was
+                              applied
 ====================== ====== =================================================
 
 ``clic_core_config`` gives ``in_theta``, ``in_threshold`` and ``in_enable``, the
 set in force for the beat on the beat bus, and ``tap_theta`` and
-``tap_enable``, the set in force for the beat at the tap. The tap's set is
-copied from the input's set when a beat with ``beat_cfg_switch`` reaches the
-tap.
+``tap_enable``, the set in force for the beat at the tap. Each applied set
+waits in a two-entry queue, and the tap takes it when the beat with
+``beat_cfg_switch`` reaches the tap.
 
 Delay line outputs
 ==================
