@@ -689,8 +689,38 @@ def frame(layers):
     traffic.read(cycle + 460, 0x03)
     traffic.read(cycle + 520, 0x02)
     traffic.read(cycle + 580, 0x01)
+
+    # traffic back on slot counts 2 and 3 after a pause as long as 16 slots
+    cycle = paused_slot(traffic, channel, cycle + 700, 2, 0, 1)
+    paused_slot(traffic, channel, cycle, 3, 2, 4)
     traffic.finish()
     return traffic
+
+
+def paused_slot(traffic, channel, cycle, slot, first_symbol, next_symbol, theta=2500):
+    """Slot count slot before and after a pause that brings it back.
+
+    The old slot has DMRS symbol 2 and data symbol 3 on time. The new one starts with
+    first_symbol without a record and goes on with next_symbol on time, whose record follows
+    that start because it would be stale before it.
+    """
+    layers = traffic.layers
+    every = every_port(layers)
+    rng = traffic.rng
+    dmrs = traffic.record(tag(slot, 2), 1, full_runs(layers, rng, [64, 64]))
+    data = traffic.record(tag(slot, 3), 0, full_runs(layers, rng, [48, 80]))
+    cycle = max(cycle, traffic.ready(tag(slot, 2)))
+    cycle = traffic.symbol(cycle, tag(slot, 2), dmrs, channel, theta, [(0, 16)])
+    cycle = traffic.symbol(max(cycle, traffic.ready(tag(slot, 3))), tag(slot, 3), data, channel, theta,
+                           [(0, 16)])
+
+    # the new slot
+    first = cycle
+    cycle = traffic.symbol(cycle, tag(slot, first_symbol), None, channel, theta, [(0, 16)])
+    after = traffic.record(tag(slot, next_symbol), 0, [Run(0, 127, every, (1, 1, 1, 1), 1, 70 + slot)],
+                           not_before=first + 20)
+    cycle = max(cycle, traffic.ready(tag(slot, next_symbol)))
+    return traffic.symbol(cycle, tag(slot, next_symbol), after, channel, theta, [(0, 16)])
 
 
 def dmrs_gap(layers):

@@ -11,7 +11,7 @@ from .casefile import expect_word, lane_fields
 from .estimator import Anchors, estimate
 from .exchange import CaseError, SymbolStart
 from .fixed import (ANCHOR_DELIVERY, BUNDLE_LOAD, FETCH_BUSY, LAST_SUBCARRIER, LATENCY,
-                    SUBCARRIERS)
+                    SUBCARRIERS, tag_after)
 from .interpolator import channel
 from .record import INACTIVE
 from .ring import DEFAULTS, Ring
@@ -147,6 +147,7 @@ class Model:
         applied_at = -math.inf
         estimate_slot = None
         valid = [False] * 32
+        previous_tag = None
         symbol_iter = iter(enumerate(symbols))
         next_symbol = next(symbol_iter, None)
         reset_list = self.resets + [(math.inf, 0)]
@@ -164,6 +165,7 @@ class Model:
                 self.theta_changes.append((reset_cycle, DEFAULTS.theta))
                 estimate_slot = None
                 valid = [False] * 32
+                previous_tag = None
                 reset_index += 1
 
             lanes = [self.lane(0, cycle) if cycle in flags[0] else None,
@@ -194,9 +196,15 @@ class Model:
                 symbol = next_symbol[0]
                 next_symbol = next(symbol_iter, None)
                 record = symbol_records[symbol]
+                # After a pause the slot count may come back unchanged, so a tag that is not
+                # after the previous symbol's starts a slot without estimates.
+                if previous_tag is not None and not tag_after(tag, previous_tag):
+                    estimate_slot = None
+                    valid = [False] * 32
                 if record is not None and record.header.dmrs:
                     estimate_slot = tag >> 4
                     valid = [False] * 32
+                previous_tag = tag
 
             # slot boundary
             slot = tag >> 4

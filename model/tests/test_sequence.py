@@ -118,6 +118,20 @@ def test_next_data_sweep_takes_the_fetch_of_the_cut_bundle(beats, failed):
     assert (f[CUT + beats:] == 0).all()
 
 
+@pytest.mark.parametrize("first_symbol, next_symbol", [(0, 1), (2, 4)])
+def test_slot_count_back_after_a_pause_has_no_estimates(first_symbol, next_symbol):
+    traffic = mc.Traffic("unit", LAYERS, 9)
+    channel = mc.Channel(traffic.rng, LAYERS)
+    traffic.throwaway()
+    mc.paused_slot(traffic, channel, START, 2, first_symbol, next_symbol, theta=0)
+    f = flags(run(traffic))
+    assert len(f) == 4 * SUBCARRIERS
+    # the old slot's data symbol is cancelled, the new slot's symbols are late or have no estimates
+    assert (f[:2 * SUBCARRIERS] == 0).all()
+    assert (f[2 * SUBCARRIERS:3 * SUBCARRIERS] == 0b0011).all()
+    assert (f[3 * SUBCARRIERS:] == 0b0101).all()
+
+
 def test_core_reset_loses_beats_in_flight():
     traffic = mc.Traffic("unit", LAYERS, 5)
     channel = mc.Channel(traffic.rng, LAYERS)
