@@ -792,8 +792,43 @@ def boundary(layers):
 
     # the status read waits until the late symbol's event has surely reached the ring
     traffic.read(cycle + 300, 0x05)
+
+    # slot boundaries 48 and 52 beats apart, with a set arriving between them
+    cycle = close_boundaries(traffic, channel, cycle + 400, 4, 48, 0x1800, 0xA000)
+    close_boundaries(traffic, channel, cycle, 6, 52, 0x2400, 0x9400)
     traffic.finish(reads=())
     return traffic
+
+
+# The second set is committed this many cycles ahead of the cut slot's first beat. It reaches
+# the core 20 to 29 cycles after that beat, and the ring model's window allows 12 to 37.
+CLOSE_COMMIT_LEAD = 23
+
+
+def close_boundaries(traffic, channel, cycle, slot, beats, first_theta, second_theta):
+    """A DMRS symbol of slot cut by TLAST after beats beats, followed at once by the next slot's.
+
+    The first set applies at the cut symbol's boundary and the second one arrives before the next
+    boundary, so each slot must leave with its own set. The cut symbol occupies PRBs 0 and 1
+    alone, which use anchor 0 only, because the cut leaves anchor 1 without a single reading.
+    """
+    # a one-beat symbol of the previous slot count with TLAST restarts the lane counters and
+    # frees the last symbol's grid slot for the two records
+    cycle = traffic.symbol(cycle, tag(slot - 1, 3), None, None, 0, [(0, 16)], length=1)
+    every = every_port(traffic.layers)
+    short = traffic.record(tag(slot, 2), 1, [Run(0, 1, every, (0, 0, 0, 0), 1, 50 + slot)],
+                           not_before=cycle + 20)
+    following = traffic.record(tag(slot + 1, 2), 1, [Run(0, 127, every, (0, 0, 0, 0), 1, 51 + slot)],
+                               not_before=cycle + 20)
+    traffic.settings(cycle, theta=first_theta)
+    traffic.write(cycle + 100, 0x02, second_theta)
+    start = max(cycle + 1000, traffic.ready(tag(slot, 2)), traffic.ready(tag(slot + 1, 2)))
+    traffic.commit(start - CLOSE_COMMIT_LEAD)
+
+    traffic.starts.append((start, tag(slot, 2)))
+    values = [traffic.received(short, channel, antenna, first_theta) for antenna in (1, 17)]
+    cycle = traffic.sweep(start, tag(slot, 2), (1, 17), values, length=beats)
+    return traffic.symbol(cycle, tag(slot + 1, 2), following, channel, second_theta, [(2, 18)])
 
 
 def readers(layers):

@@ -321,8 +321,8 @@ class Model:
         antenna = segment[0].user & 31
         grid = record.grid if record is not None else None
         if grid is not None and grid.dmrs:
-            anchors, bundle_late, ambiguous = self.dmrs_sweep(number, segment, cycles, k, y_i, y_q,
-                                                              error, grid, settings, sweep_errors)
+            anchors, bundle_late, unsure, unknown = self.dmrs_sweep(number, segment, cycles, k, y_i, y_q,
+                                                                    error, grid, settings, sweep_errors)
             store[antenna] = anchors
         live = flags == 0
         if grid is None or not live.any():
@@ -334,7 +334,11 @@ class Model:
         occupied = active.any(axis=0)
         if grid.dmrs:
             late_bundle = bundle_late[kk // 48]
-            if np.any(live & occupied & ambiguous[kk // 48]):
+            run = grid.run_of_prb[kk // 12]
+            first = 2 * (kk // 48)
+            depends = ((grid.covers(run, first) & unsure[first])
+                       | (grid.covers(run, first + 1) & unsure[first + 1]) | unknown[kk // 48])
+            if np.any(live & occupied & depends):
                 raise CaseError(f"lane error at cycle {segment[0].cycle}+ leaves a DMRS bundle "
                                 "without one reading")
         else:
@@ -371,21 +375,29 @@ class Model:
         return flags, pack(out_i, out_q)
 
     def dmrs_sweep(self, number, segment, cycles, k, y_i, y_q, error, grid, settings, sweep_errors):
-        """Anchors of one lane's DMRS sweep and the bundles that load too late."""
+        """Anchors of one lane's DMRS sweep, the bundles that load too late, and what a lane error
+        leaves open: the anchors without one reading and the bundles whose load time is unknown."""
         error_cycle = sweep_errors.get(segment[0].sweep, math.inf)
         arrival = np.full(SUBCARRIERS, math.inf)
+        taken = np.full(SUBCARRIERS, math.inf)
         full_i = np.zeros(SUBCARRIERS, dtype=np.int64)
         full_q = np.zeros(SUBCARRIERS, dtype=np.int64)
-        clean = (cycles < error_cycle) & (k <= LAST_SUBCARRIER)
+        inside = k <= LAST_SUBCARRIER
         if segment[0].k != 0:
-            clean[:] = False
+            inside[:] = False
+        clean = inside & (cycles < error_cycle)
         arrival[k[clean]] = cycles[clean]
+        taken[k[inside]] = cycles[inside]
         full_i[k[clean]] = y_i[clean]
         full_q[k[clean]] = y_q[clean]
 
         last_re = arrival[23::24]
         complete = last_re < error_cycle
         delivered = last_re + ANCHOR_DELIVERY
+
+        # An anchor whose last RE came with the error or after it is still delivered on time
+        # (as absent), because every accepted beat moves the estimator's pipeline.
+        delivered_any = taken[23::24] + ANCHOR_DELIVERY
 
         # an anchor finished but not yet delivered at the error, or one cut by it,
         # has no single reading, so no live RE may depend on it
@@ -394,13 +406,15 @@ class Model:
         anchors = estimate(full_i, full_q, settings.theta, settings.threshold, grid, present)
 
         load = arrival[0::48] + BUNDLE_LOAD
-        bundle_late = (delivered[0::2] > load) | (delivered[1::2] > load)
+        bundle_late = (delivered_any[0::2] > load) | (delivered_any[1::2] > load)
         started = arrival[0::48] < error_cycle
-        cut = ~(complete[0::2] & complete[1::2])
-        ambiguous = doubtful[0::2] | doubtful[1::2]
+        unsure = doubtful.copy()
+        unknown = np.zeros(len(started), dtype=bool)
         if error_cycle < math.inf:
-            ambiguous |= started & cut
-        return anchors, np.where(started, bundle_late, True), ambiguous
+            unsure |= ~complete
+            # a started bundle with an anchor that never ends loads at a time the plan leaves open
+            unknown = started & ~(np.isfinite(delivered_any[0::2]) & np.isfinite(delivered_any[1::2]))
+        return anchors, np.where(started, bundle_late, True), unsure, unknown
 
     # ring reads
 
@@ -430,7 +444,7 @@ class Model:
         return value
 
     def commit_idle(self, read):
-        for start, stop in self.ring.transfers():
+        for start, stop in self.ring.open:
             if start <= read.high and stop >= read.low:
                 raise CaseError(f"commit_status read at {read.low} meets a transfer")
         return 0

@@ -21,6 +21,11 @@ READ_LAG = 250
 READ_LEAD = 50
 CLEAR_DELAY = 400
 SETUP = -10 ** 9
+# A commit that finds the ring and the transfer to the core idle, with no reset near, reaches
+# the core 43 to 52 cycles after its event in the bench, over the ten phases of the ring clock.
+# We allow 35 to 60.
+QUIET_FIRST = 35
+QUIET_LAST = 60
 
 
 @dataclass(frozen=True)
@@ -58,6 +63,7 @@ class Ring:
 
         shadow = {1: CONTROL_DEFAULT, 2: THETA_DEFAULT, 3: THRESHOLD_DEFAULT}
         frame_end = SETUP
+        alone = []
         for index, (cycle, kind, arg) in enumerate(events):
             setup = cycle == 0 and kind in (WRITE, COMMIT, READ, PASS)
             if kind == CORE_RESET:
@@ -72,6 +78,7 @@ class Ring:
                 self.commits.append((cycle, cycle + 10 * arg + DELIVERY, DEFAULTS))
                 continue
 
+            idle = not setup and frame_end <= cycle
             start = SETUP if setup else max(cycle + FRAME_START, frame_end)
             frame_end = SETUP if setup else start + FRAME_CYCLES
             self.frames.append((start, frame_end))
@@ -79,6 +86,8 @@ class Ring:
             data = arg & 0xFFFF
             if kind == COMMIT or (kind == WRITE and address == 0x04):
                 settings = Settings(shadow[1], shadow[2], shadow[3])
+                if idle:
+                    alone.append((len(self.commits), cycle))
                 self.commits.append((start, frame_end + DELIVERY, settings))
             elif kind == WRITE and address in shadow:
                 shadow[address] = data
@@ -96,12 +105,25 @@ class Ring:
 
         self.resends = [(cycle + length + RESEND_EARLIEST, cycle + length + DELIVERY)
                         for cycle, length in self.core_resets]
+        self.open = self.transfers()
+        self.narrow(alone)
 
         for cycle, length in self.ring_resets:
             low, high = cycle, cycle + 10 * length + 20
             for start, stop in self.frames:
                 if start != SETUP and start - 20 <= high and stop + 20 >= low:
                     raise CaseError(f"ring frame at cycle {start} meets the ring reset of cycle {cycle}")
+
+    def narrow(self, alone):
+        """Gives each quiet commit its measured arrival window."""
+        resets = [reset for reset, _ in self.core_resets + self.ring_resets]
+        for position, cycle in alone:
+            high = cycle + QUIET_LAST
+            others = [window for index, window in enumerate(self.open) if index != position]
+            others += [(start, stop) for start, stop, _ in self.clears]
+            quiet = all(stop < cycle or start > high for start, stop in others)
+            if quiet and not any(cycle - DELIVERY <= reset <= high for reset in resets):
+                self.commits[position] = (cycle + QUIET_FIRST, high, self.commits[position][2])
 
     # configuration
 
@@ -113,6 +135,7 @@ class Ring:
         return settings
 
     def transfers(self):
+        """Windows in which a set may reach the core."""
         return [(start, stop) for start, stop, _ in self.commits] + self.resends
 
     def check_boundary(self, cycle):

@@ -132,6 +132,56 @@ def test_slot_count_back_after_a_pause_has_no_estimates(first_symbol, next_symbo
     assert (f[3 * SUBCARRIERS:] == 0b0101).all()
 
 
+@pytest.mark.parametrize("last_prb, refused", [(1, False), (3, True)])
+def test_dmrs_sweep_cut_after_48_beats(last_prb, refused):
+    # anchor 1 ends with the TLAST beat, so only REs that use it are left open
+    traffic = mc.Traffic("unit", LAYERS, 11)
+    channel = mc.Channel(traffic.rng, LAYERS)
+    traffic.throwaway()
+    grid = traffic.record(mc.tag(1, 0), 1, [Run(0, last_prb, 3, (0, 0, 0, 0), 1, 99)])
+    start = traffic.ready(mc.tag(1, 0))
+    traffic.starts.append((start, mc.tag(1, 0)))
+    values = [traffic.received(grid, channel, antenna, 0) for antenna in (0, 16)]
+    traffic.sweep(start, mc.tag(1, 0), (0, 16), values, length=48)
+    if refused:
+        with pytest.raises(CaseError):
+            run(traffic)
+    else:
+        f = flags(run(traffic))
+        assert (f[:47] == 0).all() and f[47] == 0b1001
+
+
+def close_result(beats, second_theta):
+    traffic = mc.Traffic("unit", LAYERS, 12)
+    channel = mc.Channel(traffic.rng, LAYERS)
+    traffic.throwaway()
+    mc.close_boundaries(traffic, channel, START, 4, beats, 0x1800, second_theta)
+    result = run(traffic)
+    received = [traffic.rx[0][cycle] & 0xFFFFFFFF for cycle in sorted(traffic.rx[0])]
+    return result, received
+
+
+@pytest.mark.parametrize("beats", [48, 52])
+def test_each_slot_leaves_with_the_set_of_its_own_boundary(beats):
+    changed, received = close_result(beats, 0xA000)
+    kept, _ = close_result(beats, 0x1800)
+    cut = slice(1, 1 + beats)
+    for lane in (0, 1):
+        assert changed.expect[lane][cut] == kept.expect[lane][cut]
+        assert changed.expect[lane][1 + beats:] != kept.expect[lane][1 + beats:]
+    # the cut symbol's DMRS REs on PRBs 0 and 1 are cancelled
+    for k in range(2, 24, 2):
+        word = changed.expect[0][1 + k]
+        assert (word >> 45) & 0xF == 0 and word & 0xFFFFFFFF != received[1 + k]
+
+
+@pytest.mark.parametrize("lead", [12, 35])
+def test_set_arriving_near_a_close_boundary_is_refused(lead, monkeypatch):
+    monkeypatch.setattr(mc, "CLOSE_COMMIT_LEAD", lead)
+    with pytest.raises(CaseError):
+        close_result(48, 0xA000)
+
+
 def test_core_reset_loses_beats_in_flight():
     traffic = mc.Traffic("unit", LAYERS, 5)
     channel = mc.Channel(traffic.rng, LAYERS)
