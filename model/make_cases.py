@@ -689,8 +689,38 @@ def frame(layers):
     traffic.read(cycle + 460, 0x03)
     traffic.read(cycle + 520, 0x02)
     traffic.read(cycle + 580, 0x01)
+
+    # traffic back on slot counts 2 and 3 after a pause as long as 16 slots
+    cycle = paused_slot(traffic, channel, cycle + 700, 2, 0, 1)
+    paused_slot(traffic, channel, cycle, 3, 2, 4)
     traffic.finish()
     return traffic
+
+
+def paused_slot(traffic, channel, cycle, slot, first_symbol, next_symbol, theta=2500):
+    """Slot count slot before and after a pause that brings it back.
+
+    The old slot has DMRS symbol 2 and data symbol 3 on time. The new one starts with
+    first_symbol without a record and goes on with next_symbol on time, whose record follows
+    that start because it would be stale before it.
+    """
+    layers = traffic.layers
+    every = every_port(layers)
+    rng = traffic.rng
+    dmrs = traffic.record(tag(slot, 2), 1, full_runs(layers, rng, [64, 64]))
+    data = traffic.record(tag(slot, 3), 0, full_runs(layers, rng, [48, 80]))
+    cycle = max(cycle, traffic.ready(tag(slot, 2)))
+    cycle = traffic.symbol(cycle, tag(slot, 2), dmrs, channel, theta, [(0, 16)])
+    cycle = traffic.symbol(max(cycle, traffic.ready(tag(slot, 3))), tag(slot, 3), data, channel, theta,
+                           [(0, 16)])
+
+    # the new slot
+    first = cycle
+    cycle = traffic.symbol(cycle, tag(slot, first_symbol), None, channel, theta, [(0, 16)])
+    after = traffic.record(tag(slot, next_symbol), 0, [Run(0, 127, every, (1, 1, 1, 1), 1, 70 + slot)],
+                           not_before=first + 20)
+    cycle = max(cycle, traffic.ready(tag(slot, next_symbol)))
+    return traffic.symbol(cycle, tag(slot, next_symbol), after, channel, theta, [(0, 16)])
 
 
 def dmrs_gap(layers):
@@ -762,8 +792,43 @@ def boundary(layers):
 
     # the status read waits until the late symbol's event has surely reached the ring
     traffic.read(cycle + 300, 0x05)
+
+    # slot boundaries 48 and 52 beats apart, with a set arriving between them
+    cycle = close_boundaries(traffic, channel, cycle + 400, 4, 48, 0x1800, 0xA000)
+    close_boundaries(traffic, channel, cycle, 6, 52, 0x2400, 0x9400)
     traffic.finish(reads=())
     return traffic
+
+
+# The second set is committed this many cycles ahead of the cut slot's first beat. It reaches
+# the core 20 to 29 cycles after that beat, and the ring model's window allows 12 to 37.
+CLOSE_COMMIT_LEAD = 23
+
+
+def close_boundaries(traffic, channel, cycle, slot, beats, first_theta, second_theta):
+    """A DMRS symbol of slot cut by TLAST after beats beats, followed at once by the next slot's.
+
+    The first set applies at the cut symbol's boundary and the second one arrives before the next
+    boundary, so each slot must leave with its own set. The cut symbol occupies PRBs 0 and 1
+    alone, which use anchor 0 only, because the cut leaves anchor 1 without a single reading.
+    """
+    # a one-beat symbol of the previous slot count with TLAST restarts the lane counters and
+    # frees the last symbol's grid slot for the two records
+    cycle = traffic.symbol(cycle, tag(slot - 1, 3), None, None, 0, [(0, 16)], length=1)
+    every = every_port(traffic.layers)
+    short = traffic.record(tag(slot, 2), 1, [Run(0, 1, every, (0, 0, 0, 0), 1, 50 + slot)],
+                           not_before=cycle + 20)
+    following = traffic.record(tag(slot + 1, 2), 1, [Run(0, 127, every, (0, 0, 0, 0), 1, 51 + slot)],
+                               not_before=cycle + 20)
+    traffic.settings(cycle, theta=first_theta)
+    traffic.write(cycle + 100, 0x02, second_theta)
+    start = max(cycle + 1000, traffic.ready(tag(slot, 2)), traffic.ready(tag(slot + 1, 2)))
+    traffic.commit(start - CLOSE_COMMIT_LEAD)
+
+    traffic.starts.append((start, tag(slot, 2)))
+    values = [traffic.received(short, channel, antenna, first_theta) for antenna in (1, 17)]
+    cycle = traffic.sweep(start, tag(slot, 2), (1, 17), values, length=beats)
+    return traffic.symbol(cycle, tag(slot + 1, 2), following, channel, second_theta, [(2, 18)])
 
 
 def readers(layers):
