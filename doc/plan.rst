@@ -787,3 +787,12 @@ The RTL is frozen at commit ``80eb476``. From there on, a change under
 test that asks for it. The first routed run (``base``) rests on the RTL of
 commit ``8387420``, which the freeze changes in the output control's
 ``anchor_late`` event and in the estimator's and canceller's pipeline stages.
+Two changes have been made since, each for bench runs that failed on the
+frozen RTL. Commit ``bff97d9`` fixes the anchor store for sweeps cut short by
+TLAST (run ``lanes``). Commit ``f344c4f`` mends four defects: the core took a
+set from the ring node before the node's own reset had acted (``make
+bench-random-start``), the output side took the next slot's set when two slot
+boundaries came less than 55 cycles apart (run ``boundary``), a slot used
+estimates left from 16 slots earlier (run ``frame``), and the regenerator's
+bit buffer stalled mixes of 26 to 30 bits a subcarrier at four layers
+(``make bench-layers4``).

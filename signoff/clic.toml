@@ -56,7 +56,7 @@ reason = "scan flops are swapped in and stitched by location after the floorplan
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
-reason = "each reset is asserted and released through a two-flop synchronizer on its own clock"
+reason = "each reset is asserted and released through two-flop synchronizers: rst_n on clk, ring_rst_n on ring_clk and, for the core's configuration receiver, on clk"
 
 [[crossing]]
 scheme = "synchroniser"
