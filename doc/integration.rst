@@ -48,6 +48,11 @@ Resetting only the core keeps the ring's registers, and the core takes them
 again by itself. TREADY is low during a core reset and for at most four
 cycles after it.
 
+After power-up both resets are needed. When ``rst_n`` rises before
+``ring_rst_n`` falls, ``ring_rst_n`` must fall within 24 ``clk`` cycles, because
+the core then takes configuration from the ring again (doc/plan.rst, Ring
+reset). ``ring_rst_n`` is also synchronized on ``clk`` for this.
+
 Timing budgets
 ==============
 
