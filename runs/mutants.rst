@@ -11,6 +11,14 @@ not as equivalent:
     note: survivor 95 (control): rtl/clic_delay_line.sv:219: u_delay_line.next_valid stuck at 1 as the condition of 'if (next_valid) begin', in the logic of u_delay_line.used_slot_q
     note: survivor 109 (control): rtl/clic_interpolator.sv:93: 'step == STEP_DIFFERENCE' stuck at 1 as the condition of 'if (step == STEP_DIFFERENCE) begin', in the logic of u_output_side.g_lane[1].g_layer[0].u_interpolator.difference_i
 
+On the RTL of ``f344c4f``, with the ``boundary`` and ``frame`` runs extended,
+the check catches 29 of 30 and 19 of 20 (CI of ``b284880``, the sign-off of
+run ``mend``). Mutants 17 and 95 are drawn as before and still survive. The
+draw's number 109 now falls on the regenerator (``clic_grid_regen.sv:264``,
+``if (start)`` stuck at 1), which the check proves equivalent itself, and the
+interpolator mutant above is no longer drawn. ``make mutant-proofs`` still
+proves it.
+
 We looked for a bench case for each of them and found that none can exist.
 Each mutant changes a register only in cycles where nothing reads it, or
 changes the order of two reads that return the same data either way. Mutants
