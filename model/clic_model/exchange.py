@@ -16,6 +16,11 @@ CYCLES_PER_SUBCARRIER = 1.1
 GOLD_CYCLES = 300
 REGEN_OVERHEAD = 60
 
+# The interface gives a data record this many cycles plus one per run from its header, when
+# its beats come without gaps into an idle regenerator and an empty slot. Such a record is
+# also on time by that figure alone, without the margins above.
+RECORD_CYCLES = 1546
+
 # the core's TREADY after a core reset, in cycles after the reset ends
 READY_EARLY = 2
 READY_LATE = 6
@@ -51,6 +56,8 @@ class Trace:
     slot: int = -1
     symbol: int = -1
     consumption: np.ndarray = None
+    gapless: bool = False
+    figure_cycle: float = math.inf
 
 
 def gold_cycles(header):
@@ -94,6 +101,8 @@ class Pass:
         return current is not None and not tag_after(tag, current)
 
     def ready(self, trace, start):
+        if self.late and trace.figure_cycle < start:
+            return True
         if self.late:
             return (trace.complete_cycle + COMPLETE_MARGIN <= start
                     and trace.last_cycle + OFFER_MARGIN <= start)
@@ -177,10 +186,14 @@ class Pass:
                     slots[slot] = math.inf
                     wait_until = trace.claim_cycle
                     trace.regen_start = max(trace.claim_cycle + header.runs + 2, regen_end)
+                    trace.gapless = bool(self.late and not header.dmrs and trace.claim_cycle == accept
+                                         and regen_end <= accept)
                 state = "body"
             else:
                 trace.words.append(data)
                 trace.last_cycle = accept
+                if not_before > trace.header_cycle:
+                    trace.gapless = False
 
             count = len(trace.words)
             header = trace.header
@@ -259,6 +272,8 @@ class Pass:
         if self.late:
             trace.complete_cycle = max(trace.regen_start + regen_cycles(header, trace.grid.runs),
                                        cycle + 50)
+            if trace.gapless:
+                trace.figure_cycle = trace.header_cycle + RECORD_CYCLES + header.runs - 1
         else:
             trace.complete_cycle = cycle + 1
 
