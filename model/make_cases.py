@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Generates every file under tests/cases/, which nothing else writes."""
+"""Generates the case files under tests/cases/ and tests/cases_layers4/, which nothing else writes."""
 import argparse
+import itertools
 import math
 import sys
 import time
@@ -814,8 +815,53 @@ RUNS = {
 }
 
 
+def mix_bits(mods):
+    return sum(2 * (modulation + 1) for modulation in mods)
+
+
+def mixes(layers):
+    """Data records of every four-layer mix of 26 to 30 bits a subcarrier, each timed exactly.
+
+    The header of each record comes when the core and the regenerator are idle, its beats follow
+    without gaps, and its symbol's first beat comes the interface's record time after the header.
+    """
+    if layers != 4:
+        raise ValueError("mixes: the run needs NUM_LAYERS = 4")
+    traffic = Traffic("mixes", layers, seed("mixes"))
+    rng = traffic.rng
+    channel = Channel(rng, layers)
+    every = every_port(layers)
+    traffic.throwaway()
+
+    # every mix of 26, 28 and 30 bits, with 32, 24 and 16 bits as controls
+    tested = [mods for bits in (26, 28, 30) for mods in itertools.product(range(4), repeat=4)
+              if mix_bits(mods) == bits]
+    order = [(3, 3, 3, 3), (3, 1, 3, 1)] + tested + [(1, 1, 1, 1)]
+
+    cycle = 0
+    for slot, first in enumerate(range(0, len(order), 13), start=1):
+        header = cycle + 100
+        dmrs = traffic.record(tag(slot, 0), 1, [Run(0, 127, every, (0, 0, 0, 0), 1, 100 + slot)],
+                              not_before=header)
+        cycle = traffic.symbol(traffic.ready(tag(slot, 0)), tag(slot, 0), dmrs, channel, 0, sweep_pairs(2))
+        for symbol, mods in enumerate(order[first:first + 13], start=1):
+            header = cycle + 100
+            runs = [Run(0, 127, every, mods, 1, int(rng.integers(0, 1 << 31)))]
+            grid = traffic.record(tag(slot, symbol), 0, runs, not_before=header)
+            start = header + exchange.RECORD_CYCLES + len(runs)
+            cycle = traffic.symbol(start, tag(slot, symbol), grid, channel, 0, [sweep_pairs(2)[symbol % 2]])
+    traffic.finish()
+    return traffic
+
+
+# Runs of other layer counts, written only when named
+LAYER_RUNS = {
+    "mixes": mixes,
+}
+
+
 def build(name, layers):
-    traffic = RUNS[name](layers)
+    traffic = (RUNS.get(name) or LAYER_RUNS[name])(layers)
     case = traffic.case()
     result = simulate(case, layers)
     for index, value in result.reads.items():
@@ -829,8 +875,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*", help="runs to write, all by default")
     parser.add_argument("--out", default=str(CASES))
+    parser.add_argument("--layers", type=int, choices=(2, 3, 4),
+                        help="layer count, else NUM_LAYERS of rtl/clic_pkg.sv")
     args = parser.parse_args()
-    layers = num_layers()
+    layers = args.layers or num_layers()
     for name in args.names or list(RUNS):
         began = time.time()
         case, result = build(name, layers)

@@ -8,6 +8,7 @@ from clic_model.record import Run
 
 LAYERS = 4
 HEADER = 100
+CASES = mc.ROOT / "tests" / "cases_layers4"
 
 
 def record_run(delay, gap=0):
@@ -39,3 +40,10 @@ def test_record_with_a_gap_has_no_figure():
     with pytest.raises(CaseError):
         record_run(exchange.RECORD_CYCLES + 1, gap=2)
 
+
+def test_mixes_files_are_current(tmp_path):
+    case, result = mc.build("mixes", LAYERS)
+    assert result.flags["late"] == 0
+    case.write(tmp_path)
+    for file in ("rx", "xch", "expect0", "expect1", "events", "count"):
+        assert (tmp_path / f"{file}.hex").read_text() == (CASES / "mixes" / f"{file}.hex").read_text()
