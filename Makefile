@@ -9,7 +9,7 @@ export TMPDIR ?= /tmp
 # so that a new checkout reruns only the stages whose inputs changed
 KEEP_DATES := $(shell $(PYTHON) scripts/keep_dates.py build/dates.json)
 
-.PHONY: all cases model-test bench bench-mutants mutant-proofs early ci check-final signoff placed-sims \
+.PHONY: all cases model-test bench bench-layers4 bench-mutants mutant-proofs early ci check-final signoff placed-sims \
 	rtl-cone-proofs rtl-cone-proofs-bad
 
 all: place
@@ -33,6 +33,50 @@ include flow/flow.mk
 include flow/views.mk
 include flow/pictures.mk
 include tb/netlist.mk
+
+# Bench at NUM_LAYERS = 4 on the runs of tests/cases_layers4, with the sign-off's Verilator
+# options. The package is a copy with the layer count changed. A run passes only when it
+# exits cleanly with BENCH PASS and without an error line.
+LAYERS4_WORK = build/bench_layers4
+LAYERS4_CASES = tests/cases_layers4
+LAYERS4_RUNS = mixes
+BENCH_RTL = $(filter-out rtl/clic_pkg.sv,$(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["files"])'))
+BENCH_MODELS = $(LAYERS4_WORK)/fakeram7_2048x39.v $(LAYERS4_WORK)/fakeram_256x128.v \
+	sim/fakeregfile_64x64.v tb/icg_model.sv
+
+$(LAYERS4_WORK)/clic_pkg.sv: rtl/clic_pkg.sv
+	mkdir -p $(dir $@)
+	sed -E 's/(localparam int NUM_LAYERS = )[0-9]+;/\14;/' $< > $@
+	grep -q 'localparam int NUM_LAYERS = 4;' $@
+
+# The kit's SRAM models OR each write into the old word, so we copy them with a plain write.
+$(LAYERS4_WORK)/%.v: $(FLOW_HOME)/platforms/asap7/verilog/%.v
+	mkdir -p $(dir $@)
+	sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= (wd_in);/' $< > $@
+	grep -q 'mem\[addr_in\] <= (wd_in);' $@
+
+$(LAYERS4_WORK)/obj/bench: $(LAYERS4_WORK)/clic_pkg.sv $(BENCH_RTL) $(BENCH_MODELS) tb/clic_tb.sv
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+		-Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -j 3 \
+		--Mdir $(LAYERS4_WORK)/obj --prefix Vbench --top-module clic_tb -o bench \
+		--x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+		-Itb -I. $(BENCH_MODELS) $(LAYERS4_WORK)/clic_pkg.sv $(BENCH_RTL) tb/clic_tb.sv \
+		> $(LAYERS4_WORK)/build.log 2>&1; status=$$?; \
+	if test $$status != 0; then tail -40 $(LAYERS4_WORK)/build.log; exit 1; fi
+
+bench-layers4: $(LAYERS4_WORK)/obj/bench
+	@status=0; for run in $(LAYERS4_RUNS); do \
+		log=$(LAYERS4_WORK)/$$run.log; \
+		timeout 240 prlimit --fsize=50000000 --core=0 --stack=1000000000 $(LAYERS4_WORK)/obj/bench \
+			+verilator+seed+1 +test=$$run +cases=$(LAYERS4_CASES) +period_ns=1 > $$log 2>&1; code=$$?; \
+		if test $$code = 0 && grep -qx 'BENCH PASS' $$log && ! grep -q -e '^ERROR' -e 'BENCH FAIL' -e '%Error' $$log; then \
+			echo "bench-layers4: $$run passed, $$(grep -m 1 'beats checked' $$log)"; \
+		else \
+			echo "bench-layers4: $$run failed (exit $$code)"; \
+			grep -m 12 -e '^ERROR' -e 'BENCH' -e '%Error' -e 'beats checked' $$log || tail -5 $$log; \
+			status=1; \
+		fi; \
+	done; exit $$status
 
 # Next-state proofs of the RTL against the synthesized netlist at the registers that
 # sign-off's rtl check cannot pair (scripts/rtl_cone_points.txt). CONE_NETLIST can
@@ -100,7 +144,7 @@ placed-sims:
 	$(MAKE) --no-print-directory scan-sim scan-sim-bad xcheck-sim xcheck-sim-bad NETLIST=$(FLOW_RESULTS)/3_9_place.v
 
 # Continuous integration: the README's test command
-CI_STEPS = model-test check-cell-list-bad bench-mutants mutant-proofs place rtl-cone-proofs \
+CI_STEPS = model-test check-cell-list-bad bench-mutants bench-layers4 mutant-proofs place rtl-cone-proofs \
 	rtl-cone-proofs-bad early placed-sims
 
 bench-mutants:
