@@ -201,8 +201,15 @@ class Model:
             # slot boundary
             slot = tag >> 4
             if previous_slot is None or slot != previous_slot:
-                self.ring.check_boundary(cycle)
-                if self.ring.pending(applied_at, cycle):
+                try:
+                    self.ring.check_boundary(cycle)
+                    arrived = self.ring.pending(applied_at, cycle)
+                except CaseError:
+                    # Transfers open at the boundary are harmless when none can change the set.
+                    if not self.ring.unchanged(applied_at, cycle, settings):
+                        raise
+                    arrived = False
+                if arrived:
                     new = self.ring.committed(cycle)
                     if new.theta != settings.theta:
                         self.theta_changes.append((cycle, new.theta))

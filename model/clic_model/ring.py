@@ -115,6 +115,19 @@ class Ring:
     def transfers(self):
         return [(start, stop) for start, stop, _ in self.commits] + self.resends
 
+    def unchanged(self, applied, cycle, settings):
+        """No transfer that may land by the boundary at cycle can change the set in force."""
+        if self.committed(cycle) != settings:
+            return False
+        floor = max([applied] + [reset for reset, _ in self.core_resets if applied < reset <= cycle])
+        for start, stop in self.transfers():
+            if start == SETUP or start > cycle or stop < floor:
+                continue
+            sets = {self.committed(start)} | {value for begin, _, value in self.commits if start < begin <= stop}
+            if sets != {settings}:
+                return False
+        return True
+
     def check_boundary(self, cycle):
         for start, stop in self.transfers():
             if start <= cycle <= stop and start != SETUP:

@@ -202,6 +202,26 @@ def test_boundary_while_the_set_may_arrive_is_refused():
         run(reset_traffic(100))
 
 
+def test_boundary_during_a_transfer_of_the_same_set_keeps_it():
+    traffic, end = dmrs_traffic()
+    traffic.settings(end + 100, theta=0)
+    traffic.symbol(end + 400, mc.tag(2, 0), None, None, 0, [(1, 17)])
+    traffic.read(end + 1500, 0x07)
+    result = run(traffic)
+    assert list(result.reads.values()) == [0]
+
+
+def test_boundaries_after_both_resets_keep_the_defaults():
+    traffic = mc.Traffic("unit", LAYERS, 5)
+    traffic.core_reset(0)
+    traffic.ring_reset(0)
+    traffic.symbol(23, mc.tag(7, 0), None, None, 0, [(0, 16)], length=1, last_at=0)
+    traffic.symbol(63, mc.tag(8, 0), None, None, 0, [(1, 17)], length=96, last_at=-1)
+    traffic.read(800, 0x07)
+    result = run(traffic)
+    assert list(result.reads.values()) == [0]
+
+
 def test_beats_while_tready_may_be_low_are_refused():
     with pytest.raises(CaseError):
         run(reset_traffic(3))
@@ -260,3 +280,4 @@ def test_case_files_are_current(name, tmp_path):
     case.write(tmp_path)
     for file in ("rx", "xch", "expect0", "expect1", "events", "count"):
         assert (tmp_path / f"{file}.hex").read_text() == (mc.CASES / name / f"{file}.hex").read_text()
+
