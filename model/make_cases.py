@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Generates every file under tests/cases/, which nothing else writes."""
+"""Generates every file under tests/cases/ and tests/cases_random_start/, which nothing else writes."""
 import argparse
 import math
 import sys
@@ -798,6 +798,36 @@ def readers(layers):
     return traffic
 
 
+def power_up(layers):
+    traffic = Traffic("power_up", layers, seed("power_up"))
+    rng = traffic.rng
+    channel = Channel(rng, layers)
+
+    # both resets together at their minimum lengths, the first events after power-up
+    traffic.core_reset(0, 16)
+    traffic.ring_reset(0, 8)
+
+    # slot 7: one beat with TLAST on subcarrier 0, as soon as TREADY is surely high
+    seven = 16 + exchange.READY_LATE + 1
+    traffic.symbol(seven, tag(7, 0), None, None, 0, [(0, 16)], length=1, last_at=0)
+
+    # slot 8: a symbol without a record, then its DMRS and data symbols with records on time
+    eight = seven + 40
+    cycle = traffic.symbol(eight, tag(8, 0), None, channel, 0, [(1, 17)])
+    traffic.throwaway(not_before=cycle + 20)
+    dmrs = traffic.record(tag(8, 2), 1, full_runs(layers, rng, [48, 48, 32]), not_before=cycle + 20)
+    data = traffic.record(tag(8, 3), 0, full_runs(layers, rng, [40, 56, 32]), not_before=cycle + 20)
+    for address in (0x00, 0x01, 0x02, 0x03):
+        traffic.read(cycle + 100 + 60 * address, address)
+
+    two = max(cycle, traffic.ready(tag(8, 2)), traffic.ready(tag(8, 3)) - SUBCARRIERS)
+    cycle = traffic.symbol(two, tag(8, 2), dmrs, channel, 0, [(0, 16)])
+    traffic.read(two + 300, 0x07)
+    traffic.symbol(cycle, tag(8, 3), data, channel, 0, [(0, 16)])
+    traffic.finish()
+    return traffic
+
+
 RUNS = {
     "workload": workload,
     "late": late,
@@ -814,8 +844,15 @@ RUNS = {
 }
 
 
+# Runs of the bench's power-up from a random state (+power_up=minimum), in their own folder
+RANDOM_START_RUNS = {
+    "power_up": power_up,
+}
+RANDOM_START_CASES = ROOT / "tests" / "cases_random_start"
+
+
 def build(name, layers):
-    traffic = RUNS[name](layers)
+    traffic = {**RUNS, **RANDOM_START_RUNS}[name](layers)
     case = traffic.case()
     result = simulate(case, layers)
     for index, value in result.reads.items():
@@ -828,13 +865,20 @@ def build(name, layers):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*", help="runs to write, all by default")
-    parser.add_argument("--out", default=str(CASES))
+    parser.add_argument("--out")
+    parser.add_argument("--random-start", action="store_true",
+                        help=f"write the runs of the power-up from a random state, into {RANDOM_START_CASES}")
     args = parser.parse_args()
+    runs = RANDOM_START_RUNS if args.random_start else RUNS
+    out = args.out or (RANDOM_START_CASES if args.random_start else CASES)
+    unknown = [name for name in args.names if name not in runs]
+    if unknown:
+        parser.error(f"no run named {', '.join(unknown)}")
     layers = num_layers()
-    for name in args.names or list(RUNS):
+    for name in args.names or list(runs):
         began = time.time()
         case, result = build(name, layers)
-        case.write(Path(args.out) / name)
+        case.write(Path(out) / name)
         cycles = len(case.rx0)
         print(f"{name}: {cycles} cycles, {len(result.expect[0])}+{len(result.expect[1])} beats, "
               f"{len(case.xch)} exchange beats, {result.flags}, {time.time() - began:.1f} s")

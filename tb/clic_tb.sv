@@ -180,6 +180,14 @@ module clic_tb;
   int   end_cycle = -1;
   int   event_index = 0;
 
+  // Power-up sequence
+  // With +power_up=minimum both resets start high and the case's own resets at its cycle 0 are
+  // the first. There is no setup, and checks start once those resets have acted.
+  bit   power_up_minimum = 1'b0;
+  int   power_up_cycles = 0;
+  int   check_from = SYNC_CYCLES;
+  int   ring_check_from = SYNC_CYCLES;
+
   // Core reset window, in absolute clk cycles
   int   reset_begin = 0;
   int   reset_end = CORE_RESET_CYCLES;
@@ -430,11 +438,28 @@ module clic_tb;
   initial begin : control
     logic [15:0] result;
     int          last_cycle;
+    string       mode;
     if (!$value$plusargs("test=%s", test_name)) begin
       $display("ERROR: no +test=NAME given");
       finish_fail();
     end
     void'($value$plusargs("cases=%s", case_root));
+    if ($value$plusargs("power_up=%s", mode)) begin
+      if (mode != "minimum") begin
+        $display("ERROR: unknown +power_up=%s", mode);
+        finish_fail();
+      end
+      power_up_minimum = 1'b1;
+      if (!$value$plusargs("power_up_cycles=%d", power_up_cycles))
+        power_up_cycles = $urandom_range(21, 2);
+      rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+      reset_end = 0;
+      ring_reset_end = 0;
+      check_from = 1 << 30;
+      ring_check_from = 1 << 30;
+      $display("power-up: both resets high for %0d clk cycles", power_up_cycles);
+    end
     load_case();
 
     last_cycle = rx_count;
@@ -445,17 +470,23 @@ module clic_tb;
     watchdog_cycle = last_cycle + LATENCY + DRAIN_CYCLES + WATCHDOG_MARGIN_CYCLES
                      + RING_FRAME_CYCLES * event_count;
 
-    wait (rst_n && ring_rst_n);
-    repeat (RING_SETTLE_CYCLES) @(posedge ring_clk);
-    ring_access(1'b0, ID_ADDRESS, ID_VALUE, 1'b1, result);
+    if (power_up_minimum) begin
+      if (event_count < 2 || event_words[0][63:32] != 0 || event_words[1][63:32] != 0
+          || {event_words[0][31:28], event_words[1][31:28]} != {CORE_RESET_EVENT, RING_RESET_EVENT})
+        case_error("a power-up run begins with a core reset and a ring reset at cycle 0");
+    end else begin
+      wait (rst_n && ring_rst_n);
+      repeat (RING_SETTLE_CYCLES) @(posedge ring_clk);
+      ring_access(1'b0, ID_ADDRESS, ID_VALUE, 1'b1, result);
 
-    while (event_index < event_count && event_words[event_index][63:32] == 0) begin
-      run_setup_event(event_words[event_index]);
-      event_index++;
+      while (event_index < event_count && event_words[event_index][63:32] == 0) begin
+        run_setup_event(event_words[event_index]);
+        event_index++;
+      end
+      while (ring_queue.size() > 0 || ring_flight.size() > 0)
+        @(posedge ring_clk);
+      wait_commit_idle();
     end
-    while (ring_queue.size() > 0 || ring_flight.size() > 0)
-      @(posedge ring_clk);
-    wait_commit_idle();
     setup_done = 1'b1;
   end
 
@@ -463,6 +494,8 @@ module clic_tb;
   task automatic start_core_reset(int cycle, int length);
     reset_begin = cycle;
     reset_end = cycle + length;
+    if (power_up_minimum && check_from > cycle + SYNC_CYCLES)
+      check_from = cycle + SYNC_CYCLES;
     for (int lane = 0; lane < 2; lane++)
       while (accepted[lane].size() > 0 && accepted[lane][$] + LATENCY >= cycle)
         void'(accepted[lane].pop_back());
@@ -540,7 +573,7 @@ module clic_tb;
     bit holding;
     bit quiet;
     bit ready_due;
-    if (cycle < SYNC_CYCLES)
+    if (cycle < check_from)
       return;
 
     holding = cycle >= reset_begin + SYNC_CYCLES && cycle < reset_end;
@@ -634,7 +667,7 @@ module clic_tb;
     check_cycle(now);
     now++;
 
-    if (setup_done && !traffic_on) begin
+    if (setup_done && !traffic_on && now >= power_up_cycles) begin
       traffic_on = 1'b1;
       traffic_start = now;
       $display("traffic starts at %0t", $time);
@@ -705,7 +738,7 @@ module clic_tb;
     ring_frame_t head;
     int          deadline;
     logic [6:0]  hops_back;
-    if (cycle < SYNC_CYCLES)
+    if (cycle < ring_check_from)
       return;
 
     assert (!$isunknown(ring_out_valid))
@@ -771,18 +804,23 @@ module clic_tb;
   endtask
 
   // Ring clock domain
+  task automatic start_ring_reset();
+    ring_reset_begin = ring_now;
+    ring_reset_end = ring_now + ring_reset_requests.pop_front();
+    if (power_up_minimum && ring_check_from > ring_now + SYNC_CYCLES)
+      ring_check_from = ring_now + SYNC_CYCLES;
+    foreach (ring_flight[i])
+      ring_flight[i].exposed = 1'b1;
+  endtask
+
   always @(posedge ring_clk) begin
     ring_frame_t frame;
 
     watch_ring(ring_now);
     ring_now++;
 
-    if (ring_reset_requests.size() > 0 && ring_now >= ring_reset_end) begin
-      ring_reset_begin = ring_now;
-      ring_reset_end = ring_now + ring_reset_requests.pop_front();
-      foreach (ring_flight[i])
-        ring_flight[i].exposed = 1'b1;
-    end
+    if (ring_reset_requests.size() > 0 && ring_now >= ring_reset_end)
+      start_ring_reset();
     ring_reset_next = !(ring_now >= ring_reset_begin && ring_now < ring_reset_end);
 
     // Frames go out with one idle word between them, which the node needs to delimit frames.
@@ -810,6 +848,12 @@ module clic_tb;
   end
 
   always @(negedge ring_clk) begin
+    // A power-up ring reset may start here, so that ring_rst_n falls on the first ring_clk edge
+    // after rst_n when that edge is a falling one.
+    if (power_up_minimum && !rst_n && ring_reset_requests.size() > 0 && ring_now >= ring_reset_end) begin
+      start_ring_reset();
+      ring_reset_next = 1'b0;
+    end
     ring_rst_n <= ring_reset_next;
     ring_in_valid <= ring_valid_next;
     ring_in_data <= ring_word_next;

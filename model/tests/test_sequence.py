@@ -281,3 +281,11 @@ def test_case_files_are_current(name, tmp_path):
     for file in ("rx", "xch", "expect0", "expect1", "events", "count"):
         assert (tmp_path / f"{file}.hex").read_text() == (mc.CASES / name / f"{file}.hex").read_text()
 
+
+def test_random_start_case_files_are_current(tmp_path):
+    for name in mc.RANDOM_START_RUNS:
+        case, _ = mc.build(name, mc.num_layers())
+        case.write(tmp_path / name)
+        for file in ("rx", "xch", "expect0", "expect1", "events", "count"):
+            assert ((tmp_path / name / f"{file}.hex").read_text()
+                    == (mc.RANDOM_START_CASES / name / f"{file}.hex").read_text())
