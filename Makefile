@@ -9,8 +9,8 @@ export TMPDIR ?= /tmp
 # so that a new checkout reruns only the stages whose inputs changed
 KEEP_DATES := $(shell $(PYTHON) scripts/keep_dates.py build/dates.json)
 
-.PHONY: all cases model-test bench bench-mutants mutant-proofs early ci check-final signoff placed-sims \
-	rtl-cone-proofs rtl-cone-proofs-bad
+.PHONY: all cases model-test bench bench-random-start bench-mutants mutant-proofs early ci check-final \
+	signoff placed-sims rtl-cone-proofs rtl-cone-proofs-bad
 
 all: place
 
@@ -24,6 +24,38 @@ cases:
 # Bench, design and lock checks on the RTL
 bench:
 	$(SIGNOFF) run signoff/clic.toml --only lock,design,bench --out build/signoff/bench
+
+# The power-up run from a random state of every flop and memory, once per seed. Verilator
+# gets sign-off's options, and +verilator+rand+reset+2 draws the start state from the seed.
+RANDOM_START = build/random_start
+RANDOM_START_CASES = tests/cases_random_start
+RANDOM_START_SEEDS = $(shell seq 1 48)
+RANDOM_START_SOURCES = sim/fakeram7_2048x39.v sim/fakeram_256x128.v sim/fakeregfile_64x64.v \
+	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(shell $(PYTHON) -c "import json; d = json.load(open('design.json')); print(*d['files'], *d['bench']['files'])")
+
+bench-random-start:
+	@mkdir -p $(RANDOM_START); rm -f $(RANDOM_START)/seed_*.log
+	verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+		-Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+		--x-initial unique --x-assign unique --top-module clic_tb -Itb -Irtl \
+		--Mdir $(RANDOM_START)/obj -o bench $(RANDOM_START_SOURCES) \
+		> $(RANDOM_START)/build.log 2>&1 || { tail -n 20 $(RANDOM_START)/build.log; exit 1; }
+	@failed=; for seed in $(RANDOM_START_SEEDS); do \
+		log=$(RANDOM_START)/seed_$$seed.log; \
+		timeout 120 $(RANDOM_START)/obj/bench +verilator+rand+reset+2 +verilator+seed+$$seed \
+			+cases=$(RANDOM_START_CASES) +test=power_up +power_up=minimum > $$log 2>&1; status=$$?; \
+		high=$$(sed -n 's/^power-up: both resets high for \([0-9]*\) clk cycles$$/\1/p' $$log); \
+		if test $$status = 0 && test -n "$$high" && grep -qx 'BENCH PASS' $$log \
+			&& ! grep -q 'BENCH FAIL\|%Error\|^ERROR' $$log; then \
+			echo "seed $$seed: resets high for $$high cycles, BENCH PASS"; \
+		else \
+			echo "seed $$seed: resets high for $${high:-?} cycles, failed (exit $$status)"; \
+			grep -m 3 'ERROR\|%Error\|BENCH FAIL' $$log | sed 's/^/    /'; \
+			failed="$$failed $$seed"; \
+		fi; \
+	done; \
+	if test -n "$$failed"; then echo "bench-random-start: failed at seeds$$failed"; exit 1; fi; \
+	echo "bench-random-start: $(words $(RANDOM_START_SEEDS)) of $(words $(RANDOM_START_SEEDS)) seeds passed"
 
 # Equivalence proofs of surviving mutants, each with a bad input that must fail
 mutant-proofs:
@@ -100,8 +132,8 @@ placed-sims:
 	$(MAKE) --no-print-directory scan-sim scan-sim-bad xcheck-sim xcheck-sim-bad NETLIST=$(FLOW_RESULTS)/3_9_place.v
 
 # Continuous integration: the README's test command
-CI_STEPS = model-test check-cell-list-bad bench-mutants mutant-proofs place rtl-cone-proofs \
-	rtl-cone-proofs-bad early placed-sims
+CI_STEPS = model-test check-cell-list-bad bench-mutants bench-random-start mutant-proofs place \
+	rtl-cone-proofs rtl-cone-proofs-bad early placed-sims
 
 bench-mutants:
 	$(SIGNOFF) run signoff/clic.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
