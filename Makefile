@@ -9,8 +9,8 @@ export TMPDIR ?= /tmp
 # so that a new checkout reruns only the stages whose inputs changed
 KEEP_DATES := $(shell $(PYTHON) scripts/keep_dates.py build/dates.json)
 
-.PHONY: all cases model-test bench bench-layers4 bench-mutants mutant-proofs early ci check-final signoff placed-sims \
-	rtl-cone-proofs rtl-cone-proofs-bad
+.PHONY: all cases model-test bench bench-layers4 bench-random-start bench-mutants mutant-proofs early ci \
+	check-final signoff placed-sims rtl-cone-proofs rtl-cone-proofs-bad
 
 all: place
 
@@ -34,49 +34,69 @@ include flow/views.mk
 include flow/pictures.mk
 include tb/netlist.mk
 
-# Bench at NUM_LAYERS = 4 on the runs of tests/cases_layers4, with the sign-off's Verilator
-# options. The package is a copy with the layer count changed. A run passes only when it
-# exits cleanly with BENCH PASS and without an error line.
+# Bench builds of our own, with the sign-off's Verilator options: the bench at four layers
+# on the runs of tests/cases_layers4, and the power-up run of tests/cases_random_start
+# from random start states. Both take the SRAM models of sim/, because the kit's models OR
+# each write into the old word. A run passes only when it exits cleanly with BENCH PASS
+# and without an error line.
+BENCH_MODELS = sim/fakeram7_2048x39.v sim/fakeram_256x128.v sim/fakeregfile_64x64.v \
+	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_SOURCES = $(filter-out rtl/clic_pkg.sv,$(shell $(PYTHON) -c "import json; d = json.load(open('design.json')); print(*d['files'], *d['bench']['files'])"))
+bench-passed = test $$status = 0 && grep -qx 'BENCH PASS' $$log && ! grep -q -e '^ERROR' -e 'BENCH FAIL' -e '%Error' $$log
+
+# $(1): work folder, $(2): package
+define bench-build
+	@mkdir -p $(1); rm -f $(1)/*.log
+	verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+		-Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+		--x-initial unique --x-assign unique --top-module clic_tb -Itb -Irtl \
+		--Mdir $(1)/obj -o bench $(BENCH_MODELS) $(2) $(BENCH_SOURCES) \
+		> $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; exit 1; }
+endef
+
 LAYERS4_WORK = build/bench_layers4
 LAYERS4_CASES = tests/cases_layers4
 LAYERS4_RUNS = mixes
-BENCH_RTL = $(filter-out rtl/clic_pkg.sv,$(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["files"])'))
-BENCH_MODELS = $(LAYERS4_WORK)/fakeram7_2048x39.v $(LAYERS4_WORK)/fakeram_256x128.v \
-	sim/fakeregfile_64x64.v tb/icg_model.sv
 
-$(LAYERS4_WORK)/clic_pkg.sv: rtl/clic_pkg.sv
-	mkdir -p $(dir $@)
-	sed -E 's/(localparam int NUM_LAYERS = )[0-9]+;/\14;/' $< > $@
-	grep -q 'localparam int NUM_LAYERS = 4;' $@
-
-# The kit's SRAM models OR each write into the old word, so we copy them with a plain write.
-$(LAYERS4_WORK)/%.v: $(FLOW_HOME)/platforms/asap7/verilog/%.v
-	mkdir -p $(dir $@)
-	sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= (wd_in);/' $< > $@
-	grep -q 'mem\[addr_in\] <= (wd_in);' $@
-
-$(LAYERS4_WORK)/obj/bench: $(LAYERS4_WORK)/clic_pkg.sv $(BENCH_RTL) $(BENCH_MODELS) tb/clic_tb.sv
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-		-Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -j 3 \
-		--Mdir $(LAYERS4_WORK)/obj --prefix Vbench --top-module clic_tb -o bench \
-		--x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
-		-Itb -I. $(BENCH_MODELS) $(LAYERS4_WORK)/clic_pkg.sv $(BENCH_RTL) tb/clic_tb.sv \
-		> $(LAYERS4_WORK)/build.log 2>&1; status=$$?; \
-	if test $$status != 0; then tail -40 $(LAYERS4_WORK)/build.log; exit 1; fi
-
-bench-layers4: $(LAYERS4_WORK)/obj/bench
-	@status=0; for run in $(LAYERS4_RUNS); do \
+bench-layers4:
+	@mkdir -p $(LAYERS4_WORK)
+	sed -E 's/(localparam int NUM_LAYERS = )[0-9]+;/\14;/' rtl/clic_pkg.sv > $(LAYERS4_WORK)/clic_pkg.sv
+	grep -q 'localparam int NUM_LAYERS = 4;' $(LAYERS4_WORK)/clic_pkg.sv
+	$(call bench-build,$(LAYERS4_WORK),$(LAYERS4_WORK)/clic_pkg.sv)
+	@failed=; for run in $(LAYERS4_RUNS); do \
 		log=$(LAYERS4_WORK)/$$run.log; \
-		timeout 240 prlimit --fsize=50000000 --core=0 --stack=1000000000 $(LAYERS4_WORK)/obj/bench \
-			+verilator+seed+1 +test=$$run +cases=$(LAYERS4_CASES) +period_ns=1 > $$log 2>&1; code=$$?; \
-		if test $$code = 0 && grep -qx 'BENCH PASS' $$log && ! grep -q -e '^ERROR' -e 'BENCH FAIL' -e '%Error' $$log; then \
+		timeout 240 $(LAYERS4_WORK)/obj/bench +test=$$run +cases=$(LAYERS4_CASES) +period_ns=1 \
+			> $$log 2>&1; status=$$?; \
+		if $(bench-passed); then \
 			echo "bench-layers4: $$run passed, $$(grep -m 1 'beats checked' $$log)"; \
 		else \
-			echo "bench-layers4: $$run failed (exit $$code)"; \
+			echo "bench-layers4: $$run failed (exit $$status)"; \
 			grep -m 12 -e '^ERROR' -e 'BENCH' -e '%Error' -e 'beats checked' $$log || tail -5 $$log; \
-			status=1; \
+			failed=1; \
 		fi; \
-	done; exit $$status
+	done; test -z "$$failed"
+
+RANDOM_START = build/random_start
+RANDOM_START_CASES = tests/cases_random_start
+RANDOM_START_SEEDS = $(shell seq 1 48)
+
+bench-random-start:
+	$(call bench-build,$(RANDOM_START),rtl/clic_pkg.sv)
+	@failed=; for seed in $(RANDOM_START_SEEDS); do \
+		log=$(RANDOM_START)/seed_$$seed.log; \
+		timeout 120 $(RANDOM_START)/obj/bench +verilator+rand+reset+2 +verilator+seed+$$seed \
+			+cases=$(RANDOM_START_CASES) +test=power_up +power_up=minimum +period_ns=1 > $$log 2>&1; status=$$?; \
+		high=$$(sed -n 's/^power-up: both resets high for \([0-9]*\) clk cycles$$/\1/p' $$log); \
+		if test -n "$$high" && $(bench-passed); then \
+			echo "seed $$seed: resets high for $$high cycles, BENCH PASS"; \
+		else \
+			echo "seed $$seed: resets high for $${high:-?} cycles, failed (exit $$status)"; \
+			grep -m 3 -e '^ERROR' -e '%Error' -e 'BENCH FAIL' $$log | sed 's/^/    /'; \
+			failed="$$failed $$seed"; \
+		fi; \
+	done; \
+	if test -n "$$failed"; then echo "bench-random-start: failed at seeds$$failed"; exit 1; fi; \
+	echo "bench-random-start: $(words $(RANDOM_START_SEEDS)) of $(words $(RANDOM_START_SEEDS)) seeds passed"
 
 # Next-state proofs of the RTL against the synthesized netlist at the registers that
 # sign-off's rtl check cannot pair (scripts/rtl_cone_points.txt). CONE_NETLIST can
@@ -144,8 +164,8 @@ placed-sims:
 	$(MAKE) --no-print-directory scan-sim scan-sim-bad xcheck-sim xcheck-sim-bad NETLIST=$(FLOW_RESULTS)/3_9_place.v
 
 # Continuous integration: the README's test command
-CI_STEPS = model-test check-cell-list-bad bench-mutants bench-layers4 mutant-proofs place rtl-cone-proofs \
-	rtl-cone-proofs-bad early placed-sims
+CI_STEPS = model-test check-cell-list-bad bench-mutants bench-layers4 bench-random-start mutant-proofs \
+	place rtl-cone-proofs rtl-cone-proofs-bad early placed-sims
 
 bench-mutants:
 	$(SIGNOFF) run signoff/clic.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
