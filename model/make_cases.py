@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
-"""Generates every file under tests/cases/, which nothing else writes."""
+"""Generates the case files under tests/cases/, tests/cases_layers4/ and tests/cases_random_start/,
+which nothing else writes."""
 import argparse
+import itertools
 import math
 import sys
 import time
@@ -863,6 +865,36 @@ def readers(layers):
     return traffic
 
 
+def power_up(layers):
+    traffic = Traffic("power_up", layers, seed("power_up"))
+    rng = traffic.rng
+    channel = Channel(rng, layers)
+
+    # both resets together at their minimum lengths, the first events after power-up
+    traffic.core_reset(0, 16)
+    traffic.ring_reset(0, 8)
+
+    # slot 7: one beat with TLAST on subcarrier 0, as soon as TREADY is surely high
+    seven = 16 + exchange.READY_LATE + 1
+    traffic.symbol(seven, tag(7, 0), None, None, 0, [(0, 16)], length=1, last_at=0)
+
+    # slot 8: a symbol without a record, then its DMRS and data symbols with records on time
+    eight = seven + 40
+    cycle = traffic.symbol(eight, tag(8, 0), None, channel, 0, [(1, 17)])
+    traffic.throwaway(not_before=cycle + 20)
+    dmrs = traffic.record(tag(8, 2), 1, full_runs(layers, rng, [48, 48, 32]), not_before=cycle + 20)
+    data = traffic.record(tag(8, 3), 0, full_runs(layers, rng, [40, 56, 32]), not_before=cycle + 20)
+    for address in (0x00, 0x01, 0x02, 0x03):
+        traffic.read(cycle + 100 + 60 * address, address)
+
+    two = max(cycle, traffic.ready(tag(8, 2)), traffic.ready(tag(8, 3)) - SUBCARRIERS)
+    cycle = traffic.symbol(two, tag(8, 2), dmrs, channel, 0, [(0, 16)])
+    traffic.read(two + 300, 0x07)
+    traffic.symbol(cycle, tag(8, 3), data, channel, 0, [(0, 16)])
+    traffic.finish()
+    return traffic
+
+
 RUNS = {
     "workload": workload,
     "late": late,
@@ -879,8 +911,60 @@ RUNS = {
 }
 
 
+def mix_bits(mods):
+    return sum(2 * (modulation + 1) for modulation in mods)
+
+
+def mixes(layers):
+    """Data records of every four-layer mix of 26 to 30 bits a subcarrier, each timed exactly.
+
+    The header of each record comes when the core and the regenerator are idle, its beats follow
+    without gaps, and its symbol's first beat comes the interface's record time after the header.
+    """
+    if layers != 4:
+        raise ValueError("mixes: the run needs NUM_LAYERS = 4")
+    traffic = Traffic("mixes", layers, seed("mixes"))
+    rng = traffic.rng
+    channel = Channel(rng, layers)
+    every = every_port(layers)
+    traffic.throwaway()
+
+    # every mix of 26, 28 and 30 bits, with 32, 24 and 16 bits as controls
+    tested = [mods for bits in (26, 28, 30) for mods in itertools.product(range(4), repeat=4)
+              if mix_bits(mods) == bits]
+    order = [(3, 3, 3, 3), (3, 1, 3, 1)] + tested + [(1, 1, 1, 1)]
+
+    cycle = 0
+    for slot, first in enumerate(range(0, len(order), 13), start=1):
+        header = cycle + 100
+        dmrs = traffic.record(tag(slot, 0), 1, [Run(0, 127, every, (0, 0, 0, 0), 1, 100 + slot)],
+                              not_before=header)
+        cycle = traffic.symbol(traffic.ready(tag(slot, 0)), tag(slot, 0), dmrs, channel, 0, sweep_pairs(2))
+        for symbol, mods in enumerate(order[first:first + 13], start=1):
+            header = cycle + 100
+            runs = [Run(0, 127, every, mods, 1, int(rng.integers(0, 1 << 31)))]
+            grid = traffic.record(tag(slot, symbol), 0, runs, not_before=header)
+            start = header + exchange.RECORD_CYCLES + len(runs)
+            cycle = traffic.symbol(start, tag(slot, symbol), grid, channel, 0, [sweep_pairs(2)[symbol % 2]])
+    traffic.finish()
+    return traffic
+
+
+# Runs of other layer counts, written only when named
+LAYER_RUNS = {
+    "mixes": mixes,
+}
+
+
+# Runs of the bench's power-up from a random state (+power_up=minimum), in their own folder
+RANDOM_START_RUNS = {
+    "power_up": power_up,
+}
+RANDOM_START_CASES = ROOT / "tests" / "cases_random_start"
+
+
 def build(name, layers):
-    traffic = RUNS[name](layers)
+    traffic = {**RUNS, **LAYER_RUNS, **RANDOM_START_RUNS}[name](layers)
     case = traffic.case()
     result = simulate(case, layers)
     for index, value in result.reads.items():
@@ -893,13 +977,22 @@ def build(name, layers):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*", help="runs to write, all by default")
-    parser.add_argument("--out", default=str(CASES))
+    parser.add_argument("--out", help="folder of the runs, by default tests/cases or tests/cases_random_start")
+    parser.add_argument("--layers", type=int, choices=(2, 3, 4),
+                        help="layer count, else NUM_LAYERS of rtl/clic_pkg.sv")
+    parser.add_argument("--random-start", action="store_true",
+                        help=f"write the runs of the power-up from a random state, into {RANDOM_START_CASES}")
     args = parser.parse_args()
-    layers = num_layers()
-    for name in args.names or list(RUNS):
+    runs = RANDOM_START_RUNS if args.random_start else {**RUNS, **LAYER_RUNS}
+    out = args.out or (RANDOM_START_CASES if args.random_start else CASES)
+    unknown = [name for name in args.names if name not in runs]
+    if unknown:
+        parser.error(f"no run named {', '.join(unknown)}")
+    layers = args.layers or num_layers()
+    for name in args.names or (list(RANDOM_START_RUNS) if args.random_start else list(RUNS)):
         began = time.time()
         case, result = build(name, layers)
-        case.write(Path(args.out) / name)
+        case.write(Path(out) / name)
         cycles = len(case.rx0)
         print(f"{name}: {cycles} cycles, {len(result.expect[0])}+{len(result.expect[1])} beats, "
               f"{len(case.xch)} exchange beats, {result.flags}, {time.time() - began:.1f} s")
