@@ -82,6 +82,11 @@ join            1655105    ECO repair     +19.9     0         +8.0              
 join            1655105    ECO route                                             0                    join-run.rst
 join            1655105    2nd ECO round                                         0                    join-run.rst
 join            1655105    sign-off       +28.5     0         +5.7               0     134,577 cells  join-run.rst
+mend            f344c4f    global place   +30.7     0         n/a     n/a        n/a                  mend-run.rst
+mend            f344c4f    clock tree     +14.2     0         +8.0                                    mend-run.rst
+mend            f344c4f    global route   +10.2     0         +8.0    0                               mend-run.rst
+mend            f344c4f    detail route                                          0                    mend-run.rst
+mend            f344c4f    sign-off       +15.4     0         +5.8               0     135,555 cells  mend-run.rst
 =============== ========== ============== ========= ========= ======= ========== ===== ============== ===================
 
 The area of a synthesis row is yosys's chip area with macros. The ``ntd`` row

@@ -13,24 +13,24 @@ and registers are in [doc/interface.rst](doc/interface.rst), the RTL units in
 [doc/units.rst](doc/units.rst), the review of the plan in
 [doc/design_review.rst](doc/design_review.rst), and notes for the chip team in
 [doc/integration.rst](doc/integration.rst). The RTL was frozen at commit
-`80eb476` (doc/plan.rst, RTL freeze); its one change since is the anchor store's
-fix for sweeps cut short by TLAST (`bff97d9`), made for the bench run that failed on it.
+`80eb476` (doc/plan.rst, RTL freeze). It has changed twice since, each time for
+bench runs that failed on it: the anchor store's fix for sweeps cut short by TLAST
+(`bff97d9`), and `f344c4f`, which mends the set taken from the ring at power-up,
+the output side's set at close slot boundaries, estimates after a pause of 16
+slots and the regenerator's bit buffer at four layers.
 
-![routed layout of run join, cells by unit with the power grid left out, drawn by make pictures-of](runs/join-units.png)
+![routed layout of run mend, cells by unit with the power grid left out, drawn by make pictures-of](runs/mend-units.png)
 
-Run `join` (runs/join-run.rst) is the current flow's latest full run, and it
-is **signed off**: one `make signoff` of `1655105` gave **SIGNOFF PASS** for
-`clic`, with 29 checks passed and none failed or open, and the project's own
-checks pass on its final netlist. The flow places timing-driven, keeps the
-constant pipeline registers through synthesis, stitches the scan chains along
-the clock leaves, joins leaf drivers that the tree builder left on the trunk
-to its last level, buffers `test_mode` at its pin before the tree, and closes
-the last hold misses in two ECO rounds on the routed database. The clock tree
-meets its whole budget there (register skew 70.5 ps at SS against 100).
-The run was one uninterrupted invocation, but not from an empty build folder:
-synthesis, floorplan and placement, whose inputs are unchanged, came from run
-`close` (runs/close-run.rst), the previous full run. Its stages add up to
-4 h 26 min to the verdict.
+Run `mend` (runs/mend-run.rst) is the current flow's latest full run on the
+current RTL, and it is **signed off**: one `make signoff` of `f344c4f` from an
+empty build folder gave **SIGNOFF PASS** for `clic`, with 29 checks passed and
+none failed or open, and the project's own checks pass on its final netlist.
+The flow is that of run `join` (runs/join-run.rst): timing-driven placement,
+constant pipeline registers kept through synthesis, scan chains stitched along
+the clock leaves, leaf drivers left on the trunk joined to the last level,
+`test_mode` buffered at its pin, and the last hold misses closed in two ECO
+rounds on the routed database. It took 3 h 50 min from an empty build folder
+to the views.
 
 Release 1.0 (runs/release.rst, commit `68f61b9`) was the earlier layout, and
 was not signed off: SIGNOFF FAIL, with `slack` failed (hold at FF, -7.5 ps at
@@ -38,41 +38,42 @@ four `xch_tdata` inputs) and `rtl` open.
 
 ## Targets and measured results
 
-All figures are from run join (`1655105`; its synthesis, floorplan and
-placement are run close's, made by `a7eb423` from the same inputs) unless the
-row names another. Timing
+All figures are from run mend (`f344c4f`) unless the row names another. Timing
 and power through the SRAM macros rest on their typical-only views and are
 estimates.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| bench: one latency for every RE | spread 0, at most 72 cycles | `FIGURE latency_cycles` 71 on every RE, spread 0, on the RTL (16 of 16 bench items) and through gatesim on the final netlist | join (signoff `bench`, `gatesim`) | 1655105 |
-| bench: throughput | 24,576 cycles per 32-antenna symbol | `FIGURE symbol_cycles` 24,576 on the RTL and through gatesim on the final netlist | join (signoff `bench`, `gatesim`) | 1655105 |
-| bench against the reference model | bit-exact | every run passes (16 of 16 items) | join (signoff `bench`) | 1655105 |
-| gate-level bench on the synthesized and final netlists | every run from three random starts and all ones | 24 of 24 items pass | join (signoff `gatesim`) | 1655105 |
-| coverage | 90% of lines and branches | 98.0% of lines, 96.5% of branches | join (signoff `coverage`) | 1655105 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; the survivors 17, 95 and 109 change no output: 95 and 109 proved equivalent (`make mutant-proofs`), 17 by argument only (runs/mutants.rst) | join (signoff `mutants`) | 1655105 |
-| synthesized size | about 50,000 cells (an estimate); corrected planned size 132,000 at two layers (doc/plan.rst, Size; signoff/clic.limits.toml) | 132,010 at two layers; size check passes (ceiling 150,000) | join (signoff `size`; synthesis of run close) | a7eb423 |
-| approved cells, SLVT share | 0 outside, at most 25% | 0 outside; SLVT 22.0% at synthesis, 16.9% on the final netlist (134,577 cells) | join (`check-final`) | 1655105 |
-| outline | frozen die, 58,300 to 58,420 um2 | 190.94 x 305.64 um (58,359 um2, aspect 1.6007), starting utilization 52.92% | join (signoff `goals`) | 1655105 |
-| placed setup slack at SS | WNS no worse than -50 ps | +24.8 ps after timing-driven global placement (TNS 0, 0 failing endpoints, 30 min on 8 threads); the release's wirelength-driven placement read -226.6 ps | close, kept by join (runs/close-run.rst) | a7eb423 |
-| setup and hold after the clock tree at SS | 0, with the 10 ps and 8 ps margins | +10.67 ps and +8.00 ps after the tree (1,588 hold buffers); +14.30 ps and +8.01 ps at global routing, no overflow (211 more) | join | 1655105 |
-| clock tree at SS | insertion at most 480 ps, skew at most 100 ps, macros 40 ps early to 20 ps late, slew at most 60 ps at TT, 3,500 hold buffers (doc/plan.rst) | on the final database with its SPEF: 291.9 to 362.4 ps, skew 70.5 ps; macros 16.5 ps early to 15.2 ps late, worst clock-pin slew 46.2 ps at TT, 1,946 hold buffers; all met (run close: skew 105.9 ps, from two leaf drivers left on the trunk) | join (flow/clock_report.tcl) | 1655105 |
-| sign-off clocks check | clock-pin slew at most 60 ps at TT, port registers near the mean | pass (16 of 16 items), clock slew 46.2 ps, port registers within 32.8 ps of the mean on clk, skew figure 63.6 ps | join (signoff `clocks`) | 1655105 |
-| detailed routing | no violations, within the machine's 48 GB | 0 violations after 7 passes in 36 min, peak 40.6 GB; the two ECO routes 31 and 32 min, 0 violations, peak 39.2 GB, no DRT-1231 stop; 1 MB of swap touched once, at 7.5 GB in use | join | 1655105 |
-| setup and hold after routing, sign-off's extraction | 0 at every corner and mode | setup +28.5 ps at SS; hold +16.2 ps at SS, +14.0 ps at TT, +5.7 ps at FF (grid SRAM 0 address input, an estimate) | join (signoff `slack`) | 1655105 |
-| DRC, LVS, routing | no class beyond a stock block's, LVS clean | drc pass (0 markers outside the 16 stock rules in 124 of 620 windows), lvs pass, routing pass (0 of 135,151 nets open) | join | 1655105 |
-| static IR drop, bump feed of the specification | at most 2% per rail | VDD 1.45% (10.1 mV), VSS 1.19% (8.3 mV, delay line register file), estimates | join (signoff `ir`) | 1655105 |
-| power at TT, workload run | none stated | 82.3 mW (estimate, typical-only SRAM views) | join (signoff `power`) | 1655105 |
-| scan shift simulation | every chain reproduces its pattern | 8 chains (2,184 or 2,185 flops each on clk, 229 on ring_clk), 0 mismatches, on the final netlist | join (`scan-sim`) | 1655105 |
-| four-state reset simulation | no control output unknown after reset | pass on the final netlist | join (`xcheck-sim`) | 1655105 |
-| clean `make signoff` | within six hours on this machine, no swap | one invocation from the tree stage on: 3 h 19 min to the verdict; with the synthesis, floorplan and placement kept from run close the stages add up to 4 h 26 min; not run from an empty build folder | join (runs/join-run.rst) | 1655105 |
-| routed and signed off | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed; `rtl` passes 7 of 7 items (17 of 48,930 compare points rest on random cycles) | join | 1655105 |
+| bench: one latency for every RE | spread 0, at most 72 cycles | `FIGURE latency_cycles` 71 on every RE, spread 0, on the RTL (16 of 16 bench items) and through gatesim on the final netlist | mend (signoff `bench`, `gatesim`) | f344c4f |
+| bench: throughput | 24,576 cycles per 32-antenna symbol | `FIGURE symbol_cycles` 24,576 on the RTL and through gatesim on the final netlist | mend (signoff `bench`, `gatesim`) | f344c4f |
+| bench against the reference model | bit-exact | every run passes (16 of 16 items), with the `frame` and `boundary` runs that fail on the RTL of `5ae5b6d` | mend (signoff `bench`) | f344c4f |
+| bench at four layers, and power-up from random start states | every run passes | `make bench-layers4`: 0 errors; `make bench-random-start`: 48 of 48 seeds (on `5ae5b6d` each fails, at 5 of 48 seeds for the power-up) | CI of `b284880` | b284880 |
+| gate-level bench on the synthesized and final netlists | every run from three random starts and all ones | 24 of 24 items pass | mend (signoff `gatesim`) | f344c4f |
+| coverage | 90% of lines and branches | 98.0% of lines, 96.6% of branches | mend (signoff `coverage`) | f344c4f |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; survivors 17 and 95 change no output: 95 proved equivalent (`make mutant-proofs`), 17 by argument only (runs/mutants.rst) | mend (signoff `mutants`) | f344c4f |
+| synthesized size | about 50,000 cells (an estimate); corrected planned size 132,000 at two layers (doc/plan.rst, Size; signoff/clic.limits.toml) | 132,219 at two layers; size check passes (ceiling 150,000) | mend (signoff `size`) | f344c4f |
+| approved cells, SLVT share | 0 outside, at most 25% | 0 outside; SLVT 15.5% at synthesis, 10.5% on the final netlist (135,555 cells) | mend (`check-final`) | f344c4f |
+| outline | frozen die, 58,300 to 58,420 um2 | 190.94 x 305.64 um (58,359 um2, aspect 1.6007) | mend (signoff `goals`) | f344c4f |
+| placed setup slack at SS | WNS no worse than -50 ps | +30.7 ps after timing-driven global placement, +37.0 ps after detailed placement | mend | f344c4f |
+| setup and hold after the clock tree at SS | 0, with the 10 ps and 8 ps margins | +14.20 ps and +8.01 ps after the tree (1,471 hold buffers); +10.23 ps and +8.00 ps at global routing, no overflow (147 more) | mend | f344c4f |
+| clock tree at SS | insertion at most 480 ps, skew at most 100 ps, macros 40 ps early to 20 ps late, slew at most 60 ps at TT, 3,500 hold buffers (doc/plan.rst) | on the final database with its SPEF: 292.6 to 366.9 ps, skew 74.2 ps; macros 28.6 ps early to 19.0 ps late, worst clock-pin slew 57.6 ps at TT, 1,807 hold buffers; all met | mend (flow/clock_report.tcl) | f344c4f |
+| sign-off clocks check | clock-pin slew at most 60 ps at TT, port registers near the mean | pass (16 of 16 items), clock slew 57.6 ps, port registers within 25.8 ps of the mean on clk | mend (signoff `clocks`) | f344c4f |
+| detailed routing | no violations, within the machine's 48 GB | 0 violations after 7 passes in 37 min, peak 40.7 GB; the first ECO route stopped once on DRT-1231 and routed clean on the flow's retry (50 min with the retry), the second 0 violations; no swap | mend | f344c4f |
+| setup and hold after routing, sign-off's extraction | 0 at every corner and mode | setup +15.4 ps at SS; hold +18.9 ps at SS, +13.8 ps at TT, +5.8 ps at FF (`xch_tdata` to the parser) | mend (signoff `slack`) | f344c4f |
+| DRC, LVS, routing | no class beyond a stock block's, LVS clean | drc pass (0 markers outside the 15 stock rules in 124 of 620 windows), lvs pass, routing pass (0 of 136,126 nets open) | mend | f344c4f |
+| static IR drop, bump feed of the specification | at most 2% per rail | VDD 1.58% (11.1 mV), VSS 1.19% (8.35 mV, delay line register file), estimates | mend (signoff `ir`) | f344c4f |
+| power at TT, workload run | none stated | 82.1 mW (estimate, typical-only SRAM views) | mend (signoff `power`) | f344c4f |
+| scan shift simulation | every chain reproduces its pattern | SCAN SHIFT PASS on the final netlist | mend (`scan-sim`) | f344c4f |
+| four-state reset simulation | no control output unknown after reset | pass on the final netlist | mend (`xcheck-sim`) | f344c4f |
+| clean `make signoff` | within six hours on this machine, no swap | 3 h 50 min from an empty build folder to the views, no swap, peak 42.2 GB | mend (runs/mend-run.rst) | f344c4f |
+| routed and signed off | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed; `rtl` passes 7 of 7 items (11 of 49,061 compare points rest on random cycles) | mend | f344c4f |
 
 `signoff/pending` holds nothing for `clic`. What the flow still leaves to the
-ECO rounds is recorded in runs/join-run.rst: hold at the exchange parser's
-inputs, whose long M5 port wires the flow's layer estimate loads twice as
-much as sign-off's extraction does. runs/README.rst lists every
+ECO rounds is recorded in runs/join-run.rst and again in runs/mend-run.rst:
+hold at the exchange parser's inputs, whose long M5 port wires the flow's
+layer estimate loads twice as much as sign-off's extraction does. The trial
+script `flow/hold_rc_trial.tcl` is outside the flow and runs at `5ae5b6d`, on
+run join's tree database. runs/README.rst lists every
 run, and runs/burn-down.rst follows each class of sign-off through them.
 
 ## Use
