@@ -24,13 +24,16 @@ module clic_handshake_receive #(
   );
 
   // Acknowledge
-  // A reset drops the acknowledge, so a request still high afterwards is
-  // captured again with the same held data.
+  // A reset raises the acknowledge and it falls only once the request is low,
+  // so a request that is high during a reset, captured or not, ends without a
+  // capture: each word is taken at most once, and never after a reset that
+  // came while it was on its way. A sender starts no request while it sees
+  // the acknowledge high.
   assign capture = req_synced && !ack_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      ack_q <= 1'b0;
+      ack_q <= 1'b1;
       received_q <= 1'b0;
     end else begin
       received_q <= capture;

@@ -3,7 +3,8 @@
 // or a misplaced TLAST starts a lane error that lasts until both lanes start a
 // sweep together. A change of lane 0's tag starts a symbol, which claims the
 // ready grid slot with its tag or is late. We also keep the estimate validity of
-// the last on-time DMRS symbol, and register every decision onto the beat bus.
+// the last on-time DMRS symbol, end the traffic's slot after a long pause, and
+// register every decision onto the beat bus.
 module clic_sequencer
   import clic_pkg::*;
 (
@@ -25,6 +26,7 @@ module clic_sequencer
   output logic         sym_claim_slot,
   output logic [7:0]   cur_tag,
   output logic         cur_tag_valid,
+  output logic         pause,
   input  logic [1:0]   slot_ready,
   input  logic [7:0]   slot_tag0,
   input  logic [7:0]   slot_tag1,
@@ -126,6 +128,28 @@ module clic_sequencer
       lane_error_q <= lane_error;
   end
 
+  // Pause
+  // After 2^20 - 1 cycles without a received beat, more than any gap
+  // inside a slot, the next symbol is judged as the first after a core reset:
+  // no current symbol for records to be stale against, no estimates, and a
+  // slot boundary at its first beat. The parser empties the records it took
+  // before then. A core reset sets the count to its end, so no pause comes
+  // before the first beat after it.
+  localparam int PAUSE_BITS = 20;
+  localparam logic [PAUSE_BITS-1:0] IDLE_LIMIT = '1;
+  logic [PAUSE_BITS-1:0] idle_q;
+
+  assign pause = !any_valid && idle_q == IDLE_LIMIT - 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (core_reset)
+      idle_q <= IDLE_LIMIT;
+    else if (any_valid)
+      idle_q <= '0;
+    else if (idle_q != IDLE_LIMIT)
+      idle_q <= idle_q + 1'b1;
+  end
+
   // Symbol start and slot claim
   logic [7:0] cur_tag_q;
   logic       cur_tag_valid_q;
@@ -148,6 +172,8 @@ module clic_sequencer
     end else if (sym_start) begin
       cur_tag_q <= tag[0];
       cur_tag_valid_q <= 1'b1;
+    end else if (pause) begin
+      cur_tag_valid_q <= 1'b0;
     end
   end
 
@@ -181,8 +207,9 @@ module clic_sequencer
   // Estimate validity
   // Entering any other slot count clears the antenna bits, and so does a
   // symbol whose tag is not after the previous symbol's, as when the traffic
-  // comes back to the kept slot count after a pause. A slot whose DMRS symbol
-  // was late thus has none, and the symbol that clears them already has none.
+  // comes back to the kept slot count, and so does a pause. A slot whose DMRS
+  // symbol was late thus has none, and the symbol that clears them already has
+  // none.
   // A symbol that starts inside a sweep spoils that sweep.
   logic [3:0]  estimate_count_q;
   logic [31:0] estimate_bits_q;
@@ -214,7 +241,7 @@ module clic_sequencer
     end
   end
 
-  assign estimate_bits_next = ((dmrs_start || slot_left) ? '0 : estimate_bits_q) | swept;
+  assign estimate_bits_next = ((dmrs_start || slot_left || pause) ? '0 : estimate_bits_q) | swept;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
