@@ -372,8 +372,8 @@ module clic_xch_parser
 
   // slot state machines
   // A pause empties the ready records and marks those being written, so that
-  // every record taken before it is emptied; the slot in use stays until its
-  // symbol's last beat leaves, as without a pause.
+  // every record taken before it is emptied. The slot in use stays until the
+  // next symbol's first beat leaves, as without a pause.
   for (genvar s = 0; s < 2; s++) begin : g_slot
     logic expired_q;
 
