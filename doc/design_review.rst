@@ -88,9 +88,14 @@ covers it. Bench runs are described in ``tests/cases/README.rst``.
    * - 9
      - A 4-bit slot tag could not follow 20 slots a frame.
      - serious
-     - The slot count orders records only, modulo 16. The DMRS sequence
-       takes its slot number through each run's ``c_init``.
-     - ``frame`` (slot count passing 15)
+     - The slot count runs modulo 16 and serves only the block: it orders
+       records up to eight slots apart and marks slot boundaries and the
+       slot of the estimates. A pause of 2\ :sup:`20` − 1 cycles without a
+       beat ends the slot, so traffic that comes back after one is never
+       taken for an old slot. The DMRS sequence takes its slot number through each
+       run's ``c_init``.
+     - ``frame`` (slot count passing 15), ``pause_records`` and
+       ``pause_estimates`` (pauses of 5 and 8 ms, ``make bench-pause``)
    * - 10
      - At two layers the south band was too small for the logic.
      - serious

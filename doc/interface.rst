@@ -41,17 +41,28 @@ scan_out           out   8       clk        chain outputs (the RTL ties them low
 ================== ===== ======= ========== ==============================================
 
 The symbol tag is {slot count[3:0], symbol[3:0]}. The slot count is
-free-running modulo 16 and only orders records. The DMRS sequence takes the
-slot number through each run's ``c_init``.
+free-running modulo 16. It orders the records, marks the slot boundaries where
+a new register set applies, and ties the estimates to the slot whose DMRS
+symbol produced them. The DMRS sequence takes the slot number through each
+run's ``c_init``.
 
 Received lanes
 ==============
 
 Both lanes must carry beats in the same cycles, with the same tag, the same
 subcarrier and TLAST on subcarrier 1,535. TUSER must be constant within a
-sweep. Gaps are allowed anywhere. ``rx0_tready`` and ``rx1_tready`` are the same
-signal, low during a core reset and for at most four cycles after it, and high
-otherwise.
+sweep. ``rx0_tready`` and ``rx1_tready`` are the same signal, low during a core
+reset and for at most four cycles after it, and high otherwise.
+
+Gaps are allowed anywhere, but a gap of 2\ :sup:`20` − 1 cycles (1.05 ms at
+1.0 GHz) or more is a pause and ends the slot (``doc/plan.rst``, Grid slots),
+so the gaps inside a slot must be shorter. A slot is 14 symbols of 35.7 us, so
+in practice every gap inside one is below 0.5 ms. The traffic after a pause
+starts a new slot, whatever its tags, with a slot boundary at its first beat
+and no estimates until an on-time DMRS symbol of that slot. Its records must
+arrive after the pause has lasted 2\ :sup:`20` − 1 cycles, because the pause
+empties every record that the parser has taken by then, and the symbols of
+those records are late.
 
 Sweeps cut short
 ----------------
@@ -111,8 +122,8 @@ bit   flag             set when
 ===== ================ ============================================================
 13    ``bypass``       the RE left uncancelled, for any of the reasons below or
                        because cancellation is disabled (``control.enable`` = 0)
-14    ``late``         the symbol's exchange record was late, missing, stale or
-                       dropped
+14    ``late``         the symbol's exchange record was late, missing, stale,
+                       dropped or emptied by a pause
 15    ``no_estimate``  the slot has no estimates, the antenna was not validly swept
                        in the slot's DMRS symbol, an active layer of the RE has no
                        usable anchor, in the DMRS symbol the bundle's anchors
@@ -210,9 +221,9 @@ run of a DMRS symbol adds 66 + ⌈(``start_crb`` + first PRB) / 2⌉ cycles to
 advance its Gold sequence, less 12 for each empty PRB between the run and the
 previous run (from PRB 0 for the first run), and never less than 0. With the
 header accepted in cycle *H*, a first beat accepted in cycle *H* + *T* − 1 or
-later is on time. A full 770-beat record takes 1,547 cycles. A record may
-arrive as soon as a slot is empty, which is at the latest about 70 cycles
-after the previous symbol's first beat.
+later is on time. A full 770-beat record takes 1,547 cycles. Except after a
+pause (Received lanes), a record may arrive as soon as a slot is empty, which
+is at the latest about 70 cycles after the previous symbol's first beat.
 
 Register ring
 =============

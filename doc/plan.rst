@@ -349,13 +349,26 @@ input buffer, not when the header is accepted, so a header that waits for an
 empty slot is judged again throughout the wait. When its own symbol starts
 during the wait, the record is read and discarded as stale and sets
 ``stale_record`` (the symbol is late either way). Before the first symbol after
-a reset no record is stale. A record is good when all its coded beats were
-loaded and fewer than 64 bits were left unread.
+a reset or a pause no record is stale. A record is good when all its coded
+beats were loaded and fewer than 64 bits were left unread.
 
 Tags are compared as 8-bit numbers {slot count, symbol}: a tag is after
 another when their difference modulo 256, read as a signed 8-bit number, is
 positive. This orders records up to eight slots apart across the wrap of the
 slot count.
+
+A long gap in the received traffic ends its slot. The sequencer counts the
+``clk`` cycles without a beat at its input register, and a run of
+2\ :sup:`20` − 1 such cycles (1.05 ms at 1.0 GHz, about two slots of 0.5 ms) is
+a pause. In its last cycle the current symbol is dropped, and the parser
+empties every record it has taken up to then, a ready one at once and one
+still being written when it completes. No status bit is set for them. The slot
+in use stays until the next symbol's first beat leaves, as without a pause.
+The next symbol is then judged as the first after a core reset: no record is
+stale against a symbol before the pause, no estimates are carried over
+(Estimate validity), and its first beat is a slot boundary (Configuration). A
+core reset sets the count to its end, so no pause comes before the first beat
+after a reset.
 
 Estimate validity
 -----------------
@@ -370,11 +383,14 @@ symbol leaves its whole slot without estimates. After a core reset no slot has
 estimates.
 
 A symbol whose tag is not after the previous symbol's also clears the bits,
-and has no estimates itself unless it is an on-time DMRS symbol. This covers
-traffic that comes back to the kept slot count after a pause of a multiple of
-16 slots, when its first symbol is at or before the last one seen. The tags
-are the block's only measure of time, so traffic that comes back with a later
-symbol of that slot count is taken as the same slot and keeps its estimates.
+and has no estimates itself unless it is an on-time DMRS symbol. A pause
+(Grid slots) clears them too, so traffic that comes back after
+2\ :sup:`20` − 1 cycles or more without a beat starts a new slot, whatever its
+tags, and only an on-time DMRS symbol of that slot gives it estimates. A
+shorter gap spans at most about two slots, well within the eight slots that
+the tags order, and is judged by the tags alone. Traffic that comes back after
+it keeps its estimates unless its slot count differs from the kept one or its
+first symbol is not after the last one seen.
 
 In every on-time DMRS symbol the estimator writes all 64 anchors of every
 swept antenna and layer, absent ones with the presence bit clear, so a later
@@ -401,7 +417,8 @@ handshake (40 bits: whether a set is sent, the clear mask, ``enable``, θ and
 the threshold). The core sends its status the other way (23 bits: whether it
 needs the committed set, the θ in use and the six status bits). The core holds
 a set as pending and applies it at the next slot boundary, the first beat whose
-slot count differs from the previous beat's, or the first beat after a reset.
+slot count differs from the previous beat's, or the first beat after a reset
+or after a pause of 2\ :sup:`20` − 1 cycles without a beat (Grid slots).
 Symbol starts and slot boundaries follow lane 0.
 The input side switches at that beat, and the output side switches when that
 beat reaches it, so every RE is processed with one set throughout. An applied

@@ -67,7 +67,8 @@ signal                 width  meaning
 ``beat_no_estimate``   2      per lane: no valid estimates for this beat
 ``beat_dmrs``          1      on time, and the slot's DMRS symbol
 ``beat_sweep_start``   1      both lanes at subcarrier 0 in this beat
-``beat_cfg_switch``    1      first beat of a new slot count, where a set was
+``beat_cfg_switch``    1      slot boundary (a new slot count, or the first
+                              beat after a reset or a pause) where a set was
                               applied
 ====================== ====== =================================================
 
@@ -127,7 +128,9 @@ signal                width  meaning
 ``sym_claim``         1      with ``sym_start``: the symbol is on time
 ``sym_claim_slot``    1      the slot it uses
 ``cur_tag``           8      the input's current symbol
-``cur_tag_valid``     1      a symbol has started since reset
+``cur_tag_valid``     1      a symbol has started since the last reset or pause
+``pause``             1      the last of 2\ :sup:`20` − 1 cycles without a beat
+                             at the input register
 ``slot_release``      2      from ``clic_delay_line``
 ===================== ====== =====================================================
 
@@ -135,7 +138,8 @@ signal                width  meaning
 ``slot_ready`` and the tags, so a record completes in time only if its last
 word was written before the cycle of ``sym_start``. On ``sym_start`` the grid
 store empties every ready or filling slot whose tag is not after ``sym_tag``,
-except the claimed one.
+except the claimed one. On ``pause`` it empties every ready slot at once and
+every filling slot when its record completes.
 
 Anchor bus
 ==========
