@@ -58,9 +58,10 @@ covers it. Bench runs are described in ``tests/cases/README.rst``.
      - serious
      - Shadow registers with a commit. The core applies the whole set at the
        next slot boundary. Status clears act on arrival, and an event in the
-       same cycle wins.
+       same cycle wins. A clear on its way at a core reset acts before the
+       reset or not at all.
      - ``frame`` (writes straddling a slot boundary, clear racing a lane
-       error)
+       error), ``reset_clear`` (a status clear on its way at a core reset)
    * - 6
      - Anchors outside the allocation failed the gate and dropped whole
        bundles.

@@ -309,8 +309,14 @@ its own start, so the longest time is 8 ``ring_clk`` cycles, and the ring's
 copy of ``status`` shows the clear at most 18 ``ring_clk`` cycles after the
 data word.
 
-After a core reset the core's status transfer asks for the committed set, and
-the node sends it as if committed again.
+A commit or a clear on its way to the core when a core reset comes acts before
+the reset or not at all, never after it. A clear lost this way does no harm,
+because the reset clears the status anyway. After a core reset the core's
+status word asks for the committed set (its need-set bit), and the node sends
+it as if committed again, so the committed set reaches the core after the
+reset either way. In the same way a status word on its way to the ring node
+when a ring reset comes is taken before the reset or not at all, and the next
+status transfer follows.
 
 Meeting points
 ==============

@@ -415,10 +415,17 @@ Configuration
 The ring node sends a committed register set to the core by a four-phase
 handshake (40 bits: whether a set is sent, the clear mask, ``enable``, θ and
 the threshold). The core sends its status the other way (23 bits: whether it
-needs the committed set, the θ in use and the six status bits). The core holds
-a set as pending and applies it at the next slot boundary, the first beat whose
-slot count differs from the previous beat's, or the first beat after a reset
-or after a pause of 2\ :sup:`20` − 1 cycles without a beat (Grid slots).
+needs the committed set, the θ in use and the six status bits). A reset of
+the receiving side raises its acknowledge, which falls only once the request
+is low, so a request that is high during the reset ends without a capture.
+Each word is thus taken at most once, and never after a reset that came while
+it was on its way. A sender starts no request while it sees the acknowledge
+high.
+
+The core holds a set as pending and applies it at the next slot boundary, the
+first beat whose slot count differs from the previous beat's, or the first beat
+after a reset or after a pause of 2\ :sup:`20` − 1 cycles without a beat (Grid
+slots).
 Symbol starts and slot boundaries follow lane 0.
 The input side switches at that beat, and the output side switches when that
 beat reaches it, so every RE is processed with one set throughout. An applied
@@ -524,7 +531,8 @@ up to and including the first TLAST, and sets no status bit for them. The ring
 node keeps its registers: the core asks for the committed set in its next
 status transfer, and applies it at the next slot boundary. Until then the core
 uses the register defaults. The core takes no transfer from the ring during
-the 32 cycles after its synchronized reset ends.
+the 32 cycles after its synchronized reset ends. A commit or a status clear on
+its way to the core at the reset has acted before it or never acts.
 
 Ring reset
 ----------
@@ -533,22 +541,21 @@ Ring reset
 ``ring_clk`` running. A ring reset alone returns the registers to their
 defaults and commits them to the core as an ordinary update. The core sees
 ``ring_rst_n`` through its own synchronizer and takes no transfer from the ring
-while it is low, so nothing the ring node held before its reset reaches the
-core. A transfer that was open is abandoned on the ring side, and the core
-completes it only if it took the word before it saw the ring reset. The
-committed defaults follow either way.
+while it is low. A transfer that was open is abandoned on the ring side, and
+the core has its word only if it took it before it saw the ring reset, never
+afterwards. The committed defaults follow either way. A status word on its
+way to the ring node at the reset is taken before it or not at all, and the
+next one follows.
 
 After a reset of its own side, a sender waits before it loads its holding
 register again (32 ``clk`` cycles in the core, 2 ``ring_clk`` cycles in the
 ring node). Without the wait, a new request could change the held data while
 the other side is still capturing a request that the reset cut.
 
-The 16-cycle minimum covers the two-flop synchronizer and one cycle of
-synchronous clear, with margin. The 8-cycle minimum also keeps the core's view
-of the ring reset on until the ring node's request to the core is low. The
-ring node clears it on the third or fourth ``ring_clk`` edge after
-``ring_rst_n`` falls, at most 40 ns, and the core sees the reset from about
-3 ns after the fall until about 3 ns after the rise, at least 80 ns later.
+The 16-cycle and 8-cycle minimums cover the two-flop synchronizer and one
+cycle of synchronous clear, with margin. The core's view of the ring reset
+need not outlast the ring node's request to the core, because the core's
+acknowledge stays high until that request is low.
 
 After power-up both resets must be applied, because neither side has defined
 registers before its own reset. They may come in either order. When the core
