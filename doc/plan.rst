@@ -811,12 +811,19 @@ The RTL is frozen at commit ``80eb476``. From there on, a change under
 test that asks for it. The first routed run (``base``) rests on the RTL of
 commit ``8387420``, which the freeze changes in the output control's
 ``anchor_late`` event and in the estimator's and canceller's pipeline stages.
-Two changes have been made since, each for bench runs that failed on the
-frozen RTL. Commit ``bff97d9`` fixes the anchor store for sweeps cut short by
-TLAST (run ``lanes``). Commit ``f344c4f`` mends four defects: the core took a
-set from the ring node before the node's own reset had acted (``make
-bench-random-start``), the output side took the next slot's set when two slot
-boundaries came less than 55 cycles apart (run ``boundary``), a slot used
-estimates left from 16 slots earlier (run ``frame``), and the regenerator's
-bit buffer stalled mixes of 26 to 30 bits a subcarrier at four layers
-(``make bench-layers4``).
+Three changes have been made since. The first two were made for bench runs
+that failed on the frozen RTL. Commit ``bff97d9`` fixes the anchor store for
+sweeps cut short by TLAST (run ``lanes``). Commit ``f344c4f`` mends four
+defects: the core took a set from the ring node before the node's own reset
+had acted (``make bench-random-start``), the output side took the next slot's
+set when two slot boundaries came less than 55 cycles apart (run
+``boundary``), a slot used estimates left from 16 slots earlier (run
+``frame``), and the regenerator's bit buffer stalled mixes of 26 to 30 bits a
+subcarrier at four layers (``make bench-layers4``). Commit ``303242f`` mends
+two more, with new bench runs for each: after a pause of about 8 to 15 slots
+the records sent before the traffic came back were stale, and after one of 16
+slots the traffic could keep 8 ms old estimates (runs ``pause_records`` and
+``pause_estimates``, with pauses of 5,000,000 and 8,000,000 cycles, ``make
+bench-pause``), and a status clear on its way at a core reset was taken again
+after the reset and cleared the events that followed it (run
+``reset_clear``).
