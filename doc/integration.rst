@@ -98,12 +98,13 @@ These are the chains of run join, as ``make scan-sim`` traced them on its
 final netlist (the same as run close's). Synthesis now keeps 16 more flops, so two chains are one flop
 longer, and a chain of odd length inverts as a whole (SDFH has only QN).
 
-Each chain enters on ``scan_in[k]`` and leaves on ``scan_out[k]``. The
-synchronizers' first stages (``u_core_reset_sync.stage1_q``,
-``u_ring_reset_sync.stage1_q``) are on no chain. Shift runs at 10 ns on both
-clocks with ``scan_en`` and ``test_mode`` at 1. ``scan_en`` also drives the
-test enable of every clock gate, so every flop shifts. ``test_mode`` holds both
-synchronized resets inactive, so capture controls every flop, and it must
+Each chain enters on ``scan_in[k]`` and leaves on ``scan_out[k]``. The first
+stages of the three reset synchronizers (``u_core_reset_sync.stage1_q``,
+``u_ring_reset_sync.stage1_q`` and ``u_ring_reset_core_sync.stage1_q``, the
+core's own synchronizer of ``ring_rst_n``) are on no chain. Shift runs at 10 ns
+on both clocks with ``scan_en`` and ``test_mode`` at 1. ``scan_en`` also drives
+the test enable of every clock gate, so every flop shifts. ``test_mode`` holds
+every synchronized reset inactive, so capture controls every flop, and it must
 stay at 1 through capture. In functional mode both are 0 and static. The
 block's constraints time shift at 10 ns with every port budget at 45% of the
 period.
