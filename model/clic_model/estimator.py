@@ -39,7 +39,9 @@ def g18(a):
 
 def gate_pass(s, residual, present_in_group, threshold):
     # noise-scaled threshold of "Hardware Implementation of Proposed CAMP algorithm for Pulsed
-    # Radar" (section 3), with T set for the false-alarm rate of 1e-6 of its section 4
+    # Radar" (section 3). With n present layers the noise estimate has 12 - n degrees of
+    # freedom, so noise alone passes with probability (1 + T / (12 - n))^-(12 - n), T being
+    # threshold / 256: 1.3e-4 for n = 1 and 1.7e-4 for n = 2 at the default T.
     return ((12 - present_in_group) * 3 * s) * 128 > threshold * residual
 
 

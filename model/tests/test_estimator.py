@@ -1,14 +1,17 @@
-import math
-
 import numpy as np
+import pytest
 
 from clic_model.estimator import derotate, estimate, g18, gate_pass, residual_energy
 from clic_model.fixed import THRESHOLD_DEFAULT
 from clic_model.record import Grid, Run
 
 
-def test_default_threshold_is_pfa_1e6():
-    assert abs(math.exp(-THRESHOLD_DEFAULT / 256) - 1e-6) < 0.02e-6
+def test_default_threshold_false_alarm_rates():
+    # the figures are given to two digits
+    factor = THRESHOLD_DEFAULT / 256
+    for present, rate in ((1, 1.3e-4), (2, 1.7e-4)):
+        freedom = 12 - present
+        assert (1 + factor / freedom) ** -freedom == pytest.approx(rate, abs=0.05e-4)
 
 
 def test_gate_boundary_is_strict():
