@@ -96,7 +96,8 @@ covers it. Bench runs are described in ``tests/cases/README.rst``.
        taken for an old slot. The DMRS sequence takes its slot number through each
        run's ``c_init``.
      - ``frame`` (slot count passing 15), ``pause_records`` and
-       ``pause_estimates`` (pauses of 5 and 8 ms, ``make bench-pause``)
+       ``pause_estimates`` (pauses of 5,000,000 and 8,000,000 cycles,
+       ``make bench-pause``)
    * - 10
      - At two layers the south band was too small for the logic.
      - serious
