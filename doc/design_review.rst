@@ -58,9 +58,10 @@ covers it. Bench runs are described in ``tests/cases/README.rst``.
      - serious
      - Shadow registers with a commit. The core applies the whole set at the
        next slot boundary. Status clears act on arrival, and an event in the
-       same cycle wins.
+       same cycle wins. A clear on its way at a core reset acts before the
+       reset or not at all.
      - ``frame`` (writes straddling a slot boundary, clear racing a lane
-       error)
+       error), ``reset_clear`` (a status clear on its way at a core reset)
    * - 6
      - Anchors outside the allocation failed the gate and dropped whole
        bundles.
@@ -88,9 +89,15 @@ covers it. Bench runs are described in ``tests/cases/README.rst``.
    * - 9
      - A 4-bit slot tag could not follow 20 slots a frame.
      - serious
-     - The slot count orders records only, modulo 16. The DMRS sequence
-       takes its slot number through each run's ``c_init``.
-     - ``frame`` (slot count passing 15)
+     - The slot count runs modulo 16 and serves only the block: it orders
+       records up to eight slots apart and marks slot boundaries and the
+       slot of the estimates. A pause of 2\ :sup:`20` − 1 cycles without a
+       beat ends the slot, so traffic that comes back after one is never
+       taken for an old slot. The DMRS sequence takes its slot number through each
+       run's ``c_init``.
+     - ``frame`` (slot count passing 15), ``pause_records`` and
+       ``pause_estimates`` (pauses of 5,000,000 and 8,000,000 cycles,
+       ``make bench-pause``)
    * - 10
      - At two layers the south band was too small for the logic.
      - serious

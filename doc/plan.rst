@@ -349,13 +349,26 @@ input buffer, not when the header is accepted, so a header that waits for an
 empty slot is judged again throughout the wait. When its own symbol starts
 during the wait, the record is read and discarded as stale and sets
 ``stale_record`` (the symbol is late either way). Before the first symbol after
-a reset no record is stale. A record is good when all its coded beats were
-loaded and fewer than 64 bits were left unread.
+a reset or a pause no record is stale. A record is good when all its coded
+beats were loaded and fewer than 64 bits were left unread.
 
 Tags are compared as 8-bit numbers {slot count, symbol}: a tag is after
 another when their difference modulo 256, read as a signed 8-bit number, is
 positive. This orders records up to eight slots apart across the wrap of the
 slot count.
+
+A long gap in the received traffic ends its slot. The sequencer counts the
+``clk`` cycles without a beat at its input register, and a run of
+2\ :sup:`20` − 1 such cycles (1.05 ms at 1.0 GHz, about two slots of 0.5 ms) is
+a pause. In its last cycle the current symbol is dropped, and the parser
+empties every record it has taken up to then, a ready one at once and one
+still being written when it completes. No status bit is set for them. The slot
+in use stays until the next symbol's first beat leaves, as without a pause.
+The next symbol is then judged as the first after a core reset: no record is
+stale against a symbol before the pause, no estimates are carried over
+(Estimate validity), and its first beat is a slot boundary (Configuration). A
+core reset sets the count to its end, so no pause comes before the first beat
+after a reset.
 
 Estimate validity
 -----------------
@@ -370,11 +383,14 @@ symbol leaves its whole slot without estimates. After a core reset no slot has
 estimates.
 
 A symbol whose tag is not after the previous symbol's also clears the bits,
-and has no estimates itself unless it is an on-time DMRS symbol. This covers
-traffic that comes back to the kept slot count after a pause of a multiple of
-16 slots, when its first symbol is at or before the last one seen. The tags
-are the block's only measure of time, so traffic that comes back with a later
-symbol of that slot count is taken as the same slot and keeps its estimates.
+and has no estimates itself unless it is an on-time DMRS symbol. A pause
+(Grid slots) clears them too, so traffic that comes back after
+2\ :sup:`20` − 1 cycles or more without a beat starts a new slot, whatever its
+tags, and only an on-time DMRS symbol of that slot gives it estimates. A
+shorter gap spans at most about two slots, well within the eight slots that
+the tags order, and is judged by the tags alone. Traffic that comes back after
+it keeps its estimates unless its slot count differs from the kept one or its
+first symbol is not after the last one seen.
 
 In every on-time DMRS symbol the estimator writes all 64 anchors of every
 swept antenna and layer, absent ones with the presence bit clear, so a later
@@ -399,9 +415,17 @@ Configuration
 The ring node sends a committed register set to the core by a four-phase
 handshake (40 bits: whether a set is sent, the clear mask, ``enable``, θ and
 the threshold). The core sends its status the other way (23 bits: whether it
-needs the committed set, the θ in use and the six status bits). The core holds
-a set as pending and applies it at the next slot boundary, the first beat whose
-slot count differs from the previous beat's, or the first beat after a reset.
+needs the committed set, the θ in use and the six status bits). A reset of
+the receiving side raises its acknowledge, which falls only once the request
+is low, so a request that is high during the reset ends without a capture.
+Each word is thus taken at most once, and never after a reset that came while
+it was on its way. A sender starts no request while it sees the acknowledge
+high.
+
+The core holds a set as pending and applies it at the next slot boundary, the
+first beat whose slot count differs from the previous beat's, or the first beat
+after a reset or after a pause of 2\ :sup:`20` − 1 cycles without a beat (Grid
+slots).
 Symbol starts and slot boundaries follow lane 0.
 The input side switches at that beat, and the output side switches when that
 beat reaches it, so every RE is processed with one set throughout. An applied
@@ -507,7 +531,8 @@ up to and including the first TLAST, and sets no status bit for them. The ring
 node keeps its registers: the core asks for the committed set in its next
 status transfer, and applies it at the next slot boundary. Until then the core
 uses the register defaults. The core takes no transfer from the ring during
-the 32 cycles after its synchronized reset ends.
+the 32 cycles after its synchronized reset ends. A commit or a status clear on
+its way to the core at the reset has acted before it or never acts.
 
 Ring reset
 ----------
@@ -516,22 +541,21 @@ Ring reset
 ``ring_clk`` running. A ring reset alone returns the registers to their
 defaults and commits them to the core as an ordinary update. The core sees
 ``ring_rst_n`` through its own synchronizer and takes no transfer from the ring
-while it is low, so nothing the ring node held before its reset reaches the
-core. A transfer that was open is abandoned on the ring side, and the core
-completes it only if it took the word before it saw the ring reset. The
-committed defaults follow either way.
+while it is low. A transfer that was open is abandoned on the ring side, and
+the core has its word only if it took it before it saw the ring reset, never
+afterwards. The committed defaults follow either way. A status word on its
+way to the ring node at the reset is taken before it or not at all, and the
+next one follows.
 
 After a reset of its own side, a sender waits before it loads its holding
 register again (32 ``clk`` cycles in the core, 2 ``ring_clk`` cycles in the
 ring node). Without the wait, a new request could change the held data while
 the other side is still capturing a request that the reset cut.
 
-The 16-cycle minimum covers the two-flop synchronizer and one cycle of
-synchronous clear, with margin. The 8-cycle minimum also keeps the core's view
-of the ring reset on until the ring node's request to the core is low. The
-ring node clears it on the third or fourth ``ring_clk`` edge after
-``ring_rst_n`` falls, at most 40 ns, and the core sees the reset from about
-3 ns after the fall until about 3 ns after the rise, at least 80 ns later.
+The 16-cycle and 8-cycle minimums cover the two-flop synchronizer and one
+cycle of synchronous clear, with margin. The core's view of the ring reset
+need not outlast the ring node's request to the core, because the core's
+acknowledge stays high until that request is low.
 
 After power-up both resets must be applied, because neither side has defined
 registers before its own reset. They may come in either order. When the core
@@ -787,12 +811,19 @@ The RTL is frozen at commit ``80eb476``. From there on, a change under
 test that asks for it. The first routed run (``base``) rests on the RTL of
 commit ``8387420``, which the freeze changes in the output control's
 ``anchor_late`` event and in the estimator's and canceller's pipeline stages.
-Two changes have been made since, each for bench runs that failed on the
-frozen RTL. Commit ``bff97d9`` fixes the anchor store for sweeps cut short by
-TLAST (run ``lanes``). Commit ``f344c4f`` mends four defects: the core took a
-set from the ring node before the node's own reset had acted (``make
-bench-random-start``), the output side took the next slot's set when two slot
-boundaries came less than 55 cycles apart (run ``boundary``), a slot used
-estimates left from 16 slots earlier (run ``frame``), and the regenerator's
-bit buffer stalled mixes of 26 to 30 bits a subcarrier at four layers
-(``make bench-layers4``).
+Three changes have been made since. The first two were made for bench runs
+that failed on the frozen RTL. Commit ``bff97d9`` fixes the anchor store for
+sweeps cut short by TLAST (run ``lanes``). Commit ``f344c4f`` mends four
+defects: the core took a set from the ring node before the node's own reset
+had acted (``make bench-random-start``), the output side took the next slot's
+set when two slot boundaries came less than 55 cycles apart (run
+``boundary``), a slot used estimates left from 16 slots earlier (run
+``frame``), and the regenerator's bit buffer stalled mixes of 26 to 30 bits a
+subcarrier at four layers (``make bench-layers4``). Commit ``303242f`` mends
+two more, with new bench runs for each: after a pause of about 8 to 15 slots
+the records sent before the traffic came back were stale, and after one of 16
+slots the traffic could keep 8 ms old estimates (runs ``pause_records`` and
+``pause_estimates``, with pauses of 5,000,000 and 8,000,000 cycles, ``make
+bench-pause``), and a status clear on its way at a core reset was taken again
+after the reset and cleared the events that followed it (run
+``reset_clear``).
