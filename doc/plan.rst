@@ -541,7 +541,8 @@ Ring reset
 ``ring_clk`` running. A ring reset alone returns the registers to their
 defaults and commits them to the core as an ordinary update. The core sees
 ``ring_rst_n`` through its own synchronizer and takes no transfer from the ring
-while it is low. A transfer that was open is abandoned on the ring side, and
+while it is low, so nothing the ring node held before its reset reaches the
+core. A transfer that was open is abandoned on the ring side, and
 the core has its word only if it took it before it saw the ring reset, never
 afterwards. The committed defaults follow either way. A status word on its
 way to the ring node at the reset is taken before it or not at all, and the

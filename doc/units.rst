@@ -137,8 +137,8 @@ signal                width  meaning
 ``sym_claim`` is decided in the same cycle as ``sym_start`` from
 ``slot_ready`` and the tags, so a record completes in time only if its last
 word was written before the cycle of ``sym_start``. On ``sym_start`` the grid
-store empties every ready or filling slot whose tag is not after ``sym_tag``,
-except the claimed one. On ``pause`` it empties every ready slot at once and
+store empties every ready slot whose tag is not after ``sym_tag``, except the
+claimed one, and a filling one when its record completes. On ``pause`` it empties every ready slot at once and
 every filling slot when its record completes.
 
 Anchor bus
