@@ -1,4 +1,5 @@
 """Register ring, configuration sets and sticky status as the bench sees them."""
+import itertools
 import math
 from dataclasses import dataclass
 
@@ -26,6 +27,19 @@ SETUP = -10 ** 9
 # We allow 35 to 60.
 QUIET_FIRST = 35
 QUIET_LAST = 60
+
+# A status clear whose transfer is under way at a core reset acts before the reset or not at
+# all, and one still waiting in the ring node acts once the core takes transfers again, 32
+# cycles after the reset ends. A request reaches the core 3 cycles before the clear acts. A core
+# reset holds the ring node's sender off from at least 23 cycles after rst_n falls (two clk
+# flops, the acknowledge, two ring_clk flops); we take 20. Up to 2 cycles after rst_n falls the
+# clear may still act ahead of the reset.
+RECEIVE_HOLD = 32
+REQUEST_LEAD = 3
+HOLD_OFF = 20
+RESET_SYNC = 2
+# most combinations of clear timings that one status read is checked against
+STATUS_WAYS_LIMIT = 4096
 
 
 @dataclass(frozen=True)
@@ -57,6 +71,7 @@ class Ring:
         self.ring_resets = []
         self.commits = []
         self.clears = []
+        self.clear_events = []
         self.reads = []
         self.frames = []
         self.end = None
@@ -93,6 +108,7 @@ class Ring:
                 shadow[address] = data
             elif kind == WRITE and address == 0x05:
                 self.clears.append((start, frame_end + CLEAR_DELAY, data))
+                self.clear_events.append((cycle, idle))
             elif kind == READ:
                 read = Read(index, address, start - READ_LAG, frame_end + READ_LEAD)
                 if address == 0x00:
@@ -180,23 +196,92 @@ class Ring:
 
     # status
 
+    def clear_quiet(self, index):
+        """The clear's frame finds the ring idle, with no other transfer open and no reset
+        in the 600 cycles before it, so it lands 35 to 60 cycles after its event."""
+        cycle, idle = self.clear_events[index]
+        high = cycle + QUIET_LAST
+        others = self.transfers() + [(start, stop) for number, (start, stop, _) in enumerate(self.clears)
+                                     if number != index]
+        resets = [reset for reset, _ in self.core_resets + self.ring_resets]
+        return (idle and all(stop < cycle or start > high for start, stop in others)
+                and not any(cycle - DELIVERY <= reset < cycle for reset in resets))
+
+    def clear_ways(self, index):
+        """Windows in which a status clear may act, with None where it may never act."""
+        start, stop, _ = self.clears[index]
+        for reset, _ in self.ring_resets:
+            if start <= reset <= stop:
+                raise CaseError(f"status clear at cycle {start} meets the ring reset of cycle {reset}")
+        meeting = [(reset, length) for reset, length in self.core_resets if start <= reset <= stop]
+        if not meeting:
+            return [(start, stop)]
+        if len(meeting) > 1:
+            raise CaseError(f"status clear at cycle {start} meets two core resets")
+        reset, length = meeting[0]
+
+        cycle, _ = self.clear_events[index]
+        quiet = self.clear_quiet(index)
+        first, last = (cycle + QUIET_FIRST, cycle + QUIET_LAST) if quiet else (start, stop)
+        if reset > last:
+            return [(first, last)]
+        ways = [None]
+        if first <= reset + RESET_SYNC:
+            ways.append((first, min(last, reset + RESET_SYNC)))
+        if not quiet or reset < cycle + QUIET_LAST - REQUEST_LEAD - HOLD_OFF:
+            after = (reset + length + RECEIVE_HOLD, max(stop, reset + length + DELIVERY))
+            for other, _ in self.core_resets:
+                if other != reset and after[0] - RECEIVE_HOLD <= other <= after[1]:
+                    raise CaseError(f"status clear at cycle {start} may wait past the core reset of "
+                                    f"cycle {reset} into that of cycle {other}")
+            ways.append(after)
+        return ways
+
     def status_value(self, events, read):
-        """Sticky status seen by a read, or CaseError when timing decides it."""
+        """Sticky status seen by a read, or CaseError when timing decides it.
+
+        A clear that may act on either side of a core reset, or not at all, gives each of its
+        ways in turn, and the read must come out the same in every combination.
+        """
         low, high = read.low, read.high
         resets = [reset for reset, _ in self.core_resets]
         for reset, length in self.core_resets:
             if low - length <= reset <= high:
                 raise CaseError(f"status read at {low}..{high} meets a core reset")
         last_reset = max([reset for reset in resets if reset < low], default=-math.inf)
+
+        # A way before the last reset, or after the read, leaves the read as no clear would.
+        choices = []
+        for index, (_, _, mask) in enumerate(self.clears):
+            ways = []
+            for way in self.clear_ways(index):
+                if way is not None and (way[0] < last_reset or way[0] > high):
+                    way = None
+                if way not in ways:
+                    ways.append(way)
+            choices.append([(way, mask) for way in ways])
+        if math.prod(len(ways) for ways in choices) > STATUS_WAYS_LIMIT:
+            raise CaseError(f"status read at {low}..{high} has too many clear timings to follow")
+
+        values = set()
+        for chosen in itertools.product(*choices):
+            clears = [(way[0], way[1], mask) for way, mask in chosen if way is not None]
+            values.add(self.settled_status(events, last_reset, low, high, clears))
+        if len(values) > 1:
+            raise CaseError(f"status read at {low}..{high} depends on whether a clear meeting a core "
+                            "reset acts before it, after it or never")
+        return values.pop()
+
+    def settled_status(self, events, last_reset, low, high, clears):
         value = 0
         for name, bit in STATUS_BITS.items():
             marks = [(a, b) for event, a, b in events if event == name and a >= last_reset]
-            clears = [(a, b) for a, b, mask in self.clears if (mask >> bit) & 1 and a >= last_reset]
-            if any(a <= high and b >= low for a, b in clears):
+            bit_clears = [(a, b) for a, b, mask in clears if (mask >> bit) & 1]
+            if any(a <= high and b >= low for a, b in bit_clears):
                 raise CaseError(f"status clear overlaps the read at {low}..{high}")
             settled = [(a, b) for a, b in marks if b < low]
-            surely_set = any(all(cb <= a or ca > high for ca, cb in clears) for a, b in settled)
-            surely_clear = all(a > high or any(ca > b and cb < low for ca, cb in clears)
+            surely_set = any(all(cb <= a or ca > high for ca, cb in bit_clears) for a, b in settled)
+            surely_clear = all(a > high or any(ca > b and cb < low for ca, cb in bit_clears)
                                for a, b in marks)
             if surely_set:
                 value |= 1 << bit
