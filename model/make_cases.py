@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Generates the case files under tests/cases/, tests/cases_layers4/ and tests/cases_random_start/,
-which nothing else writes."""
+"""Generates the case files under tests/cases/, tests/cases_layers4/, tests/cases_clear_reset/ and
+tests/cases_random_start/, which nothing else writes."""
 import argparse
 import itertools
 import math
@@ -19,6 +19,7 @@ from clic_model.core import simulate  # noqa: E402
 from clic_model.fixed import ROOT, SUBCARRIERS, num_layers  # noqa: E402
 from clic_model.record import DMRS, DATA, Grid, Header, Run, record_words  # noqa: E402
 from clic_model.ring import CORE_RESET, RING_RESET, WRITE, COMMIT, READ, END, PASS  # noqa: E402
+from clic_model.ring import HOLD_OFF, QUIET_LAST, REQUEST_LEAD  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 THETA_1US = 1966
@@ -950,9 +951,78 @@ def mixes(layers):
     return traffic
 
 
+# Status clears under way at a core reset. The clear's request rises 40 to 49 cycles after its
+# event and the clear lands 3 cycles later. The resets start 37 to 66 cycles after the event,
+# the earliest at which the model can rule out that the reset holds the clear back.
+CLEAR_RESET_STEPS = 40
+CLEAR_RESET_FIRST = QUIET_LAST - REQUEST_LEAD - HOLD_OFF
+SWEEP_BEFORE_RESET = 700
+BEATS_AFTER_RESET = 120
+
+
+def clear_reset(layers):
+    """Forty status clears, each followed by a core reset while its transfer is under way.
+
+    The reset moves later by 3 cycles every 4 steps and its length goes over 16 to 23 cycles,
+    and the clear meets every phase of the ring clock four times. Every second sweep has idle
+    cycles on both sides of the reset.
+    """
+    traffic = Traffic("clear_reset", layers, seed("clear_reset"))
+    traffic.throwaway()
+    cycle = 100
+    for step in range(CLEAR_RESET_STEPS):
+        delay = CLEAR_RESET_FIRST + (3 * step) // 4
+        first = cycle + (3 * step - (cycle + SWEEP_BEFORE_RESET - delay)) % 10
+        last = clear_under_reset(traffic, first, tag(1 + step // 16, step % 16), (step % 16, 16 + step % 16),
+                                 delay, 16 + step % 8, idle=step % 2 == 1)
+        cycle = last + 360
+    traffic.finish(reads=())
+    return traffic
+
+
+def clear_under_reset(traffic, first, tag_value, pair, delay, length, idle=False, resume=0):
+    """A sweep of a symbol without a record, a clear of every status bit, and a core reset delay
+    cycles after the clear, 700 cycles into the sweep.
+
+    The sweep goes on for 120 beats from resume cycles after TREADY is surely high again, so its
+    first beat after the reset starts a late symbol and its TLAST is a lane error. A status read
+    follows them. Returns the cycle of the last beat.
+    """
+    reset = first + SWEEP_BEFORE_RESET
+    restart = reset + length + exchange.READY_LATE + 1 + resume
+    gaps = {first + 150, first + 151, first + 400, restart + 30, restart + 31, restart + 80} if idle else set()
+
+    # no beat may leave next to the reset, so the sweep pauses 76 to 63 cycles before it
+    cycles = [beat for beat in range(first, reset) if not reset - 76 <= beat < reset - 62 and beat not in gaps]
+    beat = restart
+    after = 0
+    while after < BEATS_AFTER_RESET:
+        if beat not in gaps:
+            cycles.append(beat)
+            after += 1
+        beat += 1
+
+    traffic.starts.append((first, tag_value))
+    for lane, antenna in enumerate(pair):
+        values = traffic.received(None, None, antenna, 0)
+        for k, beat in enumerate(cycles):
+            traffic.place(lane, beat, (tag_value << 5) | antenna, values[k], beat == cycles[-1])
+
+    traffic.write(reset - delay, 0x05, 0x3F)
+    traffic.core_reset(reset, length)
+    traffic.read(cycles[-1] + 260, 0x05)
+    return cycles[-1]
+
+
 # Runs of other layer counts, written only when named
 LAYER_RUNS = {
     "mixes": mixes,
+}
+
+
+# Runs of a bench target of their own, written only when named
+RESET_RUNS = {
+    "clear_reset": clear_reset,
 }
 
 
@@ -964,7 +1034,7 @@ RANDOM_START_CASES = ROOT / "tests" / "cases_random_start"
 
 
 def build(name, layers):
-    traffic = {**RUNS, **LAYER_RUNS, **RANDOM_START_RUNS}[name](layers)
+    traffic = {**RUNS, **LAYER_RUNS, **RESET_RUNS, **RANDOM_START_RUNS}[name](layers)
     case = traffic.case()
     result = simulate(case, layers)
     for index, value in result.reads.items():
@@ -983,7 +1053,7 @@ def main():
     parser.add_argument("--random-start", action="store_true",
                         help=f"write the runs of the power-up from a random state, into {RANDOM_START_CASES}")
     args = parser.parse_args()
-    runs = RANDOM_START_RUNS if args.random_start else {**RUNS, **LAYER_RUNS}
+    runs = RANDOM_START_RUNS if args.random_start else {**RUNS, **LAYER_RUNS, **RESET_RUNS}
     out = args.out or (RANDOM_START_CASES if args.random_start else CASES)
     unknown = [name for name in args.names if name not in runs]
     if unknown:

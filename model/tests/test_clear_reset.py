@@ -1,8 +1,13 @@
 import pytest
 
+import make_cases as mc
+from clic_model.core import simulate
 from clic_model.exchange import CaseError
 from clic_model.ring import (CORE_RESET, END, HOLD_OFF, QUIET_LAST, READ, REQUEST_LEAD, RING_RESET, WRITE,
                              Ring)
+
+LAYERS = 2
+CASES = mc.ROOT / "tests" / "cases_clear_reset"
 
 # the earliest core reset after a quiet clear's event that can no longer hold the clear back
 EARLIEST = QUIET_LAST - REQUEST_LEAD - HOLD_OFF
@@ -34,3 +39,35 @@ def test_read_that_every_landing_leaves_alike_is_accepted():
 def test_clear_meeting_a_ring_reset_is_refused():
     with pytest.raises(CaseError, match="meets the ring reset"):
         status_read(150, 300, kind=RING_RESET)
+
+
+def clear_run(delay, resume=0, idle=False):
+    traffic = mc.Traffic("unit", LAYERS, 13)
+    traffic.throwaway()
+    mc.clear_under_reset(traffic, 1000, mc.tag(1, 0), (0, 16), delay, 16, idle=idle, resume=resume)
+    traffic.finish(reads=())
+    return simulate(traffic.case(), LAYERS)
+
+
+@pytest.mark.parametrize("delay, idle", [(EARLIEST, False), (50, True), (66, False), (120, True)])
+def test_clear_under_way_at_a_core_reset_keeps_the_events_after_it(delay, idle):
+    # lane_error and late_symbol, both raised after the reset
+    assert list(clear_run(delay, idle=idle).reads.values()) == [0b11]
+
+
+def test_clear_that_the_reset_may_hold_back_is_refused():
+    with pytest.raises(CaseError):
+        clear_run(EARLIEST - 1)
+
+
+def test_clear_held_back_is_accepted_when_the_events_come_after_it_lands():
+    assert list(clear_run(20, resume=650).reads.values()) == [0b11]
+
+
+def test_clear_reset_files_are_current(tmp_path):
+    assert mc.CLEAR_RESET_FIRST == EARLIEST
+    case, result = mc.build("clear_reset", LAYERS)
+    assert set(result.reads.values()) == {0b11}
+    case.write(tmp_path)
+    for file in ("rx", "xch", "expect0", "expect1", "events", "count"):
+        assert (tmp_path / f"{file}.hex").read_text() == (CASES / "clear_reset" / f"{file}.hex").read_text()
