@@ -48,6 +48,7 @@ estimates.
 | bench: throughput | 24,576 cycles per 32-antenna symbol | `FIGURE symbol_cycles` 24,576 on the RTL and through gatesim on the final netlist | mend (signoff `bench`, `gatesim`) | f344c4f |
 | bench against the reference model | bit-exact | every run passes (16 of 16 items), with the `frame` and `boundary` runs that fail on the RTL of `5ae5b6d` | mend (signoff `bench`) | f344c4f |
 | bench at four layers, and power-up from random start states | every run passes | `make bench-layers4`: 0 errors; `make bench-random-start`: 48 of 48 seeds (on `5ae5b6d` each fails, at 5 of 48 seeds for the power-up) | CI of `b284880` | b284880 |
+| bench: status clears met by a core reset while under way | every status read after a reset holds the events that followed it | `make bench-clear-reset`: 40 of 40 reads give 0x03, BENCH PASS (on the RTL of `412e2d6`, 20 of 40 give 0x01) | `make bench-clear-reset` (tests/cases_clear_reset/README.rst) | 303242f |
 | gate-level bench on the synthesized and final netlists | every run from three random starts and all ones | 24 of 24 items pass | mend (signoff `gatesim`) | f344c4f |
 | coverage | 90% of lines and branches | 98.0% of lines, 96.6% of branches | mend (signoff `coverage`) | f344c4f |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; survivors 17 and 95 change no output: 95 proved equivalent (`make mutant-proofs`), 17 by argument only (runs/mutants.rst) | mend (signoff `mutants`) | f344c4f |
@@ -87,10 +88,11 @@ which the router's memory grows past the machine's (runs/README.rst, router memo
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs the Python packages, then `make ci` |
-| `make ci` | model tests, the cell-list check on a bad netlist, `signoff run --only lock,design,bench,mutants,coverage`, the bench at four layers, the power-up run from 48 random start states, the mutant proofs, the flow through global placement with its checks (unconstrained endpoints, unmatched constraints, macros, supplies, floorplan and scan targets, the cell list), the cone proofs and their bad input, `signoff run --early` on the placed database, and the scan shift and reset simulations of the placed netlist with their bad inputs |
+| `make ci` | model tests, the cell-list check on a bad netlist, `signoff run --only lock,design,bench,mutants,coverage`, the bench at four layers, the power-up run from 48 random start states, the status clears at core resets, the mutant proofs, the flow through global placement with its checks (unconstrained endpoints, unmatched constraints, macros, supplies, floorplan and scan targets, the cell list), the cone proofs and their bad input, `signoff run --early` on the placed database, and the scan shift and reset simulations of the placed netlist with their bad inputs |
 | `make bench` | the bench on the RTL through `signoff` |
 | `make bench-layers4` | the bench built by Verilator with `NUM_LAYERS` = 4 on the runs of `tests/cases_layers4/` (every modulation mix of 26 to 30 bits a subcarrier, each record timed to the interface's 1,547 cycles) |
 | `make bench-random-start` | the bench's power-up run with both resets at their minimum lengths, from 48 random start states (`tests/cases_random_start/`) |
+| `make bench-clear-reset` | the bench's run of forty status clears, each met by a core reset while its transfer is under way (`tests/cases_clear_reset/`), outside the signed-off bench, whose twelve runs are the most that sign-off allows |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make mutant-proofs` | proves surviving mutants 95 and 109 equivalent to the RTL (sby, k-induction) and shows the proofs failing on two mutants that do change the block |
 | `make rtl-cone-proofs` | proves the 14 next states of the estimator lanes that sign-off's rtl check leaves open, RTL against the synthesized netlist (yosys sat, runs/rtl-cone-proofs.rst); `make rtl-cone-proofs-bad` shows the proofs failing on a copy of the netlist with one gate rewired |
