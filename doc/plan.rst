@@ -507,7 +507,13 @@ up to and including the first TLAST, and sets no status bit for them. The ring
 node keeps its registers: the core asks for the committed set in its next
 status transfer, and applies it at the next slot boundary. Until then the core
 uses the register defaults. The core takes no transfer from the ring during
-the 32 cycles after its synchronized reset ends.
+the 32 cycles after its synchronized reset ends. A commit or status clear whose
+transfer has started when the core reset comes acts before the reset or not at
+all, never after it. The reset clears the status anyway, and a dropped commit
+reaches the core with the committed set that the core asks for. The core's
+acknowledge is high from the reset to the end of those 32 cycles, and the ring
+node starts no transfer while it sees it high, so a commit or clear that the
+node takes then is sent afterwards.
 
 Ring reset
 ----------
