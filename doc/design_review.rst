@@ -61,7 +61,8 @@ covers it. Bench runs are described in ``tests/cases/README.rst``.
        same cycle wins. A clear on its way at a core reset acts before the
        reset or not at all.
      - ``frame`` (writes straddling a slot boundary, clear racing a lane
-       error), ``clear_reset`` (a status clear on its way at a core reset, ``make bench-clear-reset``)
+       error), ``clear_reset`` (a status clear on its way at a core reset,
+       ``make bench-clear-reset``)
    * - 6
      - Anchors outside the allocation failed the gate and dropped whole
        bundles.
