@@ -48,6 +48,7 @@ module clic_tb;
   localparam logic [3:0] READ_CHECK_EVENT = 4'd5;
   localparam logic [3:0] END_EVENT = 4'd6;
   localparam logic [3:0] PASS_WRITE_EVENT = 4'd7;
+  localparam logic [3:0] PAUSE_EVENT = 4'd8;
 
   // Clocks
   real  period_ns = 1.0;
@@ -180,6 +181,16 @@ module clic_tb;
   int   end_cycle = -1;
   int   event_index = 0;
 
+  // Pauses
+  // A pause event holds the case's cycle count for its length in clk cycles, with the lanes and
+  // the exchange idle and no ring frame issued, so that case cycle c runs in clk cycle
+  // traffic_start + c + held.
+  int   held = 0;
+  int   hold_end = 0;
+  bit   holding = 1'b0;
+  int   hold_begins [$];
+  int   hold_lengths [$];
+
   // Power-up sequence
   // With +power_up=minimum both resets start high and the case's own resets at its cycle 0 are
   // the first. There is no setup, and checks start once those resets have acted.
@@ -244,9 +255,19 @@ module clic_tb;
 
   // Reporting
   function automatic string cycle_text(int cycle);
-    if (traffic_on && cycle >= traffic_start)
-      return $sformatf("cycle %0d", cycle - traffic_start);
-    return $sformatf("setup cycle %0d", cycle);
+    int held_before;
+    if (!(traffic_on && cycle >= traffic_start))
+      return $sformatf("setup cycle %0d", cycle);
+    held_before = 0;
+    foreach (hold_begins[i]) begin
+      if (cycle < hold_begins[i])
+        break;
+      if (cycle < hold_begins[i] + hold_lengths[i])
+        return $sformatf("cycle %0d of the pause at cycle %0d", cycle - hold_begins[i],
+                         hold_begins[i] - traffic_start - held_before);
+      held_before += hold_lengths[i];
+    end
+    return $sformatf("cycle %0d", cycle - traffic_start - held_before);
   endfunction
 
   function automatic string beat_text(logic [49:0] beat);
@@ -351,8 +372,10 @@ module clic_tb;
     for (int i = 0; i < event_count; i++) begin
       if (int'(event_words[i][63:32]) < previous)
         case_error($sformatf("events.hex line %0d is out of order", i + 1));
-      if (event_words[i][31:28] < CORE_RESET_EVENT || event_words[i][31:28] > PASS_WRITE_EVENT)
+      if (event_words[i][31:28] < CORE_RESET_EVENT || event_words[i][31:28] > PAUSE_EVENT)
         case_error($sformatf("events.hex line %0d has unknown kind %0d", i + 1, event_words[i][31:28]));
+      if (event_words[i][31:28] == PAUSE_EVENT && (event_words[i][63:32] == 0 || event_words[i][27:0] == 0))
+        case_error($sformatf("events.hex line %0d: a pause needs a traffic cycle and a length", i + 1));
       previous = int'(event_words[i][63:32]);
     end
 
@@ -501,7 +524,18 @@ module clic_tb;
         void'(accepted[lane].pop_back());
   endtask
 
-  task automatic run_traffic_event(logic [63:0] word);
+  // An exchange beat offered before the pause must have been taken, because its TVALID would fall.
+  task automatic start_pause(int cycle, int length);
+    if (xch_index < xch_count && int'(xch_words[xch_index][99:68]) < cycle)
+      case_error($sformatf("exchange beat %0d still waits at the pause of cycle %0d", xch_index, cycle));
+    hold_begins.push_back(now);
+    hold_lengths.push_back(length);
+    hold_end = now + length;
+    held += length;
+    $display("pause at cycle %0d: %0d clk cycles", cycle, length);
+  endtask
+
+  task automatic run_traffic_event(logic [63:0] word, int cycle);
     case (word[31:28])
       CORE_RESET_EVENT:
         start_core_reset(now, int'(word[27:0]));
@@ -516,7 +550,9 @@ module clic_tb;
       PASS_WRITE_EVENT:
         void'(ring_request(1'b1, word[23:16], word[15:0], 1'b0, 7'(word[27:24])));
       END_EVENT:
-        end_cycle = now - traffic_start;
+        end_cycle = cycle;
+      PAUSE_EVENT:
+        start_pause(cycle, int'(word[27:0]));
       default:
         ;
     endcase
@@ -676,18 +712,20 @@ module clic_tb;
       start_core_reset(now, core_reset_requests.pop_front());
 
     if (traffic_on) begin
-      cycle = now - traffic_start;
-      while (event_index < event_count && int'(event_words[event_index][63:32]) <= cycle) begin
-        run_traffic_event(event_words[event_index]);
+      cycle = now - traffic_start - held;
+      holding = now < hold_end;
+      while (!holding && event_index < event_count && int'(event_words[event_index][63:32]) <= cycle) begin
+        run_traffic_event(event_words[event_index], cycle);
         event_index++;
+        holding = now < hold_end;
       end
 
-      rx_next = cycle < rx_count ? rx_words[cycle] : '0;
+      rx_next = !holding && cycle < rx_count ? rx_words[cycle] : '0;
 
       xch_valid_next = 1'b0;
       xch_data_next = '0;
       xch_last_next = 1'b0;
-      if (xch_index < xch_count) begin
+      if (!holding && xch_index < xch_count) begin
         beat = xch_words[xch_index];
         if (cycle >= int'(beat[99:68])) begin
           xch_valid_next = 1'b1;
@@ -697,7 +735,7 @@ module clic_tb;
       end
 
       // Completion and watchdog
-      if (!draining && cycle >= rx_count && cycle > end_cycle && event_index >= event_count
+      if (!holding && !draining && cycle >= rx_count && cycle > end_cycle && event_index >= event_count
           && accepted[0].size() == 0 && accepted[1].size() == 0
           && ring_queue.size() == 0 && ring_flight.size() == 0 && ring_reset_requests.size() == 0) begin
         draining = 1'b1;
@@ -835,7 +873,7 @@ module clic_tb;
       2:
         ring_phase = 0;
       default:
-        if (ring_queue.size() > 0 && ring_now >= ring_reset_end + RING_SETTLE_CYCLES) begin
+        if (ring_queue.size() > 0 && !holding && ring_now >= ring_reset_end + RING_SETTLE_CYCLES) begin
           frame = ring_queue.pop_front();
           frame.sent = ring_now;
           ring_flight.push_back(frame);
