@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Generates the case files under tests/cases/, tests/cases_layers4/ and tests/cases_random_start/,
-which nothing else writes."""
+"""Generates the case files under tests/cases/, tests/cases_layers4/, tests/cases_random_start/ and
+tests/cases_pause/, which nothing else writes."""
 import argparse
 import itertools
 import math
@@ -15,14 +15,15 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from clic_model import qam  # noqa: E402
 from clic_model.casefile import Case, lane_word, pack_iq  # noqa: E402
 from clic_model import exchange  # noqa: E402
-from clic_model.core import simulate  # noqa: E402
+from clic_model.core import Clock, simulate  # noqa: E402
 from clic_model.fixed import ROOT, SUBCARRIERS, num_layers  # noqa: E402
 from clic_model.record import DMRS, DATA, Grid, Header, Run, record_words  # noqa: E402
-from clic_model.ring import CORE_RESET, RING_RESET, WRITE, COMMIT, READ, END, PASS  # noqa: E402
+from clic_model.ring import CORE_RESET, RING_RESET, WRITE, COMMIT, READ, END, PASS, PAUSE  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 THETA_1US = 1966
 THETA_2US5 = 4915
+SLOT_CYCLES = 500000
 
 
 def tag(slot, symbol):
@@ -109,6 +110,11 @@ class Traffic:
     def ring_reset(self, cycle, length=8):
         self.events.append((cycle, RING_RESET, length))
 
+    def pause(self, cycle, length):
+        """Holds the case at cycle for length clk cycles, and returns the event's index."""
+        self.events.append((cycle, PAUSE, length))
+        return len(self.events) - 1
+
     # exchange
 
     def throwaway(self, not_before=0):
@@ -169,16 +175,25 @@ class Traffic:
 
     def ready(self, tag_value):
         """Earliest first-beat cycle at which the record for tag_value is surely on time."""
-        starts = [exchange.SymbolStart(cycle, value) for cycle, value in self.starts]
+        clock = Clock(self.events)
+        starts = [exchange.SymbolStart(clock.time(cycle), value) for cycle, value in self.starts]
         for first, second in zip(starts, starts[1:]):
             first.next_cycle = second.cycle
-        resets = sorted((cycle, arg) for cycle, kind, arg in self.events if kind == CORE_RESET)
-        late = exchange.Pass(self.xch, starts, resets, self.layers, late=True).run()
+        resets = sorted((clock.time(cycle), arg) for cycle, kind, arg in self.events if kind == CORE_RESET)
+        xch = [(clock.time(not_before), last, word) for not_before, last, word in self.xch]
+
+        # no beat comes before the end of a pause that follows the last one
+        pauses = []
+        if clock.holds:
+            beats = sorted({clock.time(cycle) for lane in self.rx for cycle in lane})
+            pauses = exchange.pause_instants(beats, resets, clock.holds[-1][1])
+        late = exchange.Pass(xch, starts, resets, self.layers, late=True, pauses=pauses,
+                             holds=clock.holds).run()
         for trace in late.traces:
             if trace.outcome == "good" and trace.header.tag == tag_value:
                 ready = max(trace.complete_cycle + exchange.COMPLETE_MARGIN,
                             trace.last_cycle + exchange.OFFER_MARGIN)
-                return int(math.ceil(ready)) + 1
+                return clock.cycle(int(math.ceil(ready)) + 1)
         raise ValueError(f"{self.name}: no record for tag {tag_value:#04x}")
 
     def symbol(self, start, tag_value, grid, channel, theta, pairs, noise=16.0, **options):
@@ -895,6 +910,71 @@ def power_up(layers):
     return traffic
 
 
+# Slot count before the pause of each pause run
+PAUSE_SLOT = 3
+
+
+def before_pause(traffic, channel):
+    """DMRS symbol 2 and data symbol 3 of slot count PAUSE_SLOT on time, each one sweep of antennas
+    0 and 16 over PRBs 0 to 127 with every port. Returns the cycle after the last beat."""
+    layers = traffic.layers
+    rng = traffic.rng
+    traffic.settings(0, theta=THETA_1US)
+    traffic.throwaway()
+    dmrs = traffic.record(tag(PAUSE_SLOT, 2), 1, [Run(0, 127, every_port(layers), (0, 0, 0, 0), 1, 201)])
+    data = traffic.record(tag(PAUSE_SLOT, 3), 0, full_runs(layers, rng, [128]))
+    cycle = traffic.symbol(traffic.ready(tag(PAUSE_SLOT, 2)), tag(PAUSE_SLOT, 2), dmrs, channel, THETA_1US,
+                           [(0, 16)])
+    return traffic.symbol(max(cycle, traffic.ready(tag(PAUSE_SLOT, 3))), tag(PAUSE_SLOT, 3), data, channel,
+                          THETA_1US, [(0, 16)])
+
+
+def resume(traffic, pause, first, idle):
+    """Sets the length of the pause that starts right after the last beat, so that the next beat
+    comes at case cycle first after idle cycles without one."""
+    cycle, kind, _ = traffic.events[pause]
+    traffic.events[pause] = (cycle, kind, idle - (first - cycle))
+
+
+def pause_records(layers, idle=10 * SLOT_CYCLES):
+    """Slot count PAUSE_SLOT, then no received beat for idle cycles, ten slots by default, and
+    the DMRS and data symbols of slot count PAUSE_SLOT + 10, each with its record sent after
+    the pause."""
+    traffic = Traffic("pause_records", layers, seed("pause_records"))
+    rng = traffic.rng
+    channel = Channel(rng, layers)
+    end = before_pause(traffic, channel)
+    pause = traffic.pause(end, idle)
+
+    # Tag {13, 2} is not after {3, 3}, so without the pause its record would be stale.
+    new = (PAUSE_SLOT + 10) % 16
+    dmrs = traffic.record(tag(new, 2), 1, [Run(0, 127, every_port(layers), (0, 0, 0, 0), 1, 202)],
+                          not_before=end + 20)
+    start = traffic.ready(tag(new, 2))
+    resume(traffic, pause, start, idle)
+    cycle = traffic.symbol(start, tag(new, 2), dmrs, channel, THETA_1US, [(0, 16)])
+    data = traffic.record(tag(new, 3), 0, full_runs(layers, rng, [128]), not_before=start + 20)
+    traffic.symbol(max(cycle, traffic.ready(tag(new, 3))), tag(new, 3), data, channel, THETA_1US, [(0, 16)])
+    traffic.finish()
+    return traffic
+
+
+def pause_estimates(layers, idle=16 * SLOT_CYCLES):
+    """Slot count PAUSE_SLOT, then no received beat for idle cycles, sixteen slots by default,
+    and symbol 5 of the new slot, whose DMRS symbol is not received, with its record on time."""
+    traffic = Traffic("pause_estimates", layers, seed("pause_estimates"))
+    rng = traffic.rng
+    channel = Channel(rng, layers)
+    end = before_pause(traffic, channel)
+    pause = traffic.pause(end, idle)
+    data = traffic.record(tag(PAUSE_SLOT, 5), 0, full_runs(layers, rng, [128]), not_before=end + 20)
+    start = traffic.ready(tag(PAUSE_SLOT, 5))
+    resume(traffic, pause, start, idle)
+    traffic.symbol(start, tag(PAUSE_SLOT, 5), data, channel, THETA_1US, [(0, 16)])
+    traffic.finish()
+    return traffic
+
+
 RUNS = {
     "workload": workload,
     "late": late,
@@ -962,9 +1042,16 @@ RANDOM_START_RUNS = {
 }
 RANDOM_START_CASES = ROOT / "tests" / "cases_random_start"
 
+# Runs with pauses of millions of cycles, in their own folder
+PAUSE_RUNS = {
+    "pause_records": pause_records,
+    "pause_estimates": pause_estimates,
+}
+PAUSE_CASES = ROOT / "tests" / "cases_pause"
+
 
 def build(name, layers):
-    traffic = {**RUNS, **LAYER_RUNS, **RANDOM_START_RUNS}[name](layers)
+    traffic = {**RUNS, **LAYER_RUNS, **RANDOM_START_RUNS, **PAUSE_RUNS}[name](layers)
     case = traffic.case()
     result = simulate(case, layers)
     for index, value in result.reads.items():
@@ -977,19 +1064,28 @@ def build(name, layers):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*", help="runs to write, all by default")
-    parser.add_argument("--out", help="folder of the runs, by default tests/cases or tests/cases_random_start")
+    parser.add_argument("--out", help="folder of the runs, by default tests/cases, tests/cases_random_start "
+                        "or tests/cases_pause")
     parser.add_argument("--layers", type=int, choices=(2, 3, 4),
                         help="layer count, else NUM_LAYERS of rtl/clic_pkg.sv")
     parser.add_argument("--random-start", action="store_true",
                         help=f"write the runs of the power-up from a random state, into {RANDOM_START_CASES}")
+    parser.add_argument("--pause", action="store_true", help=f"write the runs with pauses, into {PAUSE_CASES}")
     args = parser.parse_args()
-    runs = RANDOM_START_RUNS if args.random_start else {**RUNS, **LAYER_RUNS}
-    out = args.out or (RANDOM_START_CASES if args.random_start else CASES)
+    if args.random_start and args.pause:
+        parser.error("--random-start and --pause write different folders")
+    if args.random_start:
+        runs, out, default = RANDOM_START_RUNS, RANDOM_START_CASES, list(RANDOM_START_RUNS)
+    elif args.pause:
+        runs, out, default = PAUSE_RUNS, PAUSE_CASES, list(PAUSE_RUNS)
+    else:
+        runs, out, default = {**RUNS, **LAYER_RUNS}, CASES, list(RUNS)
+    out = args.out or out
     unknown = [name for name in args.names if name not in runs]
     if unknown:
         parser.error(f"no run named {', '.join(unknown)}")
     layers = args.layers or num_layers()
-    for name in args.names or (list(RANDOM_START_RUNS) if args.random_start else list(RUNS)):
+    for name in args.names or default:
         began = time.time()
         case, result = build(name, layers)
         case.write(Path(out) / name)

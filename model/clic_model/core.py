@@ -7,14 +7,14 @@ import numpy as np
 
 from . import exchange
 from .canceller import cancel
-from .casefile import expect_word, lane_fields
+from .casefile import Case, expect_word, lane_fields
 from .estimator import Anchors, estimate
 from .exchange import CaseError, SymbolStart
 from .fixed import (ANCHOR_DELIVERY, BUNDLE_LOAD, FETCH_BUSY, LAST_SUBCARRIER, LATENCY,
                     SUBCARRIERS, tag_after)
 from .interpolator import channel
 from .record import INACTIVE
-from .ring import DEFAULTS, Ring
+from .ring import DEFAULTS, PAUSE, SETUP, Ring
 from .rotator import rotate, sweep_phase
 
 BYPASS, LATE, NO_ESTIMATE, LANE_ERROR = 1, 2, 4, 8
@@ -47,6 +47,45 @@ class Result:
     flags: dict = field(default_factory=dict)
 
 
+class Clock:
+    """Case cycles and the bench's clk cycles of traffic, which run on while a pause holds the case."""
+
+    def __init__(self, events):
+        self.pauses = sorted((cycle, length) for cycle, kind, length in events if kind == PAUSE)
+        self.holds = []
+        held = 0
+        for cycle, length in self.pauses:
+            self.holds.append((cycle + held, cycle + held + length))
+            held += length
+
+    def time(self, cycle):
+        return cycle + sum(length for start, length in self.pauses if start <= cycle)
+
+    def cycle(self, time):
+        """Earliest case cycle that runs at or after time."""
+        held, low = 0, -math.inf
+        for start, length in self.pauses:
+            if max(low, time - held) < start:
+                break
+            held += length
+            low = start
+        return max(low, time - held)
+
+
+def in_time(case):
+    """The case with every pause written out as idle cycles, and the pauses as (begin, end)."""
+    clock = Clock(case.events)
+    if not clock.pauses:
+        return case, []
+    rx = [case.rx0, case.rx1]
+    for start, length in reversed(clock.pauses):
+        if start < len(case.rx0):
+            rx = [np.insert(lane, start, np.zeros(length, dtype=lane.dtype)) for lane in rx]
+    xch = [(clock.time(not_before), last, data) for not_before, last, data in case.xch]
+    events = [(clock.time(cycle), kind, arg) for cycle, kind, arg in case.events]
+    return Case(case.name, rx[0], rx[1], xch, events), clock.holds
+
+
 def accepted_cycles(case, resets):
     """Accepted beats of each lane, after the core-reset rules."""
     cycles = len(case.rx0)
@@ -76,10 +115,11 @@ def lost(cycle, resets):
 
 class Model:
     def __init__(self, case, layers):
-        self.case = case
+        self.case, self.holds = in_time(case)
         self.layers = layers
-        self.ring = Ring(case.events)
+        self.ring = Ring(self.case.events)
         self.resets = sorted(self.ring.core_resets)
+        self.pauses = []
         self.events = []
         self.theta_changes = [(-math.inf, DEFAULTS.theta)]
 
@@ -93,15 +133,30 @@ class Model:
         word = (self.case.rx0 if number == 0 else self.case.rx1)[cycle]
         return lane_fields(word)
 
+    def check_holds(self):
+        """The bench issues no ring frame and runs no event while it holds the case."""
+        for begin, end in self.holds:
+            for cycle, kind, _ in self.case.events:
+                if kind != PAUSE and begin - exchange.HOLD_GUARD <= cycle <= end:
+                    raise CaseError(f"event at cycle {cycle} near the pause of cycle {begin}")
+            for start, stop in self.ring.frames:
+                if start != SETUP and start <= end and stop + exchange.HOLD_GUARD >= begin:
+                    raise CaseError(f"ring frame at cycle {start} near the pause of cycle {begin}")
+
     def symbol_starts(self, cycles, flags):
         symbols = []
         current = None
         resets = iter(self.resets + [(math.inf, 0)])
         reset = next(resets)
+        pauses = iter(self.pauses + [math.inf])
+        pause = next(pauses)
         for cycle in cycles:
             while reset[0] <= cycle:
                 current = None
                 reset = next(resets)
+            while pause < cycle:
+                current = None
+                pause = next(pauses)
             tag = self.beat_tag(cycle, flags)
             if current is None or tag != current:
                 symbols.append(SymbolStart(cycle, tag))
@@ -116,8 +171,11 @@ class Model:
 
     def run(self):
         accepted, cycles, flags = self.cycles_with_beats()
+        self.check_holds()
+        horizon = -math.inf if self.ring.end is None else self.ring.end
+        self.pauses = exchange.pause_instants(cycles, self.resets, horizon)
         symbols = self.symbol_starts(cycles, flags)
-        traffic = exchange.analyse(self.case.xch, symbols, self.resets, self.layers)
+        traffic = exchange.analyse(self.case.xch, symbols, self.resets, self.layers, self.pauses, self.holds)
         if self.ring.end is None or traffic.last_accept + 100 > self.ring.end:
             raise CaseError("exchange beats may still wait at the end of traffic")
         for name, low, high in traffic.events:
@@ -152,6 +210,8 @@ class Model:
         next_symbol = next(symbol_iter, None)
         reset_list = self.resets + [(math.inf, 0)]
         reset_index = 0
+        pause_list = self.pauses + [math.inf]
+        pause_index = 0
 
         for cycle in cycles:
             while reset_list[reset_index][0] <= cycle:
@@ -167,6 +227,14 @@ class Model:
                 valid = [False] * 32
                 previous_tag = None
                 reset_index += 1
+
+            # A pause drops the current symbol and the estimates, so the next beat starts a slot.
+            while pause_list[pause_index] < cycle:
+                previous_slot = None
+                estimate_slot = None
+                valid = [False] * 32
+                previous_tag = None
+                pause_index += 1
 
             lanes = [self.lane(0, cycle) if cycle in flags[0] else None,
                      self.lane(1, cycle) if cycle in flags[1] else None]

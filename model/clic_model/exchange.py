@@ -26,6 +26,13 @@ READY_EARLY = 2
 READY_LATE = 6
 RESET_GUARD = 3
 
+# The sequencer ends the traffic's slot when no beat is received for PAUSE_CYCLES - 1 cycles.
+# A beat, core reset or record claim within PAUSE_GUARD cycles of that instant is refused, and
+# ring frames and exchange beats keep HOLD_GUARD cycles clear of the bench's pause.
+PAUSE_CYCLES = 1 << 20
+PAUSE_GUARD = 16
+HOLD_GUARD = 1000
+
 
 class CaseError(Exception):
     """The case does not have one outcome under the specification's timing."""
@@ -60,6 +67,29 @@ class Trace:
     figure_cycle: float = math.inf
 
 
+def pause_instants(beats, resets, horizon=-math.inf):
+    """Cycles in which the sequencer ends the traffic's slot, from the sorted cycles of the
+    accepted beats. No beat comes before horizon after the last one. A core reset sets the idle
+    count to its end, so a gap with a reset in it has no pause."""
+    instants = []
+    if not beats:
+        return instants
+    following = list(beats[1:]) + [max(horizon, beats[-1])]
+    for last, after in zip(beats, following):
+        instant = last + PAUSE_CYCLES
+        if after < instant - PAUSE_GUARD:
+            continue
+        between = [cycle for cycle, _ in resets if last < cycle <= instant + PAUSE_GUARD]
+        if any(cycle >= instant - PAUSE_GUARD for cycle in between):
+            raise CaseError(f"core reset near the pause at cycle {instant}")
+        if between:
+            continue
+        if after <= instant + PAUSE_GUARD:
+            raise CaseError(f"received beat at cycle {after} near the pause at cycle {instant}")
+        instants.append(instant)
+    return instants
+
+
 def gold_cycles(header):
     return GOLD_CYCLES + (12 * header.start_crb) // 20
 
@@ -70,10 +100,12 @@ def regen_cycles(header, runs):
 
 
 class Pass:
-    def __init__(self, xch, symbols, resets, num_layers, late):
+    def __init__(self, xch, symbols, resets, num_layers, late, pauses=(), holds=()):
         self.xch = xch
         self.symbols = symbols
         self.resets = resets
+        self.pauses = list(pauses)
+        self.holds = list(holds)
         self.layers = num_layers
         self.late = late
         self.traces = []
@@ -83,10 +115,11 @@ class Pass:
     # symbol lookups
 
     def current_tag(self, cycle):
-        last_reset = max([c for c, _ in self.resets if c <= cycle], default=-math.inf)
+        since = max([c for c, _ in self.resets if c <= cycle] + [c for c in self.pauses if c <= cycle],
+                    default=-math.inf)
         tag = None
         for symbol in self.symbols:
-            if last_reset <= symbol.cycle < cycle:
+            if since <= symbol.cycle < cycle:
                 tag = symbol.tag
         return tag
 
@@ -111,9 +144,12 @@ class Pass:
     def fate(self, trace):
         """Symbol that uses the record and the cycle its slot is emptied."""
         reset = self.next_reset(trace.header_cycle)
+        pause = min([cycle for cycle in self.pauses if cycle >= trace.claim_cycle], default=math.inf)
         for index, symbol in enumerate(self.symbols):
             if symbol.cycle <= trace.header_cycle or symbol.cycle >= reset:
                 continue
+            if symbol.cycle > pause:
+                break
             if tag_after(trace.header.tag, symbol.tag):
                 continue
             if symbol.tag == trace.header.tag and self.ready(trace, symbol.cycle):
@@ -122,6 +158,9 @@ class Pass:
             if self.late:
                 return -1, min(max(symbol.cycle, trace.complete_cycle) + 1, reset)
             return -1, symbol.cycle
+        # a pause empties a record claimed before it, once the record is complete
+        if pause < reset:
+            return -1, min(max(pause, trace.complete_cycle) + (1 if self.late else 0), reset)
         return -1, reset
 
     # the stream
@@ -166,6 +205,10 @@ class Pass:
             self.post_reset.append(after)
             previous = accept
 
+            for begin, end in self.holds:
+                if not_before < end and accept >= begin - HOLD_GUARD:
+                    raise CaseError(f"exchange beat {index} may still wait at the pause of cycle {begin}")
+
             if state == "discard":
                 if last:
                     state = "header"
@@ -183,6 +226,8 @@ class Pass:
                     slot = int(np.argmin(slots))
                     trace.slot = slot
                     trace.claim_cycle = max(accept, slots[slot])
+                    if any(abs(trace.claim_cycle - cycle) <= PAUSE_GUARD for cycle in self.pauses):
+                        raise CaseError(f"record at exchange beat {index} claims its slot near a pause")
                     slots[slot] = math.inf
                     wait_until = trace.claim_cycle
                     trace.regen_start = max(trace.claim_cycle + header.runs + 2, regen_end)
@@ -286,12 +331,12 @@ class Exchange:
     last_accept: float
 
 
-def analyse(xch, symbols, resets, num_layers):
+def analyse(xch, symbols, resets, num_layers, pauses=(), holds=()):
     """Fate of every record and the record of every symbol start."""
     # Acceptance times depend on the RTL's regeneration speed, so we run the stream as early as
     # the rules allow and again with pessimistic times, and take only fates that both agree on.
-    early = Pass(xch, symbols, resets, num_layers, late=False).run()
-    late = Pass(xch, symbols, resets, num_layers, late=True).run()
+    early = Pass(xch, symbols, resets, num_layers, late=False, pauses=pauses, holds=holds).run()
+    late = Pass(xch, symbols, resets, num_layers, late=True, pauses=pauses, holds=holds).run()
 
     if early.post_reset != late.post_reset:
         index = next(i for i, (a, b) in enumerate(zip(early.post_reset, late.post_reset)) if a != b)

@@ -5,7 +5,7 @@ from dataclasses import dataclass
 from .fixed import CONTROL_DEFAULT, THETA_DEFAULT, THRESHOLD_DEFAULT, ID_VALUE
 from .exchange import CaseError
 
-CORE_RESET, RING_RESET, WRITE, COMMIT, READ, END, PASS = 1, 2, 3, 4, 5, 6, 7
+CORE_RESET, RING_RESET, WRITE, COMMIT, READ, END, PASS, PAUSE = 1, 2, 3, 4, 5, 6, 7, 8
 
 STATUS_BITS = {"lane_error": 0, "late_symbol": 1, "record_error": 2,
                "stale_record": 3, "anchor_late": 4, "no_estimate": 5}
@@ -71,6 +71,8 @@ class Ring:
                 continue
             if kind == END:
                 self.end = cycle
+                continue
+            if kind == PAUSE:
                 continue
             if kind == RING_RESET:
                 shadow = {1: CONTROL_DEFAULT, 2: THETA_DEFAULT, 3: THRESHOLD_DEFAULT}

@@ -1,0 +1,134 @@
+import numpy as np
+import pytest
+
+import make_cases as mc
+from clic_model import exchange
+from clic_model.core import Clock, simulate
+from clic_model.exchange import CaseError
+from clic_model.record import Run
+from clic_model.ring import END, PAUSE
+
+LAYERS = 2
+SLOT = mc.PAUSE_SLOT
+LIMIT = exchange.PAUSE_CYCLES - 1
+NEW = 2 * mc.SUBCARRIERS
+
+
+def flags(result, lane=0):
+    return np.array([(word >> 45) & 0xF for word in result.expect[lane]])
+
+
+def run(traffic):
+    return simulate(traffic.case(), LAYERS)
+
+
+def test_clock_holds_the_case_at_each_pause():
+    clock = Clock([(100, PAUSE, 50), (200, END, 0), (300, PAUSE, 20)])
+    assert clock.holds == [(100, 150), (350, 370)]
+    assert [clock.time(cycle) for cycle in (99, 100, 299, 300)] == [99, 150, 349, 370]
+    assert [clock.cycle(time) for time in (99, 120, 150, 151, 360, 371)] == [99, 100, 100, 101, 300, 301]
+
+
+# Symbol 5 after idle cycles without a received beat, its record sent 20 cycles after the
+# last beat. A pause comes from 2^20 - 1 idle cycles on, when the record has been claimed,
+# so the pause empties it. Within the guard of that count the case is refused.
+@pytest.mark.parametrize("idle, outcome", [
+    (LIMIT - exchange.PAUSE_GUARD - 1, "cancelled"),
+    (LIMIT - exchange.PAUSE_GUARD, "refused"),
+    (LIMIT, "refused"),
+    (LIMIT + exchange.PAUSE_GUARD, "refused"),
+    (LIMIT + exchange.PAUSE_GUARD + 1, "late"),
+])
+def test_pause_from_the_limit_count(idle, outcome):
+    if outcome == "refused":
+        with pytest.raises(CaseError, match="near the pause"):
+            run(mc.pause_estimates(LAYERS, idle=idle))
+        return
+    f = flags(run(mc.pause_estimates(LAYERS, idle=idle)))
+    assert len(f) == NEW + mc.SUBCARRIERS
+    assert (f[:NEW] == 0).all()
+    assert (f[NEW:] == (0 if outcome == "cancelled" else 0b0011)).all()
+
+
+def test_pause_clears_the_estimates():
+    result = run(mc.pause_estimates(LAYERS))
+    f = flags(result)
+    assert (f[:NEW] == 0).all() and (f[NEW:] == 0b0101).all()
+    assert list(result.reads.values()) == [0b100000]
+
+
+def test_records_after_a_pause_are_not_stale():
+    result = run(mc.pause_records(LAYERS))
+    assert (flags(result) == 0).all()
+    assert list(result.reads.values()) == [0]
+
+
+def test_records_after_a_short_gap_are_stale():
+    # the record of the new slot's DMRS symbol is stale against symbol 3 without a pause
+    with pytest.raises(ValueError, match="no record"):
+        mc.pause_records(LAYERS, idle=LIMIT - 1000)
+
+
+def claimed(offset, hold=exchange.PAUSE_CYCLES - 3000):
+    """A short record of symbol 5 claimed offset cycles after the pause instant, its symbol later."""
+    traffic = mc.Traffic("unit", LAYERS, 13)
+    channel = mc.Channel(traffic.rng, LAYERS)
+    end = mc.before_pause(traffic, channel)
+    traffic.pause(end, hold)
+
+    # the last beat is at case cycle end - 1, and case cycle end + 2,999 runs at its time + 2^20
+    header = end - 1 + exchange.PAUSE_CYCLES - hold + offset
+    grid = traffic.record(mc.tag(SLOT, 5), 0, [Run(0, 7, mc.every_port(LAYERS), (0, 0, 0, 0), 1, 77)],
+                          not_before=header)
+    traffic.symbol(header + 6000, mc.tag(SLOT, 5), grid, channel, mc.THETA_1US, [(0, 16)])
+    traffic.finish()
+    return run(traffic)
+
+
+def test_record_claimed_before_the_pause_is_emptied():
+    f = flags(claimed(-100))
+    assert (f[:NEW] == 0).all() and (f[NEW:] == 0b0011).all()
+
+
+def test_record_claimed_after_the_pause_is_used_without_estimates():
+    f = flags(claimed(100))
+    assert (f[:NEW] == 0).all() and (f[NEW:NEW + 96] == 0b0101).all() and (f[NEW + 96:] == 0).all()
+
+
+def test_record_claimed_at_the_pause_is_refused():
+    with pytest.raises(CaseError):
+        claimed(0)
+
+
+def test_record_ready_before_the_pause_is_emptied():
+    traffic = mc.Traffic("unit", LAYERS, 14)
+    channel = mc.Channel(traffic.rng, LAYERS)
+    end = mc.before_pause(traffic, channel)
+    grid = traffic.record(mc.tag(SLOT, 5), 0, [Run(0, 7, mc.every_port(LAYERS), (0, 0, 0, 0), 1, 78)],
+                          not_before=end - 1400)
+    traffic.pause(end, 10 * mc.SLOT_CYCLES)
+    traffic.symbol(end + 6000, mc.tag(SLOT, 5), grid, channel, mc.THETA_1US, [(0, 16)])
+    traffic.finish()
+    f = flags(run(traffic))
+    assert (f[:NEW] == 0).all() and (f[NEW:] == 0b0011).all()
+
+
+def test_exchange_beat_waiting_at_a_pause_is_refused():
+    traffic = mc.Traffic("unit", LAYERS, 15)
+    channel = mc.Channel(traffic.rng, LAYERS)
+    end = mc.before_pause(traffic, channel)
+    traffic.record(mc.tag(SLOT, 5), 0, [Run(0, 7, mc.every_port(LAYERS), (0, 0, 0, 0), 1, 79)],
+                   not_before=end - 500)
+    traffic.pause(end, 10 * mc.SLOT_CYCLES)
+    traffic.finish()
+    with pytest.raises(CaseError, match="wait at the pause"):
+        run(traffic)
+
+
+def test_ring_event_near_a_pause_is_refused():
+    traffic = mc.pause_estimates(LAYERS)
+    pause = next(cycle for cycle, kind, _ in traffic.events if kind == PAUSE)
+    traffic.read(pause - 500, 0x07)
+    with pytest.raises(CaseError, match="near the pause"):
+        run(traffic)
+
