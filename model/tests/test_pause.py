@@ -132,3 +132,10 @@ def test_ring_event_near_a_pause_is_refused():
     with pytest.raises(CaseError, match="near the pause"):
         run(traffic)
 
+
+@pytest.mark.parametrize("name", list(mc.PAUSE_RUNS))
+def test_pause_case_files_are_current(name, tmp_path):
+    case, _ = mc.build(name, mc.num_layers())
+    case.write(tmp_path)
+    for file in ("rx", "xch", "expect0", "expect1", "events", "count"):
+        assert (tmp_path / f"{file}.hex").read_text() == (mc.PAUSE_CASES / name / f"{file}.hex").read_text()
