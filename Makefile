@@ -9,7 +9,7 @@ export TMPDIR ?= /tmp
 # so that a new checkout reruns only the stages whose inputs changed
 KEEP_DATES := $(shell $(PYTHON) scripts/keep_dates.py build/dates.json)
 
-.PHONY: all cases model-test bench bench-layers4 bench-random-start bench-mutants mutant-proofs early ci \
+.PHONY: all cases model-test bench bench-layers4 bench-random-start bench-pause bench-mutants mutant-proofs early ci \
 	check-final signoff placed-sims rtl-cone-proofs rtl-cone-proofs-bad
 
 all: place
@@ -35,10 +35,10 @@ include flow/pictures.mk
 include tb/netlist.mk
 
 # Bench builds of our own, with the sign-off's Verilator options: the bench at four layers
-# on the runs of tests/cases_layers4, and the power-up run of tests/cases_random_start
-# from random start states. Both take the SRAM models of sim/, because the kit's models OR
-# each write into the old word. A run passes only when it exits cleanly with BENCH PASS
-# and without an error line.
+# on the runs of tests/cases_layers4, the power-up run of tests/cases_random_start from
+# random start states, and the runs of tests/cases_pause with pauses of millions of cycles.
+# All take the SRAM models of sim/, because the kit's models OR each write into the old
+# word. A run passes only when it exits cleanly with BENCH PASS and without an error line.
 BENCH_MODELS = sim/fakeram7_2048x39.v sim/fakeram_256x128.v sim/fakeregfile_64x64.v \
 	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_SOURCES = $(filter-out rtl/clic_pkg.sv,$(shell $(PYTHON) -c "import json; d = json.load(open('design.json')); print(*d['files'], *d['bench']['files'])"))
@@ -97,6 +97,25 @@ bench-random-start:
 	done; \
 	if test -n "$$failed"; then echo "bench-random-start: failed at seeds$$failed"; exit 1; fi; \
 	echo "bench-random-start: $(words $(RANDOM_START_SEEDS)) of $(words $(RANDOM_START_SEEDS)) seeds passed"
+
+PAUSE_WORK = build/bench_pause
+PAUSE_CASES = tests/cases_pause
+PAUSE_RUNS = pause_records pause_estimates
+
+bench-pause:
+	$(call bench-build,$(PAUSE_WORK),rtl/clic_pkg.sv)
+	@failed=; for run in $(PAUSE_RUNS); do \
+		log=$(PAUSE_WORK)/$$run.log; \
+		timeout 300 $(PAUSE_WORK)/obj/bench +test=$$run +cases=$(PAUSE_CASES) +period_ns=1 \
+			> $$log 2>&1; status=$$?; \
+		if $(bench-passed); then \
+			echo "bench-pause: $$run passed, $$(grep -m 1 'beats checked' $$log)"; \
+		else \
+			echo "bench-pause: $$run failed (exit $$status)"; \
+			grep -m 12 -e '^ERROR' -e 'BENCH' -e '%Error' -e 'beats checked' $$log || tail -5 $$log; \
+			failed=1; \
+		fi; \
+	done; test -z "$$failed"
 
 # Next-state proofs of the RTL against the synthesized netlist at the registers that
 # sign-off's rtl check cannot pair (scripts/rtl_cone_points.txt). CONE_NETLIST can
@@ -164,7 +183,7 @@ placed-sims:
 	$(MAKE) --no-print-directory scan-sim scan-sim-bad xcheck-sim xcheck-sim-bad NETLIST=$(FLOW_RESULTS)/3_9_place.v
 
 # Continuous integration: the README's test command
-CI_STEPS = model-test check-cell-list-bad bench-mutants bench-layers4 bench-random-start mutant-proofs \
+CI_STEPS = model-test check-cell-list-bad bench-mutants bench-layers4 bench-random-start bench-pause mutant-proofs \
 	place rtl-cone-proofs rtl-cone-proofs-bad early placed-sims
 
 bench-mutants:

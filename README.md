@@ -87,10 +87,11 @@ which the router's memory grows past the machine's (runs/README.rst, router memo
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs the Python packages, then `make ci` |
-| `make ci` | model tests, the cell-list check on a bad netlist, `signoff run --only lock,design,bench,mutants,coverage`, the bench at four layers, the power-up run from 48 random start states, the mutant proofs, the flow through global placement with its checks (unconstrained endpoints, unmatched constraints, macros, supplies, floorplan and scan targets, the cell list), the cone proofs and their bad input, `signoff run --early` on the placed database, and the scan shift and reset simulations of the placed netlist with their bad inputs |
+| `make ci` | model tests, the cell-list check on a bad netlist, `signoff run --only lock,design,bench,mutants,coverage`, the bench at four layers, the power-up run from 48 random start states, the runs with pauses of ten and sixteen slots, the mutant proofs, the flow through global placement with its checks (unconstrained endpoints, unmatched constraints, macros, supplies, floorplan and scan targets, the cell list), the cone proofs and their bad input, `signoff run --early` on the placed database, and the scan shift and reset simulations of the placed netlist with their bad inputs |
 | `make bench` | the bench on the RTL through `signoff` |
 | `make bench-layers4` | the bench built by Verilator with `NUM_LAYERS` = 4 on the runs of `tests/cases_layers4/` (every modulation mix of 26 to 30 bits a subcarrier, each record timed to the interface's 1,547 cycles) |
 | `make bench-random-start` | the bench's power-up run with both resets at their minimum lengths, from 48 random start states (`tests/cases_random_start/`) |
+| `make bench-pause` | the bench's runs in which no beat is received for ten and for sixteen slots, each pause held by the testbench in place of millions of idle lines (`tests/cases_pause/`) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make mutant-proofs` | proves surviving mutants 95 and 109 equivalent to the RTL (sby, k-induction) and shows the proofs failing on two mutants that do change the block |
 | `make rtl-cone-proofs` | proves the 14 next states of the estimator lanes that sign-off's rtl check leaves open, RTL against the synthesized netlist (yosys sat, runs/rtl-cone-proofs.rst); `make rtl-cone-proofs-bad` shows the proofs failing on a copy of the netlist with one gate rewired |
