@@ -17,7 +17,10 @@ run ``mend``). Mutants 17 and 95 are drawn as before and still survive. The
 draw's number 109 now falls on the regenerator (``clic_grid_regen.sv:264``,
 ``if (start)`` stuck at 1), which the check proves equivalent itself, and the
 interpolator mutant above is no longer drawn. ``make mutant-proofs`` still
-proves it.
+proves it. On the RTL of ``27209a9`` (the pause and the handshake's
+acknowledge in reset) the check again catches 29 of 30 and 19 of 20, with
+survivors 17 (now ``clic_grid_store.sv:414``, two port lines further down) and
+95 (CI of ``ebc03c5``).
 
 We looked for a bench case for each of them and found that none can exist.
 Each mutant changes a register only in cycles where nothing reads it, or
