@@ -399,8 +399,8 @@ Known limitations
 
 * The subband's CRB alignment and the lanes' rules above are the integrator's
   to keep; the block does not check the alignment.
-* Run join is signed off (SIGNOFF PASS, ``runs/join-run.rst``), and
-  ``signoff/pending`` holds nothing for ``clic``. The block has 132,010
+* Run pause is signed off (SIGNOFF PASS, ``runs/pause-run.rst``), and
+  ``signoff/pending`` holds nothing for ``clic``. The block has 132,771
   synthesized cells at two layers, against the requirements' estimate of
   about 50,000; doc/plan.rst, Size, records that count as the corrected
   planned size.
