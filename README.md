@@ -13,23 +13,27 @@ and registers are in [doc/interface.rst](doc/interface.rst), the RTL units in
 [doc/units.rst](doc/units.rst), the review of the plan in
 [doc/design_review.rst](doc/design_review.rst), and notes for the chip team in
 [doc/integration.rst](doc/integration.rst). The RTL was frozen at commit
-`80eb476` (doc/plan.rst, RTL freeze). It has changed twice since, each time for
-bench runs that failed on it: the anchor store's fix for sweeps cut short by TLAST
-(`bff97d9`), and `f344c4f`, which mends the set taken from the ring at power-up,
-the output side's set at close slot boundaries, estimates after a pause of 16
-slots and the regenerator's bit buffer at four layers.
+`80eb476` (doc/plan.rst, RTL freeze). It has changed three times since, each
+time with bench runs that fail on the RTL before the change: the anchor store's
+fix for sweeps cut short by TLAST (`bff97d9`); `f344c4f`, which mends the set
+taken from the ring at power-up, the output side's set at close slot
+boundaries, a symbol that comes back at or before the last one seen, and the
+regenerator's bit buffer at four layers; and `303242f` (with a comment
+corrected in `27209a9`), which ends the traffic's slot after a pause of
+2^20 − 1 cycles without a received beat and takes no word that a reset met on
+its way.
 
-![routed layout of run mend, cells by unit with the power grid left out, drawn by make pictures-of](runs/mend-units.png)
+![routed layout of run pause, cells by unit with the power grid left out, drawn by make pictures-of](runs/pause-units.png)
 
-Run `mend` (runs/mend-run.rst) is the current flow's latest full run on the
-current RTL, and it is **signed off**: one `make signoff` of `f344c4f` from an
+Run `pause` (runs/pause-run.rst) is the current flow's latest full run on the
+current RTL, and it is **signed off**: one `make signoff` of `27209a9` from an
 empty build folder gave **SIGNOFF PASS** for `clic`, with 29 checks passed and
 none failed or open, and the project's own checks pass on its final netlist.
 The flow is that of run `join` (runs/join-run.rst): timing-driven placement,
 constant pipeline registers kept through synthesis, scan chains stitched along
 the clock leaves, leaf drivers left on the trunk joined to the last level,
 `test_mode` buffered at its pin, and the last hold misses closed in two ECO
-rounds on the routed database. It took 3 h 50 min from an empty build folder
+rounds on the routed database. It took 3 h 38 min from an empty build folder
 to the views.
 
 Release 1.0 (runs/release.rst, commit `68f61b9`) was the earlier layout, and
@@ -38,39 +42,40 @@ four `xch_tdata` inputs) and `rtl` open.
 
 ## Targets and measured results
 
-All figures are from run mend (`f344c4f`) unless the row names another. Timing
+All figures are from run pause (`27209a9`) unless the row names another. Timing
 and power through the SRAM macros rest on their typical-only views and are
 estimates.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| bench: one latency for every RE | spread 0, at most 72 cycles | `FIGURE latency_cycles` 71 on every RE, spread 0, on the RTL (16 of 16 bench items) and through gatesim on the final netlist | mend (signoff `bench`, `gatesim`) | f344c4f |
-| bench: throughput | 24,576 cycles per 32-antenna symbol | `FIGURE symbol_cycles` 24,576 on the RTL and through gatesim on the final netlist | mend (signoff `bench`, `gatesim`) | f344c4f |
-| bench against the reference model | bit-exact | every run passes (16 of 16 items), with the `frame` and `boundary` runs that fail on the RTL of `5ae5b6d` | mend (signoff `bench`) | f344c4f |
-| bench at four layers, and power-up from random start states | every run passes | `make bench-layers4`: 0 errors; `make bench-random-start`: 48 of 48 seeds (on `5ae5b6d` each fails, at 5 of 48 seeds for the power-up) | CI of `b284880` | b284880 |
-| bench: status clears met by a core reset while under way | every status read after a reset holds the events that followed it | `make bench-clear-reset`: 40 of 40 reads give 0x03, BENCH PASS (on the RTL of `412e2d6`, 20 of 40 give 0x01) | `make bench-clear-reset` (tests/cases_clear_reset/README.rst) | 303242f |
-| gate-level bench on the synthesized and final netlists | every run from three random starts and all ones | 24 of 24 items pass | mend (signoff `gatesim`) | f344c4f |
-| coverage | 90% of lines and branches | 98.0% of lines, 96.6% of branches | mend (signoff `coverage`) | f344c4f |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; survivors 17 and 95 change no output: 95 proved equivalent (`make mutant-proofs`), 17 by argument only (runs/mutants.rst) | mend (signoff `mutants`) | f344c4f |
-| synthesized size | about 50,000 cells (an estimate); corrected planned size 132,000 at two layers (doc/plan.rst, Size; signoff/clic.limits.toml) | 132,219 at two layers; size check passes (ceiling 150,000) | mend (signoff `size`) | f344c4f |
-| approved cells, SLVT share | 0 outside, at most 25% | 0 outside; SLVT 15.5% at synthesis, 10.5% on the final netlist (135,555 cells) | mend (`check-final`) | f344c4f |
-| outline | frozen die, 58,300 to 58,420 um2 | 190.94 x 305.64 um (58,359 um2, aspect 1.6007) | mend (signoff `goals`) | f344c4f |
-| placed setup slack at SS | WNS no worse than -50 ps | +30.7 ps after timing-driven global placement, +37.0 ps after detailed placement | mend | f344c4f |
-| setup and hold after the clock tree at SS | 0, with the 10 ps and 8 ps margins | +14.20 ps and +8.01 ps after the tree (1,471 hold buffers); +10.23 ps and +8.00 ps at global routing, no overflow (147 more) | mend | f344c4f |
-| clock tree at SS | insertion at most 480 ps, skew at most 100 ps, macros 40 ps early to 20 ps late, slew at most 60 ps at TT, 3,500 hold buffers (doc/plan.rst) | on the final database with its SPEF: 292.6 to 366.9 ps, skew 74.2 ps; macros 28.6 ps early to 19.0 ps late, worst clock-pin slew 57.6 ps at TT, 1,807 hold buffers; all met | mend (flow/clock_report.tcl) | f344c4f |
-| sign-off clocks check | clock-pin slew at most 60 ps at TT, port registers near the mean | pass (16 of 16 items), clock slew 57.6 ps, port registers within 25.8 ps of the mean on clk | mend (signoff `clocks`) | f344c4f |
-| detailed routing | no violations, within the machine's 48 GB | 0 violations after 7 passes in 37 min, peak 40.7 GB; the first ECO route stopped once on DRT-1231 and routed clean on the flow's retry (50 min with the retry), the second 0 violations; no swap | mend | f344c4f |
-| setup and hold after routing, sign-off's extraction | 0 at every corner and mode | setup +15.4 ps at SS; hold +18.9 ps at SS, +13.8 ps at TT, +5.8 ps at FF (`xch_tdata` to the parser) | mend (signoff `slack`) | f344c4f |
-| DRC, LVS, routing | no class beyond a stock block's, LVS clean | drc pass (0 markers outside the 15 stock rules in 124 of 620 windows), lvs pass, routing pass (0 of 136,126 nets open) | mend | f344c4f |
-| static IR drop, bump feed of the specification | at most 2% per rail | VDD 1.58% (11.1 mV), VSS 1.19% (8.35 mV, delay line register file), estimates | mend (signoff `ir`) | f344c4f |
-| power at TT, workload run | none stated | 82.1 mW (estimate, typical-only SRAM views) | mend (signoff `power`) | f344c4f |
-| scan shift simulation | every chain reproduces its pattern | SCAN SHIFT PASS on the final netlist | mend (`scan-sim`) | f344c4f |
-| four-state reset simulation | no control output unknown after reset | pass on the final netlist | mend (`xcheck-sim`) | f344c4f |
-| clean `make signoff` | within six hours on this machine, no swap | 3 h 50 min from an empty build folder to the views, no swap, peak 42.2 GB | mend (runs/mend-run.rst) | f344c4f |
-| routed and signed off | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed; `rtl` passes 7 of 7 items (11 of 49,061 compare points rest on random cycles) | mend | f344c4f |
+| bench: one latency for every RE | spread 0, at most 72 cycles | `FIGURE latency_cycles` 71 on every RE, spread 0, on the RTL (16 of 16 bench items) and through gatesim on the final netlist | pause (signoff `bench`, `gatesim`) | 27209a9 |
+| bench: throughput | 24,576 cycles per 32-antenna symbol | `FIGURE symbol_cycles` 24,576 on the RTL and through gatesim on the final netlist | pause (signoff `bench`, `gatesim`) | 27209a9 |
+| bench against the reference model | bit-exact | every run passes (16 of 16 items), with the `frame` and `boundary` runs that fail on the RTL of `5ae5b6d` | pause (signoff `bench`) | 27209a9 |
+| bench at four layers, and power-up from random start states | every run passes | `make bench-layers4`: 0 errors; `make bench-random-start`: 48 of 48 seeds (on `5ae5b6d` each fails, at 5 of 48 seeds for the power-up) | CI of `ebc03c5` | ebc03c5 |
+| bench: traffic after pauses of ten and sixteen slots | both symbols of the new slot on time and cancelled with its own estimates; no estimates carried over | `make bench-pause`: `pause_records` (5,000,000 cycles) and `pause_estimates` (8,000,000 cycles) pass with 0 errors; on the RTL of `412e2d6` both fail (the new slot's record stale, or 3,072 REs cancelled with 8 ms old anchors) | CI of `ebc03c5` | ebc03c5 |
+| bench: status clears met by a core reset while under way | every status read after a reset holds the events that followed it | `make bench-clear-reset`: 40 of 40 reads give 0x03, BENCH PASS (on the RTL of `412e2d6`, 20 of 40 give 0x01) | CI of `ebc03c5` | ebc03c5 |
+| gate-level bench on the synthesized and final netlists | every run from three random starts and all ones | 24 of 24 items pass | pause (signoff `gatesim`) | 27209a9 |
+| coverage | 90% of lines and branches | 97.8% of lines, 96.3% of branches (the pause branches are reached only by `make bench-pause`) | pause (signoff `coverage`) | 27209a9 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; survivors 17 and 95 change no output: 95 proved equivalent (`make mutant-proofs`), 17 by argument only (runs/mutants.rst) | pause (signoff `mutants`) | 27209a9 |
+| synthesized size | about 50,000 cells (an estimate); corrected planned size 132,000 at two layers (doc/plan.rst, Size; signoff/clic.limits.toml) | 132,771 at two layers; size check passes (ceiling 150,000) | pause (signoff `size`) | 27209a9 |
+| approved cells, SLVT share | 0 outside, at most 25% | 0 outside; SLVT 17.7% at synthesis, 12.7% on the final netlist (135,445 cells) | pause (`check-final`) | 27209a9 |
+| outline | frozen die, 58,300 to 58,420 um2 | 190.94 x 305.64 um (58,359 um2, aspect 1.6007) | pause (signoff `goals`) | 27209a9 |
+| placed setup slack at SS | WNS no worse than -50 ps | +7.0 ps after timing-driven global placement, +15.0 ps after detailed placement | pause | 27209a9 |
+| setup and hold after the clock tree at SS | 0, with the 10 ps and 8 ps margins | +11.99 ps and +8.01 ps after the tree (1,391 hold buffers); +10.12 ps at global routing, no overflow (128 more hold buffers) | pause | 27209a9 |
+| clock tree at SS | insertion at most 480 ps, skew at most 100 ps, macros 40 ps early to 20 ps late, slew at most 60 ps at TT, 3,500 hold buffers (doc/plan.rst) | on the final database with its SPEF: 326.8 to 382.2 ps, skew 55.3 ps; macros 22.7 ps early to 18.2 ps late, worst clock-pin slew 54.8 ps at TT, 1,650 hold buffers; all met | pause (flow/clock_report.tcl) | 27209a9 |
+| sign-off clocks check | clock-pin slew at most 60 ps at TT, port registers near the mean | pass (16 of 16 items), clock slew 54.8 ps, port registers within 24.0 ps of the mean on clk | pause (signoff `clocks`) | 27209a9 |
+| detailed routing | no violations, within the machine's 48 GB | 0 violations after 5 passes in 36 min, peak 39.6 GB; both ECO routes 0 violations, neither stopped on DRT-1231; no swap | pause | 27209a9 |
+| setup and hold after routing, sign-off's extraction | 0 at every corner and mode | setup +29.0 ps at SS; hold +14.2 ps at SS, +9.9 ps at TT, +5.6 ps at FF (`xch_tdata` to the parser) | pause (signoff `slack`) | 27209a9 |
+| DRC, LVS, routing | no class beyond a stock block's, LVS clean | drc pass (0 markers outside the 16 stock rules in 124 of 620 windows), lvs pass, routing pass (0 of 136,016 nets open) | pause | 27209a9 |
+| static IR drop, bump feed of the specification | at most 2% per rail | VDD 1.46% (10.2 mV), VSS 1.19% (8.34 mV, delay line register file), estimates | pause (signoff `ir`) | 27209a9 |
+| power at TT, workload run | none stated | 82.4 mW (estimate, typical-only SRAM views) | pause (signoff `power`) | 27209a9 |
+| scan shift simulation | every chain reproduces its pattern | SCAN SHIFT PASS on the final netlist | pause (`scan-sim`) | 27209a9 |
+| four-state reset simulation | no control output unknown after reset | pass on the final netlist | pause (`xcheck-sim`) | 27209a9 |
+| clean `make signoff` | within six hours on this machine, no swap | 3 h 38 min from an empty build folder to the views, no swap, peak 40.2 GB | pause (runs/pause-run.rst) | 27209a9 |
+| routed and signed off | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed; `rtl` passes 7 of 7 items (15 of 49,125 compare points rest on random cycles) | pause | 27209a9 |
 
 `signoff/pending` holds nothing for `clic`. What the flow still leaves to the
-ECO rounds is recorded in runs/join-run.rst and again in runs/mend-run.rst:
+ECO rounds is recorded in runs/join-run.rst and again in runs/pause-run.rst:
 hold at the exchange parser's inputs, whose long M5 port wires the flow's
 layer estimate loads twice as much as sign-off's extraction does. The trial
 script `flow/hold_rc_trial.tcl` is outside the flow and runs at `5ae5b6d`, on
