@@ -87,6 +87,11 @@ mend            f344c4f    clock tree     +14.2     0         +8.0              
 mend            f344c4f    global route   +10.2     0         +8.0    0                               mend-run.rst
 mend            f344c4f    detail route                                          0                    mend-run.rst
 mend            f344c4f    sign-off       +15.4     0         +5.8               0     135,555 cells  mend-run.rst
+pause           27209a9    global place   +7.0      0         n/a     n/a        n/a                  pause-run.rst
+pause           27209a9    clock tree     +12.0     0         +8.0                                    pause-run.rst
+pause           27209a9    global route   +10.1     0                 0                               pause-run.rst
+pause           27209a9    detail route                                          0                    pause-run.rst
+pause           27209a9    sign-off       +29.0     0         +5.6               0     135,445 cells  pause-run.rst
 =============== ========== ============== ========= ========= ======= ========== ===== ============== ===================
 
 The area of a synthesis row is yosys's chip area with macros. The ``ntd`` row
