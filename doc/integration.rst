@@ -87,16 +87,16 @@ flop.
 ===== ============ ======= ================
 chain clock        flops   polarity
 ===== ============ ======= ================
-0-2   ``clk``      2,184   direct
-3     ``clk``      2,185   inverted
-4-5   ``clk``      2,184   direct
-6     ``clk``      2,185   inverted
+0     ``clk``      2,193   inverted
+1-2   ``clk``      2,194   direct
+3     ``clk``      2,193   inverted
+4-6   ``clk``      2,194   direct
 7     ``ring_clk`` 229     inverted
 ===== ============ ======= ================
 
-These are the chains of run join, as ``make scan-sim`` traced them on its
-final netlist (the same as run close's). Synthesis now keeps 16 more flops, so two chains are one flop
-longer, and a chain of odd length inverts as a whole (SDFH has only QN).
+These are the chains of run pause, as ``make scan-sim`` traced them on its
+final netlist, 15,585 flops in all. A chain of odd length inverts as a whole
+(SDFH has only QN).
 
 Each chain enters on ``scan_in[k]`` and leaves on ``scan_out[k]``. The first
 stages of the three reset synchronizers (``u_core_reset_sync.stage1_q``,
@@ -117,8 +117,8 @@ uplink stream switch's port order from west to east: exchange, lane 0 in,
 lane 0 out, lane 1 in, lane 1 out. Within each interface the pins run TVALID,
 TREADY, the TDATA bits LSB first, the TUSER bits LSB first, then TLAST. The
 other 56 pins (clocks, resets, ring and test ports) are on the north edge, also
-on M5. This is the south edge of run join, the signed-off layout
-(``runs/join-run.rst``), measured from the die's west edge:
+on M5. This is the south edge of run pause, the signed-off layout
+(``runs/pause-run.rst``), measured from the die's west edge:
 
 ========= ==== ================= ================ ========== ========
 interface pins first pin         last pin         from (um)  to (um)
@@ -131,9 +131,10 @@ interface pins first pin         last pin         from (um)  to (um)
 ========= ==== ================= ================ ========== ========
 
 On the north edge, ``clk`` is at 115.98 um, over the channel between the
-anchor SRAMs, and the other 55 pins lie between 21.9 and 164.0 um in the order
-that the pin placer chose, which follows the placement. ``doc/pins.rst`` lists every pin with its direction, edge, position along the
-edge, layer and coordinates. It is generated from the final database by
+anchor SRAMs, and the other 55 pins lie between 21.3 and 161.5 um in the order
+that the pin placer chose, which follows the placement. ``doc/pins.rst`` lists
+every pin with its direction, edge, position along the edge, layer and
+coordinates. It is generated from the final database by
 ``scripts/pin_order.tcl`` (``make pin-order``) and must be generated again
 whenever the pins move.
 
@@ -160,19 +161,19 @@ fakeram_256x128      3         3.0 mW
 fakeregfile_64x64    1         1.5 mW
 ==================== ========= ==========
 
-On the layout of run join, sign-off's static analysis at TT gives these drops,
+On the layout of run pause, sign-off's static analysis at TT gives these drops,
 with the grid fed only at the bump points. They are estimates, because the
 SRAM views carry no power of their own and the macro powers above stand in.
 
 ====== ================== ======== =================================================
 rail   worst drop         limit    worst node
 ====== ================== ======== =================================================
-VDD    10.1 mV (1.45%)    14 mV    a cell at (133.57, 231.39) um, in the north half
+VDD    10.2 mV (1.46%)    14 mV    a clock buffer at (133.06, 191.43) um, north half
 VSS    8.3 mV (1.19%)     14 mV    the delay line register file, (117.99, 59.18) um
 ====== ================== ======== =================================================
 
 The drop of the top's grid adds to these. With the requirements' 2% for the
-whole path, the SoC's grid may drop at most 0.55% on VDD and 0.81% on VSS up
+whole path, the SoC's grid may drop at most 0.54% on VDD and 0.81% on VSS up
 to the bumps. The release layout read 1.73% on VDD at the north edge.
 
 Hand-off views
@@ -241,24 +242,23 @@ would count the clock port's driver into every arc, and at the top that delay
 belongs to the top's own clock network. ``write_timing_model`` gives VDD and
 VSS as plain inputs, so ``flow/views.tcl`` makes them ``pg_pin`` groups with a
 ``voltage_map`` at the corner's voltage. The models carry the clock insertion
-delay as minimum and maximum clock tree path arcs. In the views of run join
-they give 249 and 331 ps for the rising edge of ``clk`` at SS and 161 and
-226 ps at FF, and 140 and 197 ps for ``ring_clk`` at SS and 96 and 142 ps at FF.
+delay as minimum and maximum clock tree path arcs. In the views of run pause
+they give 282 and 348 ps for the rising edge of ``clk`` at SS and 182 and
+230 ps at FF, and 140 and 210 ps for ``ring_clk`` at SS and 97 and 154 ps at FF.
 
 The SDC of each mode is written after ``constraints/clic.sdc`` has been read
 with ``CLIC_MODE`` set to ``func`` or ``shift`` and ``CLIC_SCAN_EN=held``, on
 the routed netlist with the SS parasitics. It is in ps and fF, like the ASAP7
 libraries, and keeps the BUFx2 drivers and 5 fF loads. The budgets count from
 the clock pin of the register nearest the mean clock arrival
-(``-reference_pin``), as sign-off does. In run join at SS that is
-``u_estimator.g_lane[1].u_lane.u_gate.energy_product_partial_t2[4]$_DFF_P_/CLK``
-for ``clk`` and ``u_ring_node.committed_theta_q[3]$_SDFFE_PP0P_/CLK`` for
-``ring_clk`` in the functional mode, and
-``u_delay_line.head_q[5][16]$_DFF_P_/CLK`` and
-``u_ring_node.in_data_q[11]$_DFF_P_/CLK`` in the shift mode. Read at FF, the
-functional constraints chose ``u_delay_line.head_q[10][12]$_DFF_P_/CLK``
-for ``clk`` and ``u_ring_node.threshold_q[4]$_SDFFE_PP1P_/CLK`` for ``ring_clk``. The SDCs name internal pins, so they serve the flat netlist, not
-the models.
+(``-reference_pin``), as sign-off does. In run pause at SS that is
+``u_grid_store.u_alloc.entry_q[0][351]$_DFFE_PP_/CLK`` for ``clk`` in the
+functional mode and ``u_delay_line.head_q[51][18]$_DFF_P_/CLK`` in the shift
+mode, and ``u_ring_node.u_config_send.restart_q[1]$_SDFFE_PP1P_/CLK`` for
+``ring_clk`` in both. Read at FF, the functional constraints chose
+``u_estimator.g_lane[0].u_lane.u_gate.scaled_partial_c2[243]$_DFF_P_/CLK`` for
+``clk`` and the same ``ring_clk`` pin as at SS. The SDCs name internal pins,
+so they serve the flat netlist, not the models.
 
 The check
 ---------
@@ -271,14 +271,14 @@ It fails when the LEF, the three models, the three SPEFs and the netlist
 disagree on the set of pins or on their directions, bus bits expanded, when
 an SDC leaves a port other than the two clocks without an input or output
 delay, and when VDD or VSS lacks LEF shapes on M8 or M9. Each difference is
-printed with the pin and the file. On run join it printed::
+printed with the pin and the file. On run pause it printed::
 
   check-views: 12 views in .../views/eco2, none missing or empty
   check-views: 321 pins (191 inputs, 130 outputs) agree in clic.v, clic.lef, clic_SS.lib,
     clic_SS.spef, clic_FF.lib, clic_FF.spef, clic_TT.lib, clic_TT.spef
   check-views: clic_func.sdc, clic_shift.sdc delay every port but the clocks
-  check-views: VDD on M8, M9; VSS on M8, M9; clic_SS.lib 506 arcs; clic_FF.lib 506 arcs;
-    clic_TT.lib 506 arcs
+  check-views: VDD on M8, M9; VSS on M8, M9; clic_SS.lib 507 arcs; clic_FF.lib 507 arcs;
+    clic_TT.lib 507 arcs
   check-views PASS
 
 ``make check-views-bad`` drops ``rx0_tdata[5]`` from the LEF, turns
@@ -290,29 +290,29 @@ shift SDC. The check failed on each, for example::
   check-views FAIL: clic_FF.lib: pin xch_tready is input, output in clic.v
   check-views FAIL: 1 problem in .../bad/liberty_direction
 
-The views of run join have these sizes:
+The views of run pause have these sizes:
 
 ======================================== ============
 file                                     bytes
 ======================================== ============
-``clic.gds``                             167,176,806
-``clic.lef``                             53,828
-``clic.v``                               16,846,471
-``clic_SS.lib``                          253,066
-``clic_FF.lib``                          252,529
-``clic_TT.lib``                          252,812
-``clic_SS.spef``, ``_FF``, ``_TT``       198,478,505 each
-``clic_func.sdc``                        161,516
-``clic_shift.sdc``                       139,528
-``clic_pins.rst``                        25,103
+``clic.gds``                             168,255,242
+``clic.lef``                             53,835
+``clic.v``                               16,934,652
+``clic_SS.lib``                          253,365
+``clic_FF.lib``                          252,911
+``clic_TT.lib``                          253,125
+``clic_SS.spef``, ``_FF``, ``_TT``       200,230,948 each
+``clic_func.sdc``                        147,316
+``clic_shift.sdc``                       141,405
+``clic_pins.rst``                        25,083
 ======================================== ============
 
 Timing models against the block
 ===============================
 
 The tables compare the models with the block's own timing at the same corner,
-at a few named ports. All figures are in ps and come from the views of run join
-(``runs/join-run.rst``), which is signed off. ``scripts/port_timing.py``
+at a few named ports. All figures are in ps and come from the views of run pause
+(``runs/pause-run.rst``), which is signed off. ``scripts/port_timing.py``
 writes the tables (``make views``, in ``build/flow/views/eco2_work/port_timing.rst``).
 
 For an input, the model's setup and hold are the constraints of its arc to
@@ -325,12 +325,12 @@ The slacks are the block's own against the budgets above.
 =================== ====== ============ ============ =========== =========== =========== ==========
 port                corner setup, model setup, block hold, model hold, block setup slack hold slack
 =================== ====== ============ ============ =========== =========== =========== ==========
-``rx0_tdata[0]``    SS     -126.5       -111.2       171.8       204.1       307.1       61.9
-``xch_tdata[0]``    SS     -95.4        -68.6        200.0       225.4       214.1       40.6
-``ring_in_data[0]`` SS     -8.5         -38.7        62.0        128.2       5778.0      61.7
-``rx0_tdata[0]``    FF     -103.5       -93.3        133.1       150.5       404.8       19.9
-``xch_tdata[0]``    FF     -90.4        -74.9        148.7       163.8       336.2       6.5
-``ring_in_data[0]`` FF     -17.5        -22.0        43.6        68.7        5858.0      38.9
+``rx0_tdata[0]``    SS     -171.4       -156.6       218.4       252.7       322.7       40.7
+``xch_tdata[0]``    SS     -158.6       -117.9       243.9       257.7       233.5       35.7
+``ring_in_data[0]`` SS     -12.5        -38.2        67.5        130.6       5780.0      59.4
+``rx0_tdata[0]``    FF     -130.2       -120.1       159.7       178.1       414.5       7.8
+``xch_tdata[0]``    FF     -125.6       -105.7       170.0       179.7       350.1       6.2
+``ring_in_data[0]`` FF     -26.8        -30.9        51.4        75.6        5865.0      34.3
 =================== ====== ============ ============ =========== =========== =========== ==========
 
 For an output, the model's clock-to-output is its arc at the constraints'
@@ -343,22 +343,22 @@ table's two lowest loads, as a timer extrapolates it.
 ==================== ====== ====================== =========== ============ =========== ==========
 port                 corner clock to output, model block, late block, early setup slack hold slack
 ==================== ====== ====================== =========== ============ =========== ==========
-``rx0_tready``       SS     579.8                  609.4       522.3        234.7       240.3
-``cx0_tdata[0]``     SS     481.5                  506.3       431.8        337.8       149.8
-``cx0_tlast``        SS     439.3                  471.9       398.7        372.1       116.7
-``xch_tready``       SS     532.7 *                574.8       487.6        219.2       205.6
-``ring_out_data[0]`` SS     467.5                  537.2       458.7        5664.0      252.8
-``rx0_tready``       FF     375.4                  394.1       329.6        334.6       143.3
-``cx0_tdata[0]``     FF     285.3                  299.7       257.8        429.0       71.5
-``cx0_tlast``        FF     261.1                  278.8       240.6        449.8       54.3
-``xch_tready``       FF     340.1 *                364.0       308.3        314.6       122.0
-``ring_out_data[0]`` FF     268.5                  295.2       253.8        5809.0      130.3
+``rx0_tready``       SS     604.0                  636.7       552.3        237.2       242.9
+``cx0_tdata[0]``     SS     510.3                  540.5       462.8        333.5       153.4
+``cx0_tlast``        SS     437.5                  477.0       406.2        397.0       96.8
+``xch_tready``       SS     559.1 *                603.9       512.6        220.1       203.1
+``ring_out_data[0]`` SS     451.8                  519.3       444.6        5679.0      238.6
+``rx0_tready``       FF     376.6                  396.0       336.8        349.6       134.8
+``cx0_tdata[0]``     FF     304.3                  321.3       277.4        424.3       75.3
+``cx0_tlast``        FF     265.0                  285.9       247.0        459.7       45.0
+``xch_tready``       FF     347.0 *                371.6       317.1        324.0       115.0
+``ring_out_data[0]`` FF     272.6                  299.1       255.0        5806.0      129.2
 ==================== ====== ====================== =========== ============ =========== ==========
 
 At ``rx0_tdata[0]`` and ``xch_tdata[0]`` the model is easier than the block
-in setup, by 10 to 27 ps, and at ``ring_in_data[0]`` harder, by 5 to 30 ps.
-In hold the model is easier at every input, by 15 to 66 ps, and its
-clock-to-output is 14 to 70 ps earlier than the block's late arrival at the
+in setup, by 10 to 41 ps, and at ``ring_in_data[0]`` harder, by 4 to 26 ps.
+In hold the model is easier at every input, by 10 to 63 ps, and its
+clock-to-output is 17 to 68 ps earlier than the block's late arrival at the
 outputs. Two things that the top must supply itself cause most of it. The
 model leaves out the constraints' 5% derates, and the block counts the delay
 of the BUFx2 that its constraints put on every input, ``clk`` and
@@ -367,14 +367,14 @@ of the BUFx2 that its constraints put on every input, ``clk`` and
 Caveats of the views
 ====================
 
-* The views are those of run join's final database (run ``eco2``), which
-  sign-off passed (``runs/join-run.rst``); ``make signoff`` wrote them and the
+* The views are those of run pause's final database (run ``eco2``), which
+  sign-off passed (``runs/pause-run.rst``); ``make signoff`` wrote them and the
   port timing table, and ``check-views`` passed on them.
 * The models have no derates. A top that times the block by its model must
-  add its own 5% on the model's arcs, or it reads the block up to 70 ps easier
+  add its own 5% on the model's arcs, or it reads the block up to 68 ps easier
   than the block's own timing (table above).
 * A model has one clock-to-output table per arc, from the late path. The
-  block's early arrival is 9 to 58 ps before it at SS and 15 to 46 ps at FF, so
+  block's early arrival is 7 to 52 ps before it at SS and 18 to 40 ps at FF, so
   the top's hold check against a block output is optimistic by that much. Hold
   at the block's outputs must be taken from the early figures or timed flat
   with the netlist, SPEF and SDC.
@@ -382,9 +382,9 @@ Caveats of the views
   are held at 0 there and have no arcs. Shift mode at the top needs the flat
   netlist with ``clic_shift.sdc``.
 * The models carry no power. The block's power at TT comes from sign-off's
-  power check, 82.3 mW on the workload for run join, an estimate
+  power check, 82.4 mW on the workload for run pause, an estimate
   because the SRAM views carry no power of their own.
-* The abstract obstructs M1 to M9 from x = 2.16 to 188.784 um over the die's
+* The abstract obstructs M1 to M9 from x = 2.16 to 188.73 um over the die's
   full height, the pin shapes included, so nothing of the top may route over
   the block and the signal pins are reached at the die edge. It has no antenna figures, so the top's
   antenna check does not see the gate area behind the block's inputs.
