@@ -56,6 +56,21 @@ define bench-build
 		> $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; exit 1; }
 endef
 
+# $(1): target, $(2): work folder, $(3): case folder, $(4): runs, $(5): seconds a run
+define bench-runs
+	@failed=; for run in $(4); do \
+		log=$(2)/$$run.log; \
+		timeout $(5) $(2)/obj/bench +test=$$run +cases=$(3) +period_ns=1 > $$log 2>&1; status=$$?; \
+		if $(bench-passed); then \
+			echo "$(1): $$run passed, $$(grep -m 1 'beats checked' $$log)"; \
+		else \
+			echo "$(1): $$run failed (exit $$status)"; \
+			grep -m 12 -e '^ERROR' -e 'BENCH' -e '%Error' -e 'beats checked' $$log || tail -5 $$log; \
+			failed=1; \
+		fi; \
+	done; test -z "$$failed"
+endef
+
 LAYERS4_WORK = build/bench_layers4
 LAYERS4_CASES = tests/cases_layers4
 LAYERS4_RUNS = mixes
@@ -65,18 +80,7 @@ bench-layers4:
 	sed -E 's/(localparam int NUM_LAYERS = )[0-9]+;/\14;/' rtl/clic_pkg.sv > $(LAYERS4_WORK)/clic_pkg.sv
 	grep -q 'localparam int NUM_LAYERS = 4;' $(LAYERS4_WORK)/clic_pkg.sv
 	$(call bench-build,$(LAYERS4_WORK),$(LAYERS4_WORK)/clic_pkg.sv)
-	@failed=; for run in $(LAYERS4_RUNS); do \
-		log=$(LAYERS4_WORK)/$$run.log; \
-		timeout 240 $(LAYERS4_WORK)/obj/bench +test=$$run +cases=$(LAYERS4_CASES) +period_ns=1 \
-			> $$log 2>&1; status=$$?; \
-		if $(bench-passed); then \
-			echo "bench-layers4: $$run passed, $$(grep -m 1 'beats checked' $$log)"; \
-		else \
-			echo "bench-layers4: $$run failed (exit $$status)"; \
-			grep -m 12 -e '^ERROR' -e 'BENCH' -e '%Error' -e 'beats checked' $$log || tail -5 $$log; \
-			failed=1; \
-		fi; \
-	done; test -z "$$failed"
+	$(call bench-runs,bench-layers4,$(LAYERS4_WORK),$(LAYERS4_CASES),$(LAYERS4_RUNS),240)
 
 RANDOM_START = build/random_start
 RANDOM_START_CASES = tests/cases_random_start
@@ -106,34 +110,14 @@ PAUSE_RUNS = pause_records pause_estimates
 
 bench-pause:
 	$(call bench-build,$(PAUSE_WORK),rtl/clic_pkg.sv)
-	@failed=; for run in $(PAUSE_RUNS); do \
-		log=$(PAUSE_WORK)/$$run.log; \
-		timeout 300 $(PAUSE_WORK)/obj/bench +test=$$run +cases=$(PAUSE_CASES) +period_ns=1 \
-			> $$log 2>&1; status=$$?; \
-		if $(bench-passed); then \
-			echo "bench-pause: $$run passed, $$(grep -m 1 'beats checked' $$log)"; \
-		else \
-			echo "bench-pause: $$run failed (exit $$status)"; \
-			grep -m 12 -e '^ERROR' -e 'BENCH' -e '%Error' -e 'beats checked' $$log || tail -5 $$log; \
-			failed=1; \
-		fi; \
-	done; test -z "$$failed"
+	$(call bench-runs,bench-pause,$(PAUSE_WORK),$(PAUSE_CASES),$(PAUSE_RUNS),300)
 
 CLEAR_RESET = build/clear_reset
 CLEAR_RESET_CASES = tests/cases_clear_reset
 
 bench-clear-reset:
 	$(call bench-build,$(CLEAR_RESET),rtl/clic_pkg.sv)
-	@log=$(CLEAR_RESET)/clear_reset.log; \
-	timeout 120 $(CLEAR_RESET)/obj/bench +test=clear_reset +cases=$(CLEAR_RESET_CASES) +period_ns=1 \
-		> $$log 2>&1; status=$$?; \
-	if $(bench-passed); then \
-		echo "bench-clear-reset: clear_reset passed, $$(grep -m 1 'beats checked' $$log)"; \
-	else \
-		echo "bench-clear-reset: clear_reset failed (exit $$status)"; \
-		grep -m 12 -e '^ERROR' -e 'BENCH' -e '%Error' -e 'beats checked' $$log || tail -5 $$log; \
-		exit 1; \
-	fi
+	$(call bench-runs,bench-clear-reset,$(CLEAR_RESET),$(CLEAR_RESET_CASES),clear_reset,120)
 
 # Next-state proofs of the RTL against the synthesized netlist at the registers that
 # sign-off's rtl check cannot pair (scripts/rtl_cone_points.txt). CONE_NETLIST can
