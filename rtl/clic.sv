@@ -131,7 +131,6 @@ module clic
   logic        sym_claim_slot;
   logic [7:0]  cur_tag;
   logic        cur_tag_valid;
-  logic        pause;
   logic [1:0]  slot_ready;
   logic [7:0]  slot_tag0;
   logic [7:0]  slot_tag1;
@@ -172,7 +171,6 @@ module clic
     .sym_claim_slot(sym_claim_slot),
     .cur_tag(cur_tag),
     .cur_tag_valid(cur_tag_valid),
-    .pause(pause),
     .slot_ready(slot_ready),
     .slot_tag0(slot_tag0),
     .slot_tag1(slot_tag1),
@@ -238,7 +236,6 @@ module clic
     .sym_claim_slot(sym_claim_slot),
     .cur_tag(cur_tag),
     .cur_tag_valid(cur_tag_valid),
-    .pause(pause),
     .slot_release(slot_release),
     .slot_ready(slot_ready),
     .slot_tag0(slot_tag0),

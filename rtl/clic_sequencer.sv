@@ -26,7 +26,6 @@ module clic_sequencer
   output logic         sym_claim_slot,
   output logic [7:0]   cur_tag,
   output logic         cur_tag_valid,
-  output logic         pause,
   input  logic [1:0]   slot_ready,
   input  logic [7:0]   slot_tag0,
   input  logic [7:0]   slot_tag1,
@@ -132,12 +131,13 @@ module clic_sequencer
   // After 2^20 - 1 cycles without a received beat, more than any gap
   // inside a slot, the next symbol is judged as the first after a core reset:
   // no current symbol for records to be stale against, no estimates, and a
-  // slot boundary at its first beat. The parser empties the records it took
-  // before then. A core reset sets the count to its end, so no pause comes
-  // before the first beat after it.
+  // slot boundary at its first beat. The records taken before then stay, and
+  // that symbol judges them as any symbol does. A core reset sets the count to
+  // its end, so no pause comes before the first beat after it.
   localparam int PAUSE_BITS = 20;
   localparam logic [PAUSE_BITS-1:0] IDLE_LIMIT = '1;
   logic [PAUSE_BITS-1:0] idle_q;
+  logic                  pause;
 
   assign pause = !any_valid && idle_q == IDLE_LIMIT - 1'b1;
 

@@ -24,7 +24,6 @@ module clic_xch_parser
   input  logic         sym_claim_slot,
   input  logic [7:0]   cur_tag,
   input  logic         cur_tag_valid,
-  input  logic         pause,
   input  logic [1:0]   slot_release,
   output logic [1:0]   slot_ready,
   output logic [7:0]   slot_tag0,
@@ -371,19 +370,11 @@ module clic_xch_parser
   end
 
   // slot state machines
-  // A pause empties the ready records and marks those being written, so that
-  // every record taken before it is emptied. The slot in use stays until the
-  // next symbol's first beat leaves, as without a pause.
+  // A ready record is emptied when a symbol starts whose tag it is not after,
+  // and a filling one when it completes behind the current symbol. A pause of
+  // the traffic leaves the records as they are, so the first symbol after it
+  // judges the records taken before it by these rules.
   for (genvar s = 0; s < 2; s++) begin : g_slot
-    logic expired_q;
-
-    always_ff @(posedge clk) begin
-      if (core_reset || slot_state_q[s] == SLOT_EMPTY)
-        expired_q <= pause && claim && claim_slot == 1'(s);
-      else if (pause)
-        expired_q <= 1'b1;
-    end
-
     always_ff @(posedge clk) begin
       if (core_reset) begin
         slot_state_q[s] <= SLOT_EMPTY;
@@ -398,14 +389,13 @@ module clic_xch_parser
             if (slot_q == 1'(s) && drop) begin
               slot_state_q[s] <= SLOT_EMPTY;
             end else if (slot_q == 1'(s) && complete) begin
-              slot_state_q[s] <= (expired_q || pause || tag_behind(tag_q) || (sym_start && !tag_after(tag_q, sym_tag)))
-                                 ? SLOT_EMPTY : SLOT_READY;
+              slot_state_q[s] <= (tag_behind(tag_q) || (sym_start && !tag_after(tag_q, sym_tag))) ? SLOT_EMPTY : SLOT_READY;
             end
           end
           SLOT_READY: begin
             if (sym_start && sym_claim && sym_claim_slot == 1'(s)) begin
               slot_state_q[s] <= SLOT_IN_USE;
-            end else if (pause || (sym_start && !tag_after(slot_tag_q[s], sym_tag))) begin
+            end else if (sym_start && !tag_after(slot_tag_q[s], sym_tag)) begin
               slot_state_q[s] <= SLOT_EMPTY;
             end
           end
