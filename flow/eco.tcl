@@ -157,7 +157,12 @@ foreach inst [$block getInsts] {
 set removed [expr {[dict size $masters] + $added - [llength [$block getInsts]]}]
 puts "eco: $added cells added, $resized resized, $removed removed, $rerouted nets to reroute"
 
-global_route -end_incremental
+# On a routed database the incremental router can leave overflow that the guides
+# of the changed nets do not need to clear (GRT-0116 on run keep's 473 nets, with
+# the block's global routing at 16% of its resources and no overflow). Detailed
+# routing decides: the routed result must have no violations, and sign-off's
+# routing and drc checks read it.
+global_route -end_incremental -allow_congestion
 eco_report "before detailed routing (changed nets estimated from their global routes)"
 
 # Saved ahead of detailed routing (flow/eco_route.tcl), which a pin without an

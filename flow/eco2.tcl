@@ -393,7 +393,9 @@ foreach name $new_insts {
 }
 puts "eco2: [llength $new_insts] buffers added, [llength $nets] nets to reroute"
 if {[llength $new_insts] > 0} {
-  global_route -end_incremental
+  # Overflow left by the incremental router is for detailed routing to clear, as
+  # in flow/eco.tcl
+  global_route -end_incremental -allow_congestion
   eco2_report "before detailed routing (new nets estimated from their global routes)"
 } else {
   # Nothing to route: the fill goes back now
