@@ -1,8 +1,13 @@
-# Detailed routing of the ECO's unrouted nets, then fill. Writes 6_1_fill.odb and .sdc.
+# Detailed routing of the ECO's database, then fill. Writes 6_1_fill.odb and .sdc.
 #
-# The router can stop with DRT-1231 on a pin without an access point, on a net that
-# the ECO did not touch. The make rule then lists such pins in CLIC_ECO_UNROUTE, and
-# this script unroutes their nets too before it routes again.
+# Every signal net is routed again from its global route guide: the ECO's nets
+# from the incremental global route, the others from the routed run's. Routing
+# only the ECO's unrouted nets among the old wires stopped with DRT-1231 (a pin
+# without an access point) on scan inputs next to new buffers, about 20 minutes
+# into each attempt and on another pin each time (run keep's first round, three
+# attempts). A full route walks the same tiles as the incremental one, so it
+# costs about the same. Should the router still stop with DRT-1231, the make
+# rule lists the pin in CLIC_ECO_UNROUTE and routes again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_placed.odb 6_eco_placed.sdc
@@ -37,6 +42,24 @@ if {[info exists ::env(CLIC_ECO_UNROUTE)] && [file exists $::env(CLIC_ECO_UNROUT
   close $listing
 }
 puts "eco_route: $unrouted more nets unrouted for pins without access"
+
+# Every signal net loses its wires and keeps its guides
+set guided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {[llength [concat [$net getITerms] [$net getBTerms]]] > 1} {
+    if {[llength [$net getGuides]] == 0} {
+      utl::error FLW 955 "eco_route: net [$net getName] has no global route guide"
+    }
+    incr guided
+  }
+}
+puts "eco_route: $guided signal nets to route from their guides"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
