@@ -319,7 +319,7 @@ proc port_nets_over_limits {block} {
 set still [short_endpoints $hold_margin]
 set port_nets [port_nets_over_limits $block]
 set new_insts {}
-if {[llength $still] > 0 || [llength $port_nets] > 0} {
+if {[llength $still] > 0 || [llength $port_nets] > 0 || [limit_misses] > 0} {
   global_route -start_incremental
   set dbu [$block getDbUnitsPerMicron]
   set count 0
@@ -335,6 +335,31 @@ if {[llength $still] > 0 || [llength $port_nets] > 0} {
     puts "eco2: buffer $name at input port $port ($::env(CLIC_ECO2_PORT_BUFFER))"
   }
   puts "eco2: slew and capacitance misses after the port buffers [limit_misses]"
+
+  # Misses inside the block go to repair_design, whose new and resized cells are
+  # legalized and rerouted with the buffers. After the first round of run keep,
+  # sign-off's extraction gave 20 loads of one 73-load net (net6924, driven by a
+  # BUFx10) 0.8 to 8.0 ps over the slow corner's 320 ps, which the first round's
+  # estimate had not shown.
+  if {[limit_misses] > 0} {
+    set masters_before [dict create]
+    foreach inst [$block getInsts] {
+      dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    }
+    repair_design -slew_margin 0 -cap_margin 0 -verbose
+    set changed 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $masters_before $name]
+          || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+        if {[lsearch -exact $new_insts $name] < 0} {
+          lappend new_insts $name
+          incr changed
+        }
+      }
+    }
+    puts "eco2: repair_design added or resized $changed cells, slew and capacitance misses [limit_misses]"
+  }
   set count 0
   foreach pin $still {
     set pin_name [get_full_name $pin]
