@@ -336,30 +336,53 @@ if {[llength $still] > 0 || [llength $port_nets] > 0 || [limit_misses] > 0} {
   }
   puts "eco2: slew and capacitance misses after the port buffers [limit_misses]"
 
-  # Misses inside the block go to repair_design, whose new and resized cells are
-  # legalized and rerouted with the buffers. After the first round of run keep,
-  # sign-off's extraction gave 20 loads of one 73-load net (net6924, driven by a
-  # BUFx10) 0.8 to 8.0 ps over the slow corner's 320 ps, which the first round's
-  # estimate had not shown.
-  if {[limit_misses] > 0} {
-    set masters_before [dict create]
-    foreach inst [$block getInsts] {
-      dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  # Misses inside the block: a buffer at the centre of each net's loads that are
+  # over a limit drives those loads. After the first round of run keep, sign-off's
+  # extraction gave 20 loads of one 73-load net (net6924) 0.8 to 8.0 ps over the
+  # slow corner's 320 ps slew limit, 57 ps at its BUFx10 driver and 327 ps at
+  # loads 20 to 27 um away. repair_design stops there with RSZ-0074 on a net that
+  # the router rebuilt (no tree from its global route).
+  set far [dict create]
+  foreach name [limit_pins] {
+    set slash [string last "/" $name]
+    if {$slash < 0} {
+      continue
     }
-    repair_design -slew_margin 0 -cap_margin 0 -verbose
-    set changed 0
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {![dict exists $masters_before $name]
-          || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-        if {[lsearch -exact $new_insts $name] < 0} {
-          lappend new_insts $name
-          incr changed
-        }
-      }
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 968 "eco2: no instance for the pin $name over a limit"
     }
-    puts "eco2: repair_design added or resized $changed cells, slew and capacitance misses [limit_misses]"
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isOutputSignal] || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    dict lappend far [$net getName] [list $name $iterm]
   }
+  set count 0
+  dict for {net_name iterms} $far {
+    set dbu [$block getDbUnitsPerMicron]
+    set sx 0
+    set sy 0
+    set pins {}
+    foreach load $iterms {
+      lassign $load pin_name iterm
+      lassign [$iterm getAvgXY] ok x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      lappend pins [get_pins $pin_name]
+    }
+    set n [llength $iterms]
+    set buffer [insert_buffer -buffer_cell $::env(CLIC_ECO2_PORT_BUFFER) -load_pins $pins \
+      -location [list [expr {double($sx) / $n / $dbu}] [expr {double($sy) / $n / $dbu}]] \
+      -buffer_name eco2_slew_$count -net_name eco2_slew_net_$count]
+    set name [[sta::sta_to_db_inst $buffer] getName]
+    lappend new_insts $name
+    incr count
+    puts "eco2: buffer $name for $n loads of $net_name over a limit"
+  }
+  puts "eco2: slew and capacitance misses after the load buffers [limit_misses]"
+
   set count 0
   foreach pin $still {
     set pin_name [get_full_name $pin]
