@@ -18,6 +18,11 @@ package clic_pkg;
   localparam int OUT_CYCLE = 63;
   localparam int LATENCY = 71;
 
+  // Cycles a record may wait for its symbol from the cycle its header reaches
+  // the head of the parser's input buffer: eight slots of 500,000 cycles at
+  // 1.0 GHz, within the nine slots that the 8-bit tags order
+  localparam int RECORD_LIFE = 4_000_000;
+
   localparam int GRID_READ_LATENCY = 4;
   localparam int ROTATOR_LATENCY = 3;
   localparam int ANCHOR_DELIVERY = 14;

@@ -3,7 +3,9 @@
 // header, claims an empty slot, writes the runs into the allocation table,
 // starts the regenerator and feeds it the coded-bit beats, and a good record
 // that completes in time makes its slot ready. Stale, bad and unframed records
-// are read up to their TLAST and dropped.
+// are read up to their TLAST and dropped. A record that no symbol has taken
+// RECORD_LIFE cycles after its header reached the head of the input buffer is
+// emptied from its slot, or its waiting header read and discarded as stale.
 module clic_xch_parser
   import clic_pkg::*;
 (
@@ -173,6 +175,16 @@ module clic_xch_parser
                       || head_beats < 16'd1 + 16'(head_runs)
                       || head_last != (head_beats == 16'd1);
 
+  // Age of the header at the head of the buffer: cycles since it got there,
+  // held at RECORD_LIFE. A header that is popped leaves its age to its slot.
+  localparam int AGE_BITS = $clog2(RECORD_LIFE + 1);
+  localparam logic [AGE_BITS-1:0] AGE_END = AGE_BITS'(RECORD_LIFE);
+
+  logic [AGE_BITS-1:0] head_age_q;
+  logic                head_expired;
+
+  assign head_expired = head_age_q == AGE_END;
+
   // record registers
   logic [7:0]  tag_q;
   logic        slot_q;
@@ -183,8 +195,10 @@ module clic_xch_parser
   logic [6:0]  previous_last_q;
 
   // slot states
-  slot_state_t slot_state_q [2];
-  logic [7:0]  slot_tag_q [2];
+  slot_state_t         slot_state_q [2];
+  logic [7:0]          slot_tag_q [2];
+  logic [AGE_BITS-1:0] slot_age_q [2];
+  logic [1:0]          slot_expired;
   logic        any_empty;
   logic        claim_slot;
 
@@ -244,6 +258,10 @@ module clic_xch_parser
           end else if (header_bad) begin
             pop = 1'b1;
             error_event = 1'b1;
+            state_next = head_last ? PARSE_HEADER : PARSE_DISCARD;
+          end else if (head_expired) begin
+            pop = 1'b1;
+            stale_event = 1'b1;
             state_next = head_last ? PARSE_HEADER : PARSE_DISCARD;
           end else if (any_empty) begin
             pop = 1'b1;
@@ -355,6 +373,14 @@ module clic_xch_parser
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (core_reset || state_q != PARSE_HEADER || !head_valid || pop) begin
+      head_age_q <= '0;
+    end else if (!head_expired) begin
+      head_age_q <= head_age_q + AGE_BITS'(1);
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (claim) begin
       tag_q <= head_tag;
@@ -373,7 +399,9 @@ module clic_xch_parser
   // A ready record is emptied when a symbol starts whose tag it is not after,
   // and a filling one when it completes behind the current symbol. A pause of
   // the traffic leaves the records as they are, so the first symbol after it
-  // judges the records taken before it by these rules.
+  // judges the records taken before it by these rules. A record whose age
+  // reaches RECORD_LIFE is emptied too, a ready one at once and a filling one
+  // when it completes, since its tag may then read as ahead of the input.
   for (genvar s = 0; s < 2; s++) begin : g_slot
     always_ff @(posedge clk) begin
       if (core_reset) begin
@@ -389,13 +417,14 @@ module clic_xch_parser
             if (slot_q == 1'(s) && drop) begin
               slot_state_q[s] <= SLOT_EMPTY;
             end else if (slot_q == 1'(s) && complete) begin
-              slot_state_q[s] <= (tag_behind(tag_q) || (sym_start && !tag_after(tag_q, sym_tag))) ? SLOT_EMPTY : SLOT_READY;
+              slot_state_q[s] <= (tag_behind(tag_q) || (sym_start && !tag_after(tag_q, sym_tag)) || slot_expired[s])
+                                 ? SLOT_EMPTY : SLOT_READY;
             end
           end
           SLOT_READY: begin
             if (sym_start && sym_claim && sym_claim_slot == 1'(s)) begin
               slot_state_q[s] <= SLOT_IN_USE;
-            end else if (sym_start && !tag_after(slot_tag_q[s], sym_tag)) begin
+            end else if ((sym_start && !tag_after(slot_tag_q[s], sym_tag)) || slot_expired[s]) begin
               slot_state_q[s] <= SLOT_EMPTY;
             end
           end
@@ -416,6 +445,17 @@ module clic_xch_parser
         slot_tag_q[s] <= head_tag;
       end
     end
+
+    // the age counts on from the header's while the slot fills and is ready
+    always_ff @(posedge clk) begin
+      if (claim && claim_slot == 1'(s)) begin
+        slot_age_q[s] <= head_age_q;
+      end else if ((slot_state_q[s] == SLOT_FILLING || slot_state_q[s] == SLOT_READY) && !slot_expired[s]) begin
+        slot_age_q[s] <= slot_age_q[s] + AGE_BITS'(1);
+      end
+    end
+
+    assign slot_expired[s] = slot_age_q[s] == AGE_END;
 
     assign slot_ready[s] = slot_state_q[s] == SLOT_READY;
   end
