@@ -73,14 +73,16 @@ endef
 
 LAYERS4_WORK = build/bench_layers4
 LAYERS4_CASES = tests/cases_layers4
-LAYERS4_RUNS = mixes
+# mixes takes about 2 s; skipped_symbol and skipped_slot, 8.1 and 9.5 million clk cycles
+# with their pauses, about 90 s and 110 to 130 s, so each run gets 300 s
+LAYERS4_RUNS = mixes skipped_symbol skipped_slot
 
 bench-layers4:
 	@mkdir -p $(LAYERS4_WORK)
 	sed -E 's/(localparam int NUM_LAYERS = )[0-9]+;/\14;/' rtl/clic_pkg.sv > $(LAYERS4_WORK)/clic_pkg.sv
 	grep -q 'localparam int NUM_LAYERS = 4;' $(LAYERS4_WORK)/clic_pkg.sv
 	$(call bench-build,$(LAYERS4_WORK),$(LAYERS4_WORK)/clic_pkg.sv)
-	$(call bench-runs,bench-layers4,$(LAYERS4_WORK),$(LAYERS4_CASES),$(LAYERS4_RUNS),240)
+	$(call bench-runs,bench-layers4,$(LAYERS4_WORK),$(LAYERS4_CASES),$(LAYERS4_RUNS),300)
 
 RANDOM_START = build/random_start
 RANDOM_START_CASES = tests/cases_random_start
@@ -106,7 +108,10 @@ bench-random-start:
 
 PAUSE_WORK = build/bench_pause
 PAUSE_CASES = tests/cases_pause
-PAUSE_RUNS = pause_records pause_estimates
+# 40 to 65, 70 to 90, 12 to 13, 12 to 20, 60 to 110 and 75 to 135 s in this order at two
+# layers, depending on the machine's load (the clk cycles of the pauses dominate), so each
+# run gets 300 s
+PAUSE_RUNS = pause_records pause_estimates early_records early_records_long skipped_symbol skipped_slot
 
 bench-pause:
 	$(call bench-build,$(PAUSE_WORK),rtl/clic_pkg.sv)

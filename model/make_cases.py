@@ -174,8 +174,8 @@ class Traffic:
             end = max(end, cycle)
         return end
 
-    def ready(self, tag_value):
-        """Earliest first-beat cycle at which the record for tag_value is surely on time."""
+    def late_pass(self):
+        """The exchange stream so far, with pessimistic times, and the clock of the case."""
         clock = Clock(self.events)
         starts = [exchange.SymbolStart(clock.time(cycle), value) for cycle, value in self.starts]
         for first, second in zip(starts, starts[1:]):
@@ -190,12 +190,27 @@ class Traffic:
             pauses = exchange.pause_instants(beats, resets, clock.holds[-1][1])
         late = exchange.Pass(xch, starts, resets, self.layers, late=True, pauses=pauses,
                              holds=clock.holds).run()
+        return clock, late
+
+    def ready(self, tag_value):
+        """Earliest first-beat cycle at which the record for tag_value is surely on time."""
+        clock, late = self.late_pass()
         for trace in late.traces:
             if trace.outcome == "good" and trace.header.tag == tag_value:
                 ready = max(trace.complete_cycle + exchange.COMPLETE_MARGIN,
                             trace.last_cycle + exchange.OFFER_MARGIN)
                 return clock.cycle(int(math.ceil(ready)) + 1)
         raise ValueError(f"{self.name}: no record for tag {tag_value:#04x}")
+
+    def taken(self, cycle):
+        """Earliest case cycle at which the bench may hold the case, when every exchange beat
+        offered before case cycle cycle is surely taken."""
+        clock, late = self.late_pass()
+        accepts = [accept for (not_before, _, _), accept in zip(self.xch, late.accepts) if not_before < cycle]
+        last = max(accepts, default=-math.inf)
+        if last == math.inf:
+            raise ValueError(f"{self.name}: an exchange beat offered before cycle {cycle} is never taken")
+        return clock.cycle(int(math.ceil(last)) + exchange.HOLD_GUARD + 1)
 
     def symbol(self, start, tag_value, grid, channel, theta, pairs, noise=16.0, **options):
         self.starts.append((start, tag_value))
@@ -976,6 +991,145 @@ def pause_estimates(layers, idle=16 * SLOT_CYCLES):
     return traffic
 
 
+# Symbols at fixed clk times after a silence of many slots. A symbol lasts SYMBOL_CYCLES at
+# 1.0 GHz, and symbol 2 of a slot begins SLOT_CYCLES after that of the slot before. A record
+# is offered RECORD_LEAD cycles ahead of its symbol, or RECORD_AFTER cycles after the previous
+# symbol's first beat if that is later. The bench holds the case over a wait of more than
+# HOLD_LEAST cycles, so that rx.hex keeps to the cycles with traffic.
+SYMBOL_CYCLES = 35714
+RECORD_LEAD = 30000
+RECORD_AFTER = 100
+HOLD_LEAST = 10000
+
+
+def hold_to(traffic, cycle, time):
+    """Case cycle from cycle on that runs at the clk time time. A wait of more than HOLD_LEAST
+    cycles becomes a pause event, once every exchange beat offered before cycle is surely
+    taken."""
+    if time - Clock(traffic.events).time(cycle) > HOLD_LEAST:
+        cycle = max(cycle, traffic.taken(cycle))
+        length = time - Clock(traffic.events).time(cycle)
+        if length > 0:
+            if any(kind == PAUSE and at == cycle for at, kind, _ in traffic.events):
+                raise ValueError(f"{traffic.name}: two pauses at case cycle {cycle}")
+            traffic.pause(cycle, length)
+            return cycle
+    wait = time - Clock(traffic.events).time(cycle)
+    if wait < 0:
+        raise ValueError(f"{traffic.name}: clk time {time} is already past at case cycle {cycle}")
+    return cycle + wait
+
+
+def slot_time(t0, offset, number):
+    """Clk time of symbol number of the slot offset slots after the one whose symbol 2 is at t0."""
+    return t0 + offset * SLOT_CYCLES + (number - 2) * SYMBOL_CYCLES
+
+
+def slot_record(traffic, tag_value, not_before, split=None):
+    """Record of symbol 2 (DMRS) or a data symbol over PRBs 0 to 127 with every port and nd2 = 1."""
+    layers = traffic.layers
+    if tag_value & 0xF == 2:
+        runs = [Run(0, 127, every_port(layers), (0, 0, 0, 0), 1, 300 + (tag_value >> 4))]
+    else:
+        runs = full_runs(layers, traffic.rng, [128])
+    return traffic.record(tag_value, int(tag_value & 0xF == 2), runs, not_before=not_before, split=split)
+
+
+def timed_symbol(traffic, channel, cycle, time, tag_value, grid, pairs=((0, 16),)):
+    """Symbol tag_value at clk time time, from case cycle cycle on, with its record surely on time.
+    Returns the cycle after its last beat."""
+    start = hold_to(traffic, cycle, time)
+    if traffic.ready(tag_value) > start:
+        raise ValueError(f"{traffic.name}: the record for tag {tag_value:#04x} is not surely on time")
+    return traffic.symbol(start, tag_value, grid, channel, THETA_1US, list(pairs))
+
+
+def timed_slots(traffic, channel, cycle, t0, symbols):
+    """Symbols (slot offset, symbol number) after slot count PAUSE_SLOT, at their clk times from
+    t0, each one sweep of antennas 0 and 16 with its record offered as RECORD_LEAD says."""
+    previous = -math.inf
+    for offset, number in symbols:
+        time = slot_time(t0, offset, number)
+        value = tag(PAUSE_SLOT + offset, number)
+        offer = hold_to(traffic, cycle, max(time - RECORD_LEAD, previous + RECORD_AFTER))
+        grid = slot_record(traffic, value, offer)
+        cycle = timed_symbol(traffic, channel, offer + 1, time, value, grid)
+        previous = time
+    return cycle
+
+
+def early_records(layers, lead=300000, name="early_records"):
+    """Slot count PAUSE_SLOT, then the records of symbols 2 (DMRS) and 3 of slot count
+    PAUSE_SLOT + 3, sent lead cycles after the last beat and before the pause, and their symbols,
+    symbol 2 with two sweeps, from clk time t0 + 3 slots."""
+    traffic = Traffic(name, layers, seed(name))
+    channel = Channel(traffic.rng, layers)
+    end = before_pause(traffic, channel)
+    t0 = traffic.starts[0][0]
+    new = PAUSE_SLOT + 3
+
+    # The grid slot of symbol 3 stays in use until the next symbol, so the data record's header
+    # waits in the input buffer through the pause, and the rest of it is offered after the hold.
+    offer = hold_to(traffic, end, end - 1 + lead)
+    dmrs = slot_record(traffic, tag(new, 2), offer)
+    rest = offer + 2 * HOLD_LEAST
+    data = slot_record(traffic, tag(new, 3), offer, split=(1, rest))
+    time = slot_time(t0, 3, 2)
+    if hold_to(traffic, rest, time - exchange.HOLD_GUARD) != rest:
+        raise ValueError(f"{name}: no hold before the rest of the data record")
+    cycle = timed_symbol(traffic, channel, rest, time, tag(new, 2), dmrs, sweep_pairs(2))
+    timed_symbol(traffic, channel, cycle, slot_time(t0, 3, 3), tag(new, 3), data)
+    traffic.finish()
+    return traffic
+
+
+def early_records_long(layers):
+    return early_records(layers, lead=1000000, name="early_records_long")
+
+
+def skipped_symbol(layers):
+    """Slot count PAUSE_SLOT with the record of a symbol 4 that the lanes do not carry, then no
+    received beat for ten slots, and slot counts PAUSE_SLOT + 10 to PAUSE_SLOT + 16 every second
+    slot, the last with symbol 4, whose tag is that of the old record."""
+    traffic = Traffic("skipped_symbol", layers, seed("skipped_symbol"))
+    channel = Channel(traffic.rng, layers)
+    end = before_pause(traffic, channel)
+    slot_record(traffic, tag(PAUSE_SLOT, 4), 0)
+    t0 = traffic.starts[0][0]
+    symbols = [(offset, number) for offset in (10, 12, 14, 16) for number in (2, 3)] + [(16, 4)]
+    timed_slots(traffic, channel, end, t0, symbols)
+    traffic.finish()
+    return traffic
+
+
+def skipped_slot(layers, together=False):
+    """Slot count PAUSE_SLOT, then no received beat for thirteen slots, but after the pause the
+    records of symbols 2 (DMRS) and 3 of slot count PAUSE_SLOT + 3, which the lanes skip. Then slot
+    counts PAUSE_SLOT + 13 to PAUSE_SLOT + 19 every second slot, the last with the tags of the
+    skipped slot. With together, the data record's header follows the DMRS record at once."""
+    traffic = Traffic("skipped_slot", layers, seed("skipped_slot"))
+    channel = Channel(traffic.rng, layers)
+    end = before_pause(traffic, channel)
+    t0 = traffic.starts[0][0]
+    skipped = PAUSE_SLOT + 3
+
+    # The DMRS record takes the free grid slot. The other stays in use by symbol 3 until the next
+    # symbol, so the data record's header waits in the input buffer, offered as its symbol's
+    # would be, until the DMRS record expires and frees its slot. The rest of the data record
+    # is offered after the hold, before that.
+    offer = hold_to(traffic, end, slot_time(t0, 3, 2) - RECORD_LEAD)
+    slot_record(traffic, tag(skipped, 2), offer)
+    header = offer if together else hold_to(traffic, offer + 1, slot_time(t0, 3, 3) - RECORD_LEAD)
+    clock = Clock(traffic.events)
+    expiry = clock.time(offer) + exchange.RECORD_LIFE
+    rest = hold_to(traffic, header + 2 * HOLD_LEAST, expiry - 2 * HOLD_LEAST)
+    slot_record(traffic, tag(skipped, 3), header, split=(1, rest))
+    symbols = [(offset, number) for offset in (13, 15, 17, 19) for number in (2, 3)]
+    timed_slots(traffic, channel, rest + 1, t0, symbols)
+    traffic.finish()
+    return traffic
+
+
 RUNS = {
     "workload": workload,
     "late": late,
@@ -1116,6 +1270,10 @@ RANDOM_START_CASES = ROOT / "tests" / "cases_random_start"
 PAUSE_RUNS = {
     "pause_records": pause_records,
     "pause_estimates": pause_estimates,
+    "early_records": early_records,
+    "early_records_long": early_records_long,
+    "skipped_symbol": skipped_symbol,
+    "skipped_slot": skipped_slot,
 }
 PAUSE_CASES = ROOT / "tests" / "cases_pause"
 

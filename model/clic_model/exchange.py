@@ -33,6 +33,16 @@ PAUSE_CYCLES = 1 << 20
 PAUSE_GUARD = 16
 HOLD_GUARD = 1000
 
+# A record that no symbol has taken RECORD_LIFE cycles after its header reached the head of the
+# parser's input buffer in the header state is emptied from its slot, a ready one at once and a
+# filling one when it completes, and a header still waiting for an empty slot is read up to its
+# TLAST and discarded as stale. The header gets there a cycle or two after it is accepted, or
+# when the parser has finished the record before it. A symbol start that would take or empty the
+# record, or a slot freeing for a waiting header, within LIFE_GUARD cycles of that instant is
+# refused.
+RECORD_LIFE = 4_000_000
+LIFE_GUARD = 16
+
 
 class CaseError(Exception):
     """The case does not have one outcome under the specification's timing."""
@@ -53,6 +63,7 @@ class Trace:
     words: list = field(default_factory=list)
     header_cycle: int = 0
     claim_cycle: float = 0
+    expiry_cycle: float = math.inf
     last_cycle: int = 0
     outcome: str = "open"
     reason: str = ""
@@ -111,6 +122,7 @@ class Pass:
         self.traces = []
         self.events = []
         self.post_reset = []
+        self.accepts = []
 
     # symbol lookups
 
@@ -144,24 +156,25 @@ class Pass:
     def fate(self, trace):
         """Symbol that uses the record and the cycle its slot is emptied."""
         reset = self.next_reset(trace.header_cycle)
-        pause = min([cycle for cycle in self.pauses if cycle >= trace.claim_cycle], default=math.inf)
+        expiry = trace.expiry_cycle
         for index, symbol in enumerate(self.symbols):
             if symbol.cycle <= trace.header_cycle or symbol.cycle >= reset:
                 continue
-            if symbol.cycle > pause:
-                break
             if tag_after(trace.header.tag, symbol.tag):
                 continue
+            if symbol.cycle >= expiry - LIFE_GUARD:
+                if symbol.cycle <= expiry + LIFE_GUARD:
+                    raise CaseError(f"record for tag {trace.header.tag:#04x} at exchange beat "
+                                    f"{trace.first_beat} expires at a symbol start")
+                break
             if symbol.tag == trace.header.tag and self.ready(trace, symbol.cycle):
                 release = symbol.next_cycle + (LATENCY + 4 if self.late else OUT_CYCLE)
                 return index, min(release, reset)
             if self.late:
                 return -1, min(max(symbol.cycle, trace.complete_cycle) + 1, reset)
             return -1, symbol.cycle
-        # a pause empties a record claimed before it, once the record is complete
-        if pause < reset:
-            return -1, min(max(pause, trace.complete_cycle) + (1 if self.late else 0), reset)
-        return -1, reset
+        # a record that no symbol takes is emptied at its expiry, or when it completes after it
+        return -1, min(max(expiry, trace.complete_cycle) + (1 if self.late else 0), reset)
 
     # the stream
 
@@ -203,6 +216,7 @@ class Pass:
                 wait_until = -math.inf
                 after = True
             self.post_reset.append(after)
+            self.accepts.append(accept)
             previous = accept
 
             for begin, end in self.holds:
@@ -218,18 +232,29 @@ class Pass:
                 header = Header.from_word(data)
                 trace = Trace(index, header, [data], accept)
                 trace.last_cycle = accept
+                # the header's age starts at the head of the buffer, after the record before it
+                trace.expiry_cycle = (max(accept, regen_end) if self.late else accept) + RECORD_LIFE
                 wait_until = -math.inf
                 if self.stale(header.tag, accept):
                     trace.outcome = "stale"
                     self.events.append(("stale_record", accept))
                 else:
                     slot = int(np.argmin(slots))
-                    trace.slot = slot
-                    trace.claim_cycle = max(accept, slots[slot])
-                    if any(abs(trace.claim_cycle - cycle) <= PAUSE_GUARD for cycle in self.pauses):
-                        raise CaseError(f"record at exchange beat {index} claims its slot near a pause")
-                    slots[slot] = math.inf
-                    wait_until = trace.claim_cycle
+                    claim = max(accept, slots[slot])
+                    if abs(claim - trace.expiry_cycle) <= LIFE_GUARD:
+                        raise CaseError(f"record header at exchange beat {index} may expire as a slot frees")
+                    if claim > trace.expiry_cycle:
+                        # read up to its TLAST and discarded, as a stale header is
+                        trace.outcome, trace.reason = "stale", "expired"
+                        self.events.append(("stale_record", trace.expiry_cycle))
+                        wait_until = trace.expiry_cycle
+                    else:
+                        trace.slot = slot
+                        trace.claim_cycle = claim
+                        if any(abs(trace.claim_cycle - cycle) <= PAUSE_GUARD for cycle in self.pauses):
+                            raise CaseError(f"record at exchange beat {index} claims its slot near a pause")
+                        slots[slot] = math.inf
+                        wait_until = trace.claim_cycle
                     trace.regen_start = max(trace.claim_cycle + header.runs + 2, regen_end)
                     trace.gapless = bool(self.late and not header.dmrs and trace.claim_cycle == accept
                                          and regen_end <= accept)

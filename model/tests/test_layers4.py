@@ -47,3 +47,17 @@ def test_mixes_files_are_current(tmp_path):
     case.write(tmp_path)
     for file in ("rx", "xch", "expect0", "expect1", "events", "count"):
         assert (tmp_path / f"{file}.hex").read_text() == (CASES / "mixes" / f"{file}.hex").read_text()
+
+
+# runs of tests/cases_pause written at four layers, python3 model/make_cases.py --pause --layers 4
+PAUSE_RUNS = ["skipped_symbol", "skipped_slot"]
+
+
+@pytest.mark.parametrize("name", PAUSE_RUNS)
+def test_pause_files_are_current(name, tmp_path):
+    case, result = mc.build(name, LAYERS)
+    assert [record.header.tag for record in result.symbol_records] == [symbol.tag for symbol in result.symbols]
+    assert result.flags == {"bypass": 0, "late": 0, "no_estimate": 0, "lane_error": 0}
+    case.write(tmp_path)
+    for file in ("rx", "xch", "expect0", "expect1", "events", "count"):
+        assert (tmp_path / f"{file}.hex").read_text() == (CASES / name / f"{file}.hex").read_text()

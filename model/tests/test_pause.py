@@ -30,14 +30,15 @@ def test_clock_holds_the_case_at_each_pause():
 
 
 # Symbol 5 after idle cycles without a received beat, its record sent 20 cycles after the
-# last beat. A pause comes from 2^20 - 1 idle cycles on, when the record has been claimed,
-# so the pause empties it. Within the guard of that count the case is refused.
+# last beat. A pause comes from 2^20 - 1 idle cycles on, when the record has been claimed.
+# The pause keeps the record and clears the estimates, so symbol 5 takes its record and
+# passes with no_estimate. Within the guard of that count the case is refused.
 @pytest.mark.parametrize("idle, outcome", [
     (LIMIT - exchange.PAUSE_GUARD - 1, "cancelled"),
     (LIMIT - exchange.PAUSE_GUARD, "refused"),
     (LIMIT, "refused"),
     (LIMIT + exchange.PAUSE_GUARD, "refused"),
-    (LIMIT + exchange.PAUSE_GUARD + 1, "late"),
+    (LIMIT + exchange.PAUSE_GUARD + 1, "no_estimate"),
 ])
 def test_pause_from_the_limit_count(idle, outcome):
     if outcome == "refused":
@@ -47,7 +48,7 @@ def test_pause_from_the_limit_count(idle, outcome):
     f = flags(run(mc.pause_estimates(LAYERS, idle=idle)))
     assert len(f) == NEW + mc.SUBCARRIERS
     assert (f[:NEW] == 0).all()
-    assert (f[NEW:] == (0 if outcome == "cancelled" else 0b0011)).all()
+    assert (f[NEW:] == (0 if outcome == "cancelled" else 0b0101)).all()
 
 
 def test_pause_clears_the_estimates():
@@ -85,9 +86,9 @@ def claimed(offset, hold=exchange.PAUSE_CYCLES - 3000):
     return run(traffic)
 
 
-def test_record_claimed_before_the_pause_is_emptied():
+def test_record_claimed_before_the_pause_is_kept():
     f = flags(claimed(-100))
-    assert (f[:NEW] == 0).all() and (f[NEW:] == 0b0011).all()
+    assert (f[:NEW] == 0).all() and (f[NEW:NEW + 96] == 0b0101).all() and (f[NEW + 96:] == 0).all()
 
 
 def test_record_claimed_after_the_pause_is_used_without_estimates():
@@ -100,17 +101,33 @@ def test_record_claimed_at_the_pause_is_refused():
         claimed(0)
 
 
-def test_record_ready_before_the_pause_is_emptied():
+def ready_before(slots):
+    """A short record of symbol 5 ready before a pause of slots slots, its symbol after it."""
     traffic = mc.Traffic("unit", LAYERS, 14)
     channel = mc.Channel(traffic.rng, LAYERS)
     end = mc.before_pause(traffic, channel)
     grid = traffic.record(mc.tag(SLOT, 5), 0, [Run(0, 7, mc.every_port(LAYERS), (0, 0, 0, 0), 1, 78)],
                           not_before=end - 1400)
-    traffic.pause(end, 10 * mc.SLOT_CYCLES)
+    traffic.pause(end, slots * mc.SLOT_CYCLES)
     traffic.symbol(end + 6000, mc.tag(SLOT, 5), grid, channel, mc.THETA_1US, [(0, 16)])
     traffic.finish()
-    f = flags(run(traffic))
+    return run(traffic)
+
+
+def test_record_ready_before_the_pause_is_kept():
+    # a pause of three slots, within the record's life of eight
+    result = ready_before(3)
+    f = flags(result)
+    assert (f[:NEW] == 0).all() and (f[NEW:NEW + 96] == 0b0101).all() and (f[NEW + 96:] == 0).all()
+    assert list(result.reads.values()) == [0b100000]
+
+
+def test_record_ready_before_a_pause_of_ten_slots_expires():
+    # emptied at its age of eight slots without a status bit, so symbol 5 is late
+    result = ready_before(10)
+    f = flags(result)
     assert (f[:NEW] == 0).all() and (f[NEW:] == 0b0011).all()
+    assert list(result.reads.values()) == [0b10]
 
 
 def test_exchange_beat_waiting_at_a_pause_is_refused():
