@@ -1,6 +1,6 @@
-==================================
-Surviving mutants 17, 95 and 109
-==================================
+======================================
+Surviving mutants 17, 95, 96 and 109
+======================================
 
 Sign-off's ``mutants`` check on the RTL of ``bff97d9`` catches 29 of 30 mutants
 over all modules and 18 of 20 in control logic. Three survive, and the check's
@@ -22,18 +22,30 @@ acknowledge in reset) the check again catches 29 of 30 and 19 of 20, with
 survivors 17 (now ``clic_grid_store.sv:414``, two port lines further down) and
 95 (CI of ``ebc03c5``).
 
-We looked for a bench case for each of them and found that none can exist.
-Each mutant changes a register only in cycles where nothing reads it, or
-changes the order of two reads that return the same data either way. Mutants
-95 and 109 are proved equivalent by ``make mutant-proofs``. Mutant 17 rests on
-the argument below and a probe of the bench; no tool has proved it.
+On the RTL of ``5517957`` (the record life) the check catches 29 of 30 and 18
+of 20 (sign-off of run life, runs/life-run.rst). Survivor 17 is back at
+``clic_grid_store.sv:412``. The draw's number 95 now falls on the parser's new discard of a waiting
+header, and the delay line's mutant above moves to number 96:
+
+    note: survivor 95 (control): rtl/clic_xch_parser.sv:262: bit 0 of a constant inverted in 'end else if (head_expired) begin', in the logic of u_grid_store.u_alloc.header_write
+    note: survivor 96 (control): rtl/clic_delay_line.sv:219: u_delay_line.next_valid stuck at 1 as the condition of 'if (next_valid) begin', in the logic of u_delay_line.used_slot_q
+
+No bench case can reach any of them, by the arguments below.
+Mutants 17, 96 and 109 change a register only in cycles where nothing reads
+it, or change the order of two reads that return the same data either way.
+Mutant 95 changes only a branch that no input reaches. Mutants 96 and 109 are
+proved equivalent by ``make mutant-proofs``. Mutants 17 and 95 rest on the
+arguments below, and 17 also on a probe of the bench; no tool has proved
+them.
 
 =========== ============================== ======================= ==========================
 mutant      change                         where it could show     result
 =========== ============================== ======================= ==========================
 17          ``est_served_last_q[2]`` is 1  ties on grid SRAM 2     equivalent, by argument
             after the first cycle
-95          ``used_slot_q`` loads on idle  slot release            equivalent, proved
+95          the discard of a header at     a waiting header's      equivalent, by argument
+            its age limit                  expiry
+96          ``used_slot_q`` loads on idle  slot release            equivalent, proved
             cycles too
 109         ``difference_i`` loads in      ramp step Δ of lane 1,  equivalent, proved
             every cycle                    layer 0
@@ -58,7 +70,7 @@ steps 1 to 7. The proof is by k-induction at depth 4 and covers the module, so
 it covers every interpolator (two lanes by ``NUM_LAYERS``) and not only the
 instance that was drawn.
 
-Mutant 95
+Mutant 96
 =========
 
 The delay line releases grid slot *s* when a valid beat one stage before C0 no
@@ -86,11 +98,29 @@ the block, and both must fail:
 proof                                        result   time
 ============================================ ======== ====================================
 109, k-induction                             pass     1 s
-95, k-induction                              pass     10 s
+96, k-induction                              pass     10 s
 109 with the condition stuck at 0, 20 cycles fail     1 s, ``h_i`` differs at cycle 5
-95 with ``used_q`` loaded on idle cycles,    fail     11 s, ``slot_release`` differs at
+96 with ``used_q`` loaded on idle cycles,    fail     11 s, ``slot_release`` differs at
 80 cycles                                             cycle 64
 ============================================ ======== ====================================
+
+Mutant 95
+=========
+
+The parser discards a header that has waited at the head of its input buffer
+for ``RECORD_LIFE`` cycles without an empty grid slot. The mutant changes that
+branch, and the block differs only once such a header expires, which never
+happens. The parser is in its header state only after the record before it
+has completed or been dropped, so no slot is filling then, and a header waits
+only while both slots are ready or in use. A ready slot holds a record claimed
+before the waiting header reached the head, so the slot's age, which runs on
+from its own header's, is at least the waiting header's, and the slot is
+emptied first. Both slots are in use only until the output side passes the
+current symbol's first beat, about 70 cycles after it started, when the
+older one is released. The same holds after a core reset, which empties both
+slots and clears the age. The runs of ``make bench-pause`` expire ready
+records but never a waiting header, and the reference model's tests reach the
+discard only on the exchange stream alone, without the slot release.
 
 Mutant 17
 =========
@@ -99,7 +129,7 @@ The grid store's arbiter serves a reader's second try first, then a first
 try, and breaks a tie between the two readers in favour of the one not served
 last. ``est_served_last_q[i]`` holds that choice for SRAM *i*. In the mutant it
 is stuck at 1 for SRAM 2 after the first cycle, so the canceller's reader wins
-every tie on SRAM 2. We argue that no tie on SRAM 2 changes any entry.
+every tie on SRAM 2. The argument: no tie on SRAM 2 changes any entry.
 
 1. SRAM 2 holds words 128 to 383 of slot 1 and nothing of slot 0. Both readers
    are on SRAM 2 only when both read slot 1, and that is one symbol, because a
@@ -149,6 +179,8 @@ other 11     0                       0                              0
 Not checked
 ===========
 
+* Mutant 95 has no tool proof. A proof would need the ages of the header and
+  of both slots and the slot release by the output side together.
 * Mutant 17 has no tool proof. A proof would need the slot life cycle, the
   delay line and both readers together, which is beyond a small miter.
 * The argument for SRAM 2 holds for any traffic, because a tag change inside

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Equivalence proofs of the surviving mutants 95 and 109, and their bad inputs."""
+"""Equivalence proofs of the surviving mutants 96 and 109, and their bad inputs."""
 
 import argparse
 import re
@@ -38,13 +38,13 @@ MUTANTS = {
       difference_q <= 19'(second_q) - 19'(first_q);
     end
 """),
-    "95": ("rtl/clic_delay_line.sv", DELAY_LINE_USED, """\
+    "96": ("rtl/clic_delay_line.sv", DELAY_LINE_USED, """\
       if (next_valid) begin
         used_q <= next_use_slot;
       end
       used_slot_q <= next_slot;
 """),
-    "95-used": ("rtl/clic_delay_line.sv", DELAY_LINE_USED, """\
+    "96-used": ("rtl/clic_delay_line.sv", DELAY_LINE_USED, """\
       if (next_valid) begin
         used_slot_q <= next_slot;
       end
@@ -60,9 +60,9 @@ RELEASE = ("tb/mutants/release_miter.sv", ["rtl/clic_sequencer.sv", "rtl/clic_de
 # output comparison alone must find the difference.
 PROOFS = [
     ("109", INTERPOLATOR, "prove", 4, "PASS"),
-    ("95", RELEASE, "prove", 4, "PASS"),
+    ("96", RELEASE, "prove", 4, "PASS"),
     ("109-stuck-0", INTERPOLATOR, "bmc", 20, "FAIL"),
-    ("95-used", RELEASE, "bmc", 80, "FAIL"),
+    ("96-used", RELEASE, "bmc", 80, "FAIL"),
 ]
 
 
