@@ -94,11 +94,12 @@ covers it. Bench runs are described in ``tests/cases/README.rst``.
        records up to eight slots apart and marks slot boundaries and the
        slot of the estimates. A pause of 2\ :sup:`20` − 1 cycles without a
        beat ends the slot, so traffic that comes back after one is never
-       taken for an old slot. The DMRS sequence takes its slot number through each
-       run's ``c_init``.
+       taken for an old slot, and a record that no symbol has taken eight
+       slots after it arrived is emptied. The DMRS sequence takes its slot
+       number through each run's ``c_init``.
      - ``frame`` (slot count passing 15), ``pause_records`` and
-       ``pause_estimates`` (pauses of 5,000,000 and 8,000,000 cycles,
-       ``make bench-pause``)
+       ``pause_estimates`` (pauses of 5,000,000 and 8,000,000 cycles),
+       ``skipped_symbol`` and ``skipped_slot`` (``make bench-pause``)
    * - 10
      - At two layers the south band was too small for the logic.
      - serious

@@ -59,10 +59,7 @@ Gaps are allowed anywhere, but a gap of 2\ :sup:`20` − 1 cycles (1.05 ms at
 so the gaps inside a slot must be shorter. A slot is 14 symbols of 35.7 us, so
 in practice every gap inside one is below 0.5 ms. The traffic after a pause
 starts a new slot, whatever its tags, with a slot boundary at its first beat
-and no estimates until an on-time DMRS symbol of that slot. Its records must
-arrive after the pause has lasted 2\ :sup:`20` − 1 cycles, because the pause
-empties every record that the parser has taken by then, and the symbols of
-those records are late.
+and no estimates until an on-time DMRS symbol of that slot.
 
 Sweeps cut short
 ----------------
@@ -123,7 +120,7 @@ bit   flag             set when
 13    ``bypass``       the RE left uncancelled, for any of the reasons below or
                        because cancellation is disabled (``control.enable`` = 0)
 14    ``late``         the symbol's exchange record was late, missing, stale,
-                       dropped or emptied by a pause
+                       dropped or emptied unused after eight slots
 15    ``no_estimate``  the slot has no estimates, the antenna was not validly swept
                        in the slot's DMRS symbol, an active layer of the RE has no
                        usable anchor, in the DMRS symbol the bundle's anchors
@@ -221,9 +218,12 @@ run of a DMRS symbol adds 66 + ⌈(``start_crb`` + first PRB) / 2⌉ cycles to
 advance its Gold sequence, less 12 for each empty PRB between the run and the
 previous run (from PRB 0 for the first run), and never less than 0. With the
 header accepted in cycle *H*, a first beat accepted in cycle *H* + *T* − 1 or
-later is on time. A full 770-beat record takes 1,547 cycles. Except after a
-pause (Received lanes), a record may arrive as soon as a slot is empty, which
-is at the latest about 70 cycles after the previous symbol's first beat.
+later is on time. A full 770-beat record takes 1,547 cycles. A record may
+arrive as soon as a slot is empty, which is at the latest about 70 cycles
+after the previous symbol's first beat. Its header must be offered less than
+4,000,000 cycles (eight slots at 1.0 GHz) before its symbol's first beat,
+because a record that no symbol has taken by then is emptied
+(``doc/plan.rst``, Grid slots).
 
 Register ring
 =============
@@ -343,6 +343,10 @@ late record against its symbol's first beat  the symbol is late if the record's
 record waiting for a slot against its        the record is stale, read and
 symbol's first beat                          discarded, ``stale_record`` set; the
                                              symbol is late
+record waiting for a slot reaching eight     the record is read and discarded,
+slots of age against a slot emptying         ``stale_record`` set
+ready record reaching eight slots of age     the symbol takes the record and is
+against its symbol's first beat              on time
 ring commit during an open transfer          remembered; the latest committed set
                                              is sent when the transfer ends
 status clear and a new event in one cycle    the event wins

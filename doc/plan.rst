@@ -341,6 +341,16 @@ and DMRS flag. A slot is empty, filling, ready or in use.
   becomes in use. Otherwise the symbol is late. Ready or filling slots whose
   tag is now behind the input are emptied, and a filling slot whose record
   later completes with such a tag is emptied at once.
+* A record that no symbol has taken 4,000,000 cycles (eight slots at 1.0 GHz)
+  after its header reached the head of the parser's input buffer is emptied.
+  A ready slot is emptied at once and a filling one when its record completes,
+  with no status bit. A header still waiting for a slot is read and discarded,
+  which sets ``stale_record``. Tags alone cannot tell a record whose symbol
+  never comes from one sent early, and after eight slots of silence the tag
+  of such a record would read as ahead of the input. Note that a header waits
+  only while one slot is in use and the other holds an older record, which is
+  emptied first, so in legal traffic the header takes that slot and the
+  discard is never reached.
 * A slot in use is emptied when the output side sees a valid beat that no
   longer uses it.
 
@@ -360,9 +370,8 @@ slot count.
 A long gap in the received traffic ends its slot. The sequencer counts the
 ``clk`` cycles without a beat at its input register, and a run of
 2\ :sup:`20` − 1 such cycles (1.05 ms at 1.0 GHz, about two slots of 0.5 ms) is
-a pause. In its last cycle the current symbol is dropped, and the parser
-empties every record it has taken up to then, a ready one at once and one
-still being written when it completes. No status bit is set for them. The slot
+a pause. In its last cycle the current symbol is dropped. The records taken
+before it stay, and the next symbol judges them as any symbol does. The slot
 in use stays until the next symbol's first beat leaves, as without a pause.
 The next symbol is then judged as the first after a core reset: no record is
 stale against a symbol before the pause, no estimates are carried over
@@ -817,9 +826,10 @@ The RTL is frozen at commit ``80eb476``. From there on, a change under
 test that asks for it. The first routed run (``base``) rests on the RTL of
 commit ``8387420``, which the freeze changes in the output control's
 ``anchor_late`` event and in the estimator's and canceller's pipeline stages.
-Three changes have been made since. The first two were made for bench runs
-that failed on the frozen RTL. Commit ``bff97d9`` fixes the anchor store for
-sweeps cut short by TLAST (run ``lanes``). Commit ``f344c4f`` mends four
+Five changes have been made since, each for bench runs that failed on the RTL
+before it. The first two were made for runs that failed on the frozen RTL.
+Commit ``bff97d9`` fixes the anchor store for sweeps cut short by TLAST (run
+``lanes``). Commit ``f344c4f`` mends four
 defects: the core took a set from the ring node before the node's own reset
 had acted (``make bench-random-start``), the output side took the next slot's
 set when two slot boundaries came less than 55 cycles apart (run
@@ -832,4 +842,12 @@ slots the traffic could keep 8 ms old estimates (runs ``pause_records`` and
 ``pause_estimates``, with pauses of 5,000,000 and 8,000,000 cycles, ``make
 bench-pause``), and a status clear on its way at a core reset was taken again
 after the reset and cleared the events that followed it (run ``clear_reset``,
-``make bench-clear-reset``).
+``make bench-clear-reset``). Commit ``f63de0b`` keeps the records that the
+parser took before a pause, which the pause had emptied, so a record sent early
+for the traffic after a pause is on time (runs ``early_records`` and
+``early_records_long``, ``make bench-pause``). Commit ``5517957`` empties a
+record that no symbol has taken eight slots after it arrived (Grid slots), so
+a record whose symbol the lanes never carry no longer holds a grid slot through
+a long silence and meets the symbol with its tag 16 slots later (runs
+``skipped_symbol`` and ``skipped_slot``, ``make bench-pause`` and ``make
+bench-layers4``).

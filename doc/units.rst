@@ -129,8 +129,6 @@ signal                width  meaning
 ``sym_claim_slot``    1      the slot it uses
 ``cur_tag``           8      the input's current symbol
 ``cur_tag_valid``     1      a symbol has started since the last reset or pause
-``pause``             1      the last of 2\ :sup:`20` − 1 cycles without a beat
-                             at the input register
 ``slot_release``      2      from ``clic_delay_line``
 ===================== ====== =====================================================
 
@@ -138,8 +136,10 @@ signal                width  meaning
 ``slot_ready`` and the tags, so a record completes in time only if its last
 word was written before the cycle of ``sym_start``. On ``sym_start`` the grid
 store empties every ready slot whose tag is not after ``sym_tag``, except the
-claimed one, and a filling one when its record completes. On ``pause`` it empties every ready slot at once and
-every filling slot when its record completes.
+claimed one, and a filling one when its record completes. A record whose age
+reaches 4,000,000 cycles is emptied in the same way, counted from the cycle
+its header reached the head of the parser's input buffer (``RECORD_LIFE`` in
+``clic_pkg``).
 
 Anchor bus
 ==========
