@@ -87,15 +87,13 @@ flop.
 ===== ============ ======= ================
 chain clock        flops   polarity
 ===== ============ ======= ================
-0     ``clk``      2,193   inverted
-1-2   ``clk``      2,194   direct
-3     ``clk``      2,193   inverted
-4-6   ``clk``      2,194   direct
+0     ``clk``      2,202   direct
+1-6   ``clk``      2,203   inverted
 7     ``ring_clk`` 229     inverted
 ===== ============ ======= ================
 
-These are the chains of run pause, as ``make scan-sim`` traced them on its
-final netlist, 15,585 flops in all. A chain of odd length inverts as a whole
+These are the chains of run life, as ``make scan-sim`` traced them on its
+final netlist, 15,649 flops in all. A chain of odd length inverts as a whole
 (SDFH has only QN).
 
 Each chain enters on ``scan_in[k]`` and leaves on ``scan_out[k]``. The first
@@ -117,8 +115,8 @@ uplink stream switch's port order from west to east: exchange, lane 0 in,
 lane 0 out, lane 1 in, lane 1 out. Within each interface the pins run TVALID,
 TREADY, the TDATA bits LSB first, the TUSER bits LSB first, then TLAST. The
 other 56 pins (clocks, resets, ring and test ports) are on the north edge, also
-on M5. This is the south edge of run pause, the signed-off layout
-(``runs/pause-run.rst``), measured from the die's west edge:
+on M5. This is the south edge of run life, the signed-off layout
+(``runs/life-run.rst``), measured from the die's west edge:
 
 ========= ==== ================= ================ ========== ========
 interface pins first pin         last pin         from (um)  to (um)
@@ -131,7 +129,7 @@ interface pins first pin         last pin         from (um)  to (um)
 ========= ==== ================= ================ ========== ========
 
 On the north edge, ``clk`` is at 115.98 um, over the channel between the
-anchor SRAMs, and the other 55 pins lie between 21.3 and 161.5 um in the order
+anchor SRAMs, and the other 55 pins lie between 22.1 and 165.2 um in the order
 that the pin placer chose, which follows the placement. ``doc/pins.rst`` lists
 every pin with its direction, edge, position along the edge, layer and
 coordinates. It is generated from the final database by
@@ -161,19 +159,19 @@ fakeram_256x128      3         3.0 mW
 fakeregfile_64x64    1         1.5 mW
 ==================== ========= ==========
 
-On the layout of run pause, sign-off's static analysis at TT gives these drops,
+On the layout of run life, sign-off's static analysis at TT gives these drops,
 with the grid fed only at the bump points. They are estimates, because the
 SRAM views carry no power of their own and the macro powers above stand in.
 
 ====== ================== ======== =================================================
 rail   worst drop         limit    worst node
 ====== ================== ======== =================================================
-VDD    10.2 mV (1.46%)    14 mV    a clock buffer at (133.06, 191.43) um, north half
-VSS    8.3 mV (1.19%)     14 mV    the delay line register file, (117.99, 59.18) um
+VDD    10.3 mV (1.47%)    14 mV    a clock buffer at (133.27, 188.73) um, north half
+VSS    9.1 mV (1.30%)     14 mV    a clock leaf buffer at (124.74, 59.94) um, south half
 ====== ================== ======== =================================================
 
 The drop of the top's grid adds to these. With the requirements' 2% for the
-whole path, the SoC's grid may drop at most 0.54% on VDD and 0.81% on VSS up
+whole path, the SoC's grid may drop at most 0.53% on VDD and 0.70% on VSS up
 to the bumps. The release layout read 1.73% on VDD at the north edge.
 
 Hand-off views
@@ -242,22 +240,22 @@ would count the clock port's driver into every arc, and at the top that delay
 belongs to the top's own clock network. ``write_timing_model`` gives VDD and
 VSS as plain inputs, so ``flow/views.tcl`` makes them ``pg_pin`` groups with a
 ``voltage_map`` at the corner's voltage. The models carry the clock insertion
-delay as minimum and maximum clock tree path arcs. In the views of run pause
-they give 282 and 348 ps for the rising edge of ``clk`` at SS and 182 and
-230 ps at FF, and 140 and 210 ps for ``ring_clk`` at SS and 97 and 154 ps at FF.
+delay as minimum and maximum clock tree path arcs. In the views of run life
+they give 253 and 343 ps for the rising edge of ``clk`` at SS and 164 and
+231 ps at FF, and 139 and 193 ps for ``ring_clk`` at SS and 93 and 139 ps at FF.
 
 The SDC of each mode is written after ``constraints/clic.sdc`` has been read
 with ``CLIC_MODE`` set to ``func`` or ``shift`` and ``CLIC_SCAN_EN=held``, on
 the routed netlist with the SS parasitics. It is in ps and fF, like the ASAP7
 libraries, and keeps the BUFx2 drivers and 5 fF loads. The budgets count from
 the clock pin of the register nearest the mean clock arrival
-(``-reference_pin``), as sign-off does. In run pause at SS that is
-``u_grid_store.u_alloc.entry_q[0][351]$_DFFE_PP_/CLK`` for ``clk`` in the
-functional mode and ``u_delay_line.head_q[51][18]$_DFF_P_/CLK`` in the shift
-mode, and ``u_ring_node.u_config_send.restart_q[1]$_SDFFE_PP1P_/CLK`` for
+(``-reference_pin``), as sign-off does. In run life at SS that is
+``u_estimator.group_threshold[0][10]$_DFFE_PP_/CLK`` for ``clk`` in the
+functional mode and ``u_output_side.u_lane1.sum_q_c4[9]$_SDFF_PN0_/CLK`` in
+the shift mode, and ``u_ring_node.status_copy_q[5]$_SDFFE_PP0P_/CLK`` for
 ``ring_clk`` in both. Read at FF, the functional constraints chose
-``u_estimator.g_lane[0].u_lane.u_gate.scaled_partial_c2[243]$_DFF_P_/CLK`` for
-``clk`` and the same ``ring_clk`` pin as at SS. The SDCs name internal pins,
+``u_core_config.queue_q[0][14]$_DFFE_PP_/CLK`` for ``clk`` and
+``u_ring_node.committed_theta_q[11]$_SDFFE_PP0P_/CLK`` for ``ring_clk``. The SDCs name internal pins,
 so they serve the flat netlist, not the models.
 
 The check
@@ -271,7 +269,7 @@ It fails when the LEF, the three models, the three SPEFs and the netlist
 disagree on the set of pins or on their directions, bus bits expanded, when
 an SDC leaves a port other than the two clocks without an input or output
 delay, and when VDD or VSS lacks LEF shapes on M8 or M9. Each difference is
-printed with the pin and the file. On run pause it printed::
+printed with the pin and the file. On run life it printed::
 
   check-views: 12 views in .../views/eco2, none missing or empty
   check-views: 321 pins (191 inputs, 130 outputs) agree in clic.v, clic.lef, clic_SS.lib,
@@ -290,29 +288,29 @@ shift SDC. The check failed on each, for example::
   check-views FAIL: clic_FF.lib: pin xch_tready is input, output in clic.v
   check-views FAIL: 1 problem in .../bad/liberty_direction
 
-The views of run pause have these sizes:
+The views of run life have these sizes:
 
 ======================================== ============
 file                                     bytes
 ======================================== ============
-``clic.gds``                             168,255,242
-``clic.lef``                             53,835
-``clic.v``                               16,934,652
-``clic_SS.lib``                          253,365
-``clic_FF.lib``                          252,911
-``clic_TT.lib``                          253,125
-``clic_SS.spef``, ``_FF``, ``_TT``       200,230,948 each
-``clic_func.sdc``                        147,316
-``clic_shift.sdc``                       141,405
-``clic_pins.rst``                        25,083
+``clic.gds``                             168,329,912
+``clic.lef``                             53,832
+``clic.v``                               16,914,436
+``clic_SS.lib``                          253,271
+``clic_FF.lib``                          252,738
+``clic_TT.lib``                          252,995
+``clic_SS.spef``, ``_FF``, ``_TT``       200,342,122 each
+``clic_func.sdc``                        145,460
+``clic_shift.sdc``                       145,742
+``clic_pins.rst``                        25,427
 ======================================== ============
 
 Timing models against the block
 ===============================
 
 The tables compare the models with the block's own timing at the same corner,
-at a few named ports. All figures are in ps and come from the views of run pause
-(``runs/pause-run.rst``), which is signed off. ``scripts/port_timing.py``
+at a few named ports. All figures are in ps and come from the views of run life
+(``runs/life-run.rst``), which is signed off. ``scripts/port_timing.py``
 writes the tables (``make views``, in ``build/flow/views/eco2_work/port_timing.rst``).
 
 For an input, the model's setup and hold are the constraints of its arc to
@@ -325,40 +323,37 @@ The slacks are the block's own against the budgets above.
 =================== ====== ============ ============ =========== =========== =========== ==========
 port                corner setup, model setup, block hold, model hold, block setup slack hold slack
 =================== ====== ============ ============ =========== =========== =========== ==========
-``rx0_tdata[0]``    SS     -171.4       -156.6       218.4       252.7       322.7       40.7
-``xch_tdata[0]``    SS     -158.6       -117.9       243.9       257.7       233.5       35.7
-``ring_in_data[0]`` SS     -12.5        -38.2        67.5        130.6       5780.0      59.4
-``rx0_tdata[0]``    FF     -130.2       -120.1       159.7       178.1       414.5       7.8
-``xch_tdata[0]``    FF     -125.6       -105.7       170.0       179.7       350.1       6.2
-``ring_in_data[0]`` FF     -26.8        -30.9        51.4        75.6        5865.0      34.3
+``rx0_tdata[0]``    SS     -141.5       -120.4       186.1       212.1       312.1       59.5
+``xch_tdata[0]``    SS     -79.3        -57.6        162.6       198.5       199.0       73.1
+``ring_in_data[0]`` SS     19.7         -7.6         40.8        104.6       5758.0      75.7
+``rx0_tdata[0]``    FF     -113.5       -101.3       142.4       157.0       409.0       16.0
+``xch_tdata[0]``    FF     -60.6        -45.2        111.2       132.8       302.8       40.2
+``ring_in_data[0]`` FF     6.2          1.9          24.0        49.8        5839.0      53.4
 =================== ====== ============ ============ =========== =========== =========== ==========
 
 For an output, the model's clock-to-output is its arc at the constraints'
 5 fF, beside the arrival at the port of the block's late and early paths. The
 lane 0 stream ``cx0`` has outputs only, so two of its outputs are shown.
-``xch_tready`` is driven by a large buffer, so its model's table starts at
-11.52 fF, and its figure at 5 fF (marked \*) follows the line through the
-table's two lowest loads, as a timer extrapolates it.
 
 ==================== ====== ====================== =========== ============ =========== ==========
 port                 corner clock to output, model block, late block, early setup slack hold slack
 ==================== ====== ====================== =========== ============ =========== ==========
-``rx0_tready``       SS     604.0                  636.7       552.3        237.2       242.9
-``cx0_tdata[0]``     SS     510.3                  540.5       462.8        333.5       153.4
-``cx0_tlast``        SS     437.5                  477.0       406.2        397.0       96.8
-``xch_tready``       SS     559.1 *                603.9       512.6        220.1       203.1
-``ring_out_data[0]`` SS     451.8                  519.3       444.6        5679.0      238.6
-``rx0_tready``       FF     376.6                  396.0       336.8        349.6       134.8
-``cx0_tdata[0]``     FF     304.3                  321.3       277.4        424.3       75.3
-``cx0_tlast``        FF     265.0                  285.9       247.0        459.7       45.0
-``xch_tready``       FF     347.0 *                371.6       317.1        324.0       115.0
-``ring_out_data[0]`` FF     272.6                  299.1       255.0        5806.0      129.2
+``rx0_tready``       SS     524.9                  552.0       467.8        296.4       180.2
+``cx0_tdata[0]``     SS     476.2                  501.7       428.7        346.7       141.0
+``cx0_tlast``        SS     420.8                  453.6       386.0        394.8       98.4
+``xch_tready``       SS     554.1                  582.7       494.0        215.8       206.3
+``ring_out_data[0]`` SS     458.0                  521.4       448.1        5669.0      251.8
+``rx0_tready``       FF     310.7                  326.4       279.3        405.8       90.3
+``cx0_tdata[0]``     FF     285.7                  300.5       258.4        431.8       69.4
+``cx0_tlast``        FF     256.5                  274.3       236.2        457.9       47.2
+``xch_tready``       FF     342.4                  359.6       305.3        322.7       116.3
+``ring_out_data[0]`` FF     272.0                  297.6       253.6        5802.0      134.4
 ==================== ====== ====================== =========== ============ =========== ==========
 
 At ``rx0_tdata[0]`` and ``xch_tdata[0]`` the model is easier than the block
-in setup, by 10 to 41 ps, and at ``ring_in_data[0]`` harder, by 4 to 26 ps.
-In hold the model is easier at every input, by 10 to 63 ps, and its
-clock-to-output is 17 to 68 ps earlier than the block's late arrival at the
+in setup, by 12 to 22 ps, and at ``ring_in_data[0]`` harder, by 4 to 27 ps.
+In hold the model is easier at every input, by 15 to 64 ps, and its
+clock-to-output is 15 to 64 ps earlier than the block's late arrival at the
 outputs. Two things that the top must supply itself cause most of it. The
 model leaves out the constraints' 5% derates, and the block counts the delay
 of the BUFx2 that its constraints put on every input, ``clk`` and
@@ -367,14 +362,15 @@ of the BUFx2 that its constraints put on every input, ``clk`` and
 Caveats of the views
 ====================
 
-* The views are those of run pause's final database (run ``eco2``), which
-  sign-off passed (``runs/pause-run.rst``); ``make signoff`` wrote them and the
-  port timing table, and ``check-views`` passed on them.
+* The views are those of run life's final database (run ``eco2``), the
+  layout of the current RTL (``5517957``), which sign-off passed
+  (``runs/life-run.rst``); ``make signoff`` wrote them and the port timing
+  table, and ``check-views`` passed on them.
 * The models have no derates. A top that times the block by its model must
-  add its own 5% on the model's arcs, or it reads the block up to 68 ps easier
+  add its own 5% on the model's arcs, or it reads the block up to 64 ps easier
   than the block's own timing (table above).
 * A model has one clock-to-output table per arc, from the late path. The
-  block's early arrival is 7 to 52 ps before it at SS and 18 to 40 ps at FF, so
+  block's early arrival is 10 to 60 ps before it at SS and 18 to 37 ps at FF, so
   the top's hold check against a block output is optimistic by that much. Hold
   at the block's outputs must be taken from the early figures or timed flat
   with the netlist, SPEF and SDC.
@@ -382,7 +378,7 @@ Caveats of the views
   are held at 0 there and have no arcs. Shift mode at the top needs the flat
   netlist with ``clic_shift.sdc``.
 * The models carry no power. The block's power at TT comes from sign-off's
-  power check, 82.4 mW on the workload for run pause, an estimate
+  power check, 82.2 mW on the workload for run life, an estimate
   because the SRAM views carry no power of their own.
 * The abstract obstructs M1 to M9 from x = 2.16 to 188.73 um over the die's
   full height, the pin shapes included, so nothing of the top may route over
@@ -399,10 +395,14 @@ Known limitations
 
 * The subband's CRB alignment and the lanes' rules above are the integrator's
   to keep; the block does not check the alignment.
-* Run pause is signed off (SIGNOFF PASS, ``runs/pause-run.rst``), and
-  ``signoff/pending`` holds nothing for ``clic``. The block has 132,771
-  synthesized cells at two layers, against the requirements' estimate of
+* Run life, the layout of the current RTL (``5517957``), is signed off
+  (SIGNOFF PASS, ``runs/life-run.rst``), and ``signoff/pending`` holds
+  nothing for ``clic``. The block has 132,525 synthesized cells at two
+  layers, against the requirements' estimate of
   about 50,000; doc/plan.rst, Size, records that count as the corrected
   planned size.
+* A record must be offered less than 4,000,000 cycles (eight slots at
+  1.0 GHz) before its symbol. An older one is emptied unused and its symbol is
+  late (doc/interface.rst, Timing of a record).
 * Timing and power through the SRAM macros rest on their typical-only views at
   every corner and are estimates.

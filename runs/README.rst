@@ -92,6 +92,12 @@ pause           27209a9    clock tree     +12.0     0         +8.0              
 pause           27209a9    global route   +10.1     0                 0                               pause-run.rst
 pause           27209a9    detail route                                          0                    pause-run.rst
 pause           27209a9    sign-off       +29.0     0         +5.6               0     135,445 cells  pause-run.rst
+life            5517957    global place   +32.9     0         n/a     n/a        n/a                  life-run.rst
+life            5517957    clock tree     +10.7     0         +8.0                                    life-run.rst
+life            5517957    global route   +10.5     0                 0                               life-run.rst
+life            5517957    detail route                                          0                    life-run.rst
+life            5517957    ECO routes                                            0                    life-run.rst
+life            5517957    sign-off       +22.5     0         +4.0               0     135,257 cells  life-run.rst
 =============== ========== ============== ========= ========= ======= ========== ===== ============== ===================
 
 The area of a synthesis row is yosys's chip area with macros. The ``ntd`` row
@@ -200,4 +206,8 @@ rtl (--only), [[retimed]]    ab8f0c4    error on the clean run's final netlist: 
                                         behind the listed registers moves (rtl-cone-proofs.rst)
 rtl (--only), keep's         34f48de    pass, 7 of 7 items, on the placed database of the
 placement                               synthesis that keeps the constant registers
+lock, design, bench,         98e73ef    pass (CI run); lines 97.7%, branches 95.8%;
+mutants, coverage                       mutants 29 of 30 and 18 of 20 (survivors 17, 95, 96)
+all checks, make signoff     5517957    SIGNOFF PASS on run life, 29 passed, none failed
+                                        or open (life-run.rst)
 ============================ ========== =================================================

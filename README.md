@@ -13,28 +13,35 @@ and registers are in [doc/interface.rst](doc/interface.rst), the RTL units in
 [doc/units.rst](doc/units.rst), the review of the plan in
 [doc/design_review.rst](doc/design_review.rst), and notes for the chip team in
 [doc/integration.rst](doc/integration.rst). The RTL was frozen at commit
-`80eb476` (doc/plan.rst, RTL freeze). It has changed three times since, each
+`80eb476` (doc/plan.rst, RTL freeze). It has changed five times since, each
 time with bench runs that fail on the RTL before the change: the anchor store's
 fix for sweeps cut short by TLAST (`bff97d9`); `f344c4f`, which mends the set
 taken from the ring at power-up, the output side's set at close slot
 boundaries, a symbol that comes back at or before the last one seen, and the
-regenerator's bit buffer at four layers; and `303242f` (with a comment
-corrected in `27209a9`), which ends the traffic's slot after a pause of
-2^20 − 1 cycles without a received beat and takes no word that a reset met on
-its way.
+regenerator's bit buffer at four layers; `303242f` (with a comment corrected
+in `27209a9`), which ends the traffic's slot after a pause of 2^20 − 1 cycles
+without a received beat and takes no word that a reset met on its way;
+`f63de0b`, which keeps the records taken before a pause for the symbols after
+it; and `5517957`, which empties a record that no symbol has taken eight slots
+after it arrived.
 
-![routed layout of run pause, cells by unit with the power grid left out, drawn by make pictures-of](runs/pause-units.png)
+![routed layout of run life, cells by unit with the power grid left out, drawn by make pictures-of](runs/life-units.png)
 
-Run `pause` (runs/pause-run.rst) is the current flow's latest full run on the
-current RTL, and it is **signed off**: one `make signoff` of `27209a9` from an
-empty build folder gave **SIGNOFF PASS** for `clic`, with 29 checks passed and
-none failed or open, and the project's own checks pass on its final netlist.
+Run `life` (runs/life-run.rst) is the layout of the current RTL, `5517957`,
+and it is **signed off**: one `make signoff` from an empty build folder gave
+**SIGNOFF PASS** for `clic`, with 29 checks passed and none failed or open,
+and the project's own checks pass on its final netlist. It took 6 h 33 min
+from an empty build folder to the final GDS and 7 h 34 min to the views, so
+the requirements' six hours for a clean `make signoff` are not met on this
+machine (3 h 38 min for run pause, of `27209a9`, the layout before the
+parser's changes of `f63de0b` and `5517957`).
+
 The flow is that of run `join` (runs/join-run.rst): timing-driven placement,
 constant pipeline registers kept through synthesis, scan chains stitched along
 the clock leaves, leaf drivers left on the trunk joined to the last level,
 `test_mode` buffered at its pin, and the last hold misses closed in two ECO
-rounds on the routed database. It took 3 h 38 min from an empty build folder
-to the views.
+rounds on the routed database. Since `c00882d` each ECO round routes every
+signal net again from its global route guides.
 
 Release 1.0 (runs/release.rst, commit `68f61b9`) was the earlier layout, and
 was not signed off: SIGNOFF FAIL, with `slack` failed (hold at FF, -7.5 ps at
@@ -42,40 +49,42 @@ four `xch_tdata` inputs) and `rtl` open.
 
 ## Targets and measured results
 
-All figures are from run pause (`27209a9`) unless the row names another. Timing
-and power through the SRAM macros rest on their typical-only views and are
-estimates.
+Layout figures are from run life unless the row names another run. Run life
+was made from commit `a551422`, which this history does not hold; its RTL is
+that of `5517957`, which the commit column names, and its constraints and
+flow are those of `b3c94c7`, unchanged since. Timing and power through the SRAM macros rest on
+their typical-only views and are estimates.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| bench: one latency for every RE | spread 0, at most 72 cycles | `FIGURE latency_cycles` 71 on every RE, spread 0, on the RTL (16 of 16 bench items) and through gatesim on the final netlist | pause (signoff `bench`, `gatesim`) | 27209a9 |
-| bench: throughput | 24,576 cycles per 32-antenna symbol | `FIGURE symbol_cycles` 24,576 on the RTL and through gatesim on the final netlist | pause (signoff `bench`, `gatesim`) | 27209a9 |
-| bench against the reference model | bit-exact | every run passes (16 of 16 items), with the `frame` and `boundary` runs that fail on the RTL of `5ae5b6d` | pause (signoff `bench`) | 27209a9 |
-| bench at four layers, and power-up from random start states | every run passes | `make bench-layers4`: 0 errors; `make bench-random-start`: 48 of 48 seeds (on `5ae5b6d` each fails, at 5 of 48 seeds for the power-up) | CI of `ebc03c5` | ebc03c5 |
-| bench: traffic after pauses of ten and sixteen slots | both symbols of the new slot on time and cancelled with its own estimates; no estimates carried over | `make bench-pause`: `pause_records` (5,000,000 cycles) and `pause_estimates` (8,000,000 cycles) pass with 0 errors; on the RTL of `412e2d6` both fail (the new slot's record stale, or 3,072 REs cancelled with 8 ms old anchors) | CI of `ebc03c5` | ebc03c5 |
-| bench: status clears met by a core reset while under way | every status read after a reset holds the events that followed it | `make bench-clear-reset`: 40 of 40 reads give 0x03, BENCH PASS (on the RTL of `412e2d6`, 20 of 40 give 0x01) | CI of `ebc03c5` | ebc03c5 |
-| gate-level bench on the synthesized and final netlists | every run from three random starts and all ones | 24 of 24 items pass | pause (signoff `gatesim`) | 27209a9 |
-| coverage | 90% of lines and branches | 97.8% of lines, 96.3% of branches (the pause branches are reached only by `make bench-pause`) | pause (signoff `coverage`) | 27209a9 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; survivors 17 and 95 change no output: 95 proved equivalent (`make mutant-proofs`), 17 by argument only (runs/mutants.rst) | pause (signoff `mutants`) | 27209a9 |
-| synthesized size | about 50,000 cells (an estimate); corrected planned size 132,000 at two layers (doc/plan.rst, Size; signoff/clic.limits.toml) | 132,771 at two layers; size check passes (ceiling 150,000) | pause (signoff `size`) | 27209a9 |
-| approved cells, SLVT share | 0 outside, at most 25% | 0 outside; SLVT 17.7% at synthesis, 12.7% on the final netlist (135,445 cells) | pause (`check-final`) | 27209a9 |
-| outline | frozen die, 58,300 to 58,420 um2 | 190.94 x 305.64 um (58,359 um2, aspect 1.6007) | pause (signoff `goals`) | 27209a9 |
-| placed setup slack at SS | WNS no worse than -50 ps | +7.0 ps after timing-driven global placement, +15.0 ps after detailed placement | pause | 27209a9 |
-| setup and hold after the clock tree at SS | 0, with the 10 ps and 8 ps margins | +11.99 ps and +8.01 ps after the tree (1,391 hold buffers); +10.12 ps at global routing, no overflow (128 more hold buffers) | pause | 27209a9 |
-| clock tree at SS | insertion at most 480 ps, skew at most 100 ps, macros 40 ps early to 20 ps late, slew at most 60 ps at TT, 3,500 hold buffers (doc/plan.rst) | on the final database with its SPEF: 326.8 to 382.2 ps, skew 55.3 ps; macros 22.7 ps early to 18.2 ps late, worst clock-pin slew 54.8 ps at TT, 1,650 hold buffers; all met | pause (flow/clock_report.tcl) | 27209a9 |
-| sign-off clocks check | clock-pin slew at most 60 ps at TT, port registers near the mean | pass (16 of 16 items), clock slew 54.8 ps, port registers within 24.0 ps of the mean on clk | pause (signoff `clocks`) | 27209a9 |
-| detailed routing | no violations, within the machine's 48 GB | 0 violations after 5 passes in 36 min, peak 39.6 GB; both ECO routes 0 violations, neither stopped on DRT-1231; no swap | pause | 27209a9 |
-| setup and hold after routing, sign-off's extraction | 0 at every corner and mode | setup +29.0 ps at SS; hold +14.2 ps at SS, +9.9 ps at TT, +5.6 ps at FF (`xch_tdata` to the parser) | pause (signoff `slack`) | 27209a9 |
-| DRC, LVS, routing | no class beyond a stock block's, LVS clean | drc pass (0 markers outside the 16 stock rules in 124 of 620 windows), lvs pass, routing pass (0 of 136,016 nets open) | pause | 27209a9 |
-| static IR drop, bump feed of the specification | at most 2% per rail | VDD 1.46% (10.2 mV), VSS 1.19% (8.34 mV, delay line register file), estimates | pause (signoff `ir`) | 27209a9 |
-| power at TT, workload run | none stated | 82.4 mW (estimate, typical-only SRAM views) | pause (signoff `power`) | 27209a9 |
-| scan shift simulation | every chain reproduces its pattern | SCAN SHIFT PASS on the final netlist | pause (`scan-sim`) | 27209a9 |
-| four-state reset simulation | no control output unknown after reset | pass on the final netlist | pause (`xcheck-sim`) | 27209a9 |
-| clean `make signoff` | within six hours on this machine, no swap | 3 h 38 min from an empty build folder to the views, no swap, peak 40.2 GB | pause (runs/pause-run.rst) | 27209a9 |
-| routed and signed off | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed; `rtl` passes 7 of 7 items (15 of 49,125 compare points rest on random cycles) | pause | 27209a9 |
+| bench: one latency for every RE | spread 0, at most 72 cycles | `FIGURE latency_cycles` 71 on every RE, spread 0, on the RTL of `5517957` (16 of 16 bench items) and through gatesim on the final netlist | life (signoff `bench`, `gatesim`) | 5517957 |
+| bench: throughput | 24,576 cycles per 32-antenna symbol | `FIGURE symbol_cycles` 24,576 on the RTL of `5517957` and through gatesim on the final netlist | life (signoff `bench`, `gatesim`) | 5517957 |
+| bench against the reference model | bit-exact | every run passes (16 of 16 items) on the RTL of `5517957`, with the `frame` and `boundary` runs that fail on the RTL of `5ae5b6d` | CI of `98e73ef` (signoff `bench`) | 98e73ef |
+| bench at four layers, and power-up from random start states | every run passes | `make bench-layers4`: `mixes`, `skipped_symbol` and `skipped_slot`, 0 errors; `make bench-random-start`: 48 of 48 seeds (on `5ae5b6d` `mixes` fails, and the power-up at 5 of 48 seeds) | CI of `98e73ef` | 98e73ef |
+| bench: traffic after pauses and silences of three to sixteen slots | every symbol on time and cancelled with its own record and estimates; no estimates carried over | `make bench-pause`: 6 of 6 runs, 0 errors (`pause_records`, `pause_estimates`, `early_records`, `early_records_long`, `skipped_symbol`, `skipped_slot`); the early-record runs fail on the RTL of `c64e7c7`, the skipped ones on `b3c94c7` at two and four layers, `pause_*` on `412e2d6` (runs/life-run.rst, runs/pause-run.rst) | CI of `98e73ef` | 98e73ef |
+| bench: status clears met by a core reset while under way | every status read after a reset holds the events that followed it | `make bench-clear-reset`: 40 of 40 reads give 0x03, BENCH PASS (on the RTL of `412e2d6`, 20 of 40 give 0x01) | CI of `98e73ef` | 98e73ef |
+| gate-level bench on the synthesized and final netlists | every run from three random starts and all ones | 24 of 24 items pass | life (signoff `gatesim`) | 5517957 |
+| coverage | 90% of lines and branches | 97.7% of lines, 95.8% of branches on the RTL of `5517957` (the pause and record-age branches are reached only by `make bench-pause`, the discard of a waiting header by no run) | CI of `98e73ef` (signoff `coverage`) | 98e73ef |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 on the RTL of `5517957`; survivors 17, 95 and 96 change no output: 96 proved equivalent (`make mutant-proofs`), 17 and 95 by argument only (runs/mutants.rst) | CI of `98e73ef` (signoff `mutants`) | 98e73ef |
+| synthesized size | about 50,000 cells (an estimate); corrected planned size 132,000 at two layers (doc/plan.rst, Size; signoff/clic.limits.toml) | 132,525 at two layers; size check passes (ceiling 150,000) | life (signoff `size`) | 5517957 |
+| approved cells, SLVT share | 0 outside, at most 25% | 0 outside; SLVT 17.9% at synthesis, 12.9% on the final netlist (135,257 cells) | life (`check-final`) | 5517957 |
+| outline | frozen die, 58,300 to 58,420 um2 | 190.94 x 305.64 um (58,359 um2, aspect 1.6007) | life (signoff `goals`) | 5517957 |
+| placed setup slack at SS | WNS no worse than -50 ps | +32.9 ps after timing-driven global placement, +32.1 ps after detailed placement | life | 5517957 |
+| setup and hold after the clock tree at SS | 0, with the 10 ps and 8 ps margins | +10.72 ps and +8.02 ps after the tree (1,580 hold buffers); +10.46 ps at global routing, no overflow (107 more hold buffers) | life | 5517957 |
+| clock tree at SS | insertion at most 480 ps, skew at most 100 ps, macros 40 ps early to 20 ps late, slew at most 60 ps at TT, 3,500 hold buffers (doc/plan.rst) | on the final database with its SPEF: 296.6 to 375.1 ps, skew 78.5 ps; macros 21.3 ps early to 17.9 ps late, worst clock-pin slew 46.9 ps at TT, 1,817 hold buffers; all met | life (flow/clock_report.tcl) | 5517957 |
+| sign-off clocks check | clock-pin slew at most 60 ps at TT, port registers near the mean | pass (16 of 16 items), clock slew 46.9 ps, port registers within 39.3 ps of the mean on clk at SS (limit 50) | life (signoff `clocks`) | 5517957 |
+| detailed routing | no violations, within the machine's 48 GB | 0 violations after 7 passes in 79 min, peak 40.8 GB; both ECO routes 0 violations; no swap | life | 5517957 |
+| setup and hold after routing, sign-off's extraction | 0 at every corner and mode | setup +22.5 ps at SS, +159.8 ps at TT, +208.3 ps at FF; hold +14.2 ps at SS, +13.1 ps at TT, +4.0 ps at FF (`xch_tdata` to the parser) | life (signoff `slack`) | 5517957 |
+| DRC, LVS, routing | no class beyond a stock block's, LVS clean | drc pass (0 markers outside the 15 stock rules in 124 of 620 windows), lvs pass, routing pass (0 of 135,835 nets open) | life | 5517957 |
+| static IR drop, bump feed of the specification | at most 2% per rail | VDD 1.47% (10.3 mV), VSS 1.30% (9.1 mV), estimates | life (signoff `ir`) | 5517957 |
+| power at TT, workload run | none stated | 82.2 mW (estimate, typical-only SRAM views) | life (signoff `power`) | 5517957 |
+| scan shift simulation | every chain reproduces its pattern | SCAN SHIFT PASS on the final netlist | life (`scan-sim`) | 5517957 |
+| four-state reset simulation | no control output unknown after reset | pass on the final netlist | life (`xcheck-sim`) | 5517957 |
+| clean `make signoff` | within six hours on this machine, no swap | **not met**: 6 h 33 min from an empty build folder to the final GDS and 7 h 34 min to the views, no swap, peak 42.1 GB; CI runs shared the machine for most of the run (3 h 38 min for run pause, of `27209a9`) | life (runs/life-run.rst) | 5517957 |
+| routed and signed off | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed; `rtl` passes 7 of 7 items (18 of 49,316 compare points rest on random cycles) | life | 5517957 |
 
 `signoff/pending` holds nothing for `clic`. What the flow still leaves to the
-ECO rounds is recorded in runs/join-run.rst and again in runs/pause-run.rst:
+ECO rounds is recorded in runs/join-run.rst and again in runs/life-run.rst:
 hold at the exchange parser's inputs, whose long M5 port wires the flow's
 layer estimate loads twice as much as sign-off's extraction does. The trial
 script `flow/hold_rc_trial.tcl` is outside the flow and runs at `5ae5b6d`, on
@@ -93,14 +102,14 @@ which the router's memory grows past the machine's (runs/README.rst, router memo
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs the Python packages, then `make ci` |
-| `make ci` | model tests, the cell-list check on a bad netlist, `signoff run --only lock,design,bench,mutants,coverage`, the bench at four layers, the power-up run from 48 random start states, the runs with pauses of ten and sixteen slots, the status clears at core resets, the mutant proofs, the flow through global placement with its checks (unconstrained endpoints, unmatched constraints, macros, supplies, floorplan and scan targets, the cell list), the cone proofs and their bad input, `signoff run --early` on the placed database, and the scan shift and reset simulations of the placed netlist with their bad inputs |
+| `make ci` | model tests, the cell-list check on a bad netlist, `signoff run --only lock,design,bench,mutants,coverage`, the bench at four layers, the power-up run from 48 random start states, the runs with pauses and silences of three to sixteen slots (tests/cases_pause, and two of them at four layers), the status clears at core resets, the mutant proofs, the flow through global placement with its checks (unconstrained endpoints, unmatched constraints, macros, supplies, floorplan and scan targets, the cell list), the cone proofs and their bad input, `signoff run --early` on the placed database, and the scan shift and reset simulations of the placed netlist with their bad inputs |
 | `make bench` | the bench on the RTL through `signoff` |
 | `make bench-layers4` | the bench built by Verilator with `NUM_LAYERS` = 4 on the runs of `tests/cases_layers4/` (every modulation mix of 26 to 30 bits a subcarrier, each record timed to the interface's 1,547 cycles) |
 | `make bench-random-start` | the bench's power-up run with both resets at their minimum lengths, from 48 random start states (`tests/cases_random_start/`) |
-| `make bench-pause` | the bench's runs in which no beat is received for ten and for sixteen slots, each pause held by the testbench in place of millions of idle lines (`tests/cases_pause/`) |
+| `make bench-pause` | the bench's six runs in which no beat is received for three to sixteen slots, with records sent early before a pause and records of symbols that the lanes skip, each pause held by the testbench in place of millions of idle lines (`tests/cases_pause/`) |
 | `make bench-clear-reset` | the bench's run of forty status clears, each met by a core reset while its transfer is under way (`tests/cases_clear_reset/`), outside the signed-off bench, whose twelve runs are the most that sign-off allows |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make mutant-proofs` | proves surviving mutants 95 and 109 equivalent to the RTL (sby, k-induction) and shows the proofs failing on two mutants that do change the block |
+| `make mutant-proofs` | proves surviving mutants 96 and 109 equivalent to the RTL (sby, k-induction) and shows the proofs failing on two mutants that do change the block |
 | `make rtl-cone-proofs` | proves the 14 next states of the estimator lanes that sign-off's rtl check leaves open, RTL against the synthesized netlist (yosys sat, runs/rtl-cone-proofs.rst); `make rtl-cone-proofs-bad` shows the proofs failing on a copy of the netlist with one gate rewired |
 | `make place` | synthesis, floorplan, power grid, scan and global placement |
 | `make flow-final` | the rest of the flow: repair, clock tree, routing, fill and the routed database (run `base`) |
