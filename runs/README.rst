@@ -98,6 +98,8 @@ life            5517957    global route   +10.5     0                 0         
 life            5517957    detail route                                          0                    life-run.rst
 life            5517957    ECO routes                                            0                    life-run.rst
 life            5517957    sign-off       +22.5     0         +4.0               0     135,257 cells  life-run.rst
+life repeat     98e73ef    global route   +10.5     0                 0                               life-run.rst
+life repeat     98e73ef    detail route                                          0                    life-run.rst
 =============== ========== ============== ========= ========= ======= ========== ===== ============== ===================
 
 The area of a synthesis row is yosys's chip area with macros. The ``ntd`` row

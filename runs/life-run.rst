@@ -146,14 +146,44 @@ run pause. Setup at SS is 6.5 ps below run pause's, and the register skew of
 From the start of make to the final GDS took 6 h 33 min, and to the views
 7 h 34 min, against 3 h 38 min for run pause. Each detailed route took about
 twice its time in run pause (79, 76 and 73 min against 36, 34 and 25) at the
-same iteration counts, and CI runs shared the machine for most of the time.
-The requirements' six hours for a clean ``make signoff`` are therefore not met
-by this run. Memory in use (``free -m`` every 30 s) peaked at 42,052 MB at
-05:26, and no swap was used.
+same iteration counts. CI runs shared the machine for most of the time, but
+the repeat below, alone on its machine from 20:55, took as long, so that load
+is not the cause; the cause was not looked into. The requirements' six hours
+for a clean ``make signoff`` are therefore not met. Memory in use (``free -m``
+every 30 s) peaked at 42,052 MB at 05:26, and no swap was used.
 
 Pictures of the final layout, by ``make pictures-of``: ``life-units.png``
 (cells by unit), ``life-density.png``, ``life-clock.png``.
 
+
+Repeat of the run on ``98e73ef``
+================================
+
+A second ``make signoff`` from an empty build folder, of ``98e73ef`` (the RTL,
+constraints and flow that run life used), ran on another machine of the same
+kind from 19:08 UTC, ORFS on 8 threads, with a CI run of ``98e73ef`` beside it
+until 20:55 and nothing else after. It was stopped by hand at 23:14, in the
+first ECO round's detailed route, and reached no sign-off. Every figure read
+up to there equals run life's:
+
+==================================== =========================================== ==========
+stage                                figures, the same as run life's             done at
+==================================== =========================================== ==========
+synthesis                            132,531 cells in yosys's statistics          19:23
+clock tree and repair                1,580 hold buffers                           20:34
+global route and repair              setup +10.46 ps, 107 more hold buffers       20:54
+detailed route                       23,813, 1,551, 621, 5, 1, 1 and 0            22:24
+                                     violations; 81.5 min in the router, peak
+                                     39.8 GB (40.8 GB for the step)
+fill, routed database                                                             22:29
+first ECO round, repair              hold -22.4214 to +8.0056 ps at sign-off's    22:52
+                                     extraction; 130 cells added, 1 resized,
+                                     262 nets to reroute
+==================================== =========================================== ==========
+
+From the start to the routed database took 3 h 21 min, against 3 h 24 min for
+run life, and the detailed route 90 min as a step. The flow therefore repeats
+run life's layout, and its time, on this history's commit.
 
 Scripts kept outside the flow
 =============================

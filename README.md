@@ -80,7 +80,7 @@ their typical-only views and are estimates.
 | power at TT, workload run | none stated | 82.2 mW (estimate, typical-only SRAM views) | life (signoff `power`) | 5517957 |
 | scan shift simulation | every chain reproduces its pattern | SCAN SHIFT PASS on the final netlist | life (`scan-sim`) | 5517957 |
 | four-state reset simulation | no control output unknown after reset | pass on the final netlist | life (`xcheck-sim`) | 5517957 |
-| clean `make signoff` | within six hours on this machine, no swap | **not met**: 6 h 33 min from an empty build folder to the final GDS and 7 h 34 min to the views, no swap, peak 42.1 GB; CI runs shared the machine for most of the run (3 h 38 min for run pause, of `27209a9`) | life (runs/life-run.rst) | 5517957 |
+| clean `make signoff` | within six hours on this machine, no swap | **not met**: 6 h 33 min from an empty build folder to the final GDS and 7 h 34 min to the views, no swap, peak 42.1 GB (3 h 38 min for run pause, of `27209a9`); a repeat of `98e73ef` with the machine to itself from 1 h 47 min on repeated every figure of run life up to the first ECO round's repair and reached the routed database in 3 h 21 min, against run life's 3 h 24 min, so the CI runs that shared run life's machine are not the cause (runs/life-run.rst) | life (runs/life-run.rst) | 5517957 |
 | routed and signed off | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed; `rtl` passes 7 of 7 items (18 of 49,316 compare points rest on random cycles) | life | 5517957 |
 
 `signoff/pending` holds nothing for `clic`. What the flow still leaves to the
