@@ -18,10 +18,9 @@ package clic_pkg;
   localparam int OUT_CYCLE = 63;
   localparam int LATENCY = 71;
 
-  // Cycles a record may wait for its symbol from the cycle its header reaches
-  // the head of the parser's input buffer: eight slots of 500,000 cycles at
-  // 1.0 GHz, within the nine slots that the 8-bit tags order
-  localparam int RECORD_LIFE = 4_000_000;
+  // Cycles of one symbol at 1.0 GHz (14 a slot of 0.5 ms), by which the parser
+  // steps the input's position through a pause
+  localparam int SYMBOL_CYCLES = 35_714;
 
   localparam int GRID_READ_LATENCY = 4;
   localparam int ROTATOR_LATENCY = 3;

@@ -3,9 +3,9 @@
 // header, claims an empty slot, writes the runs into the allocation table,
 // starts the regenerator and feeds it the coded-bit beats, and a good record
 // that completes in time makes its slot ready. Stale, bad and unframed records
-// are read up to their TLAST and dropped. A record that no symbol has taken
-// RECORD_LIFE cycles after its header reached the head of the input buffer is
-// emptied from its slot, or its waiting header read and discarded as stale.
+// are read up to their TLAST and dropped. Through a pause a record is also
+// stale once the input's position, stepped one symbol every SYMBOL_CYCLES from
+// the last symbol's first beat, is two symbols past its tag.
 module clic_xch_parser
   import clic_pkg::*;
 (
@@ -166,24 +166,60 @@ module clic_xch_parser
     sym_tag_q <= sym_tag;
   end
 
+  // Input position through a pause. position_q starts two symbols before the
+  // tag of each symbol that starts and steps one symbol, from symbol 13 to
+  // symbol 0 of the next slot count, every SYMBOL_CYCLES cycles after that
+  // symbol's first beat. From a pause until the next symbol a tag that is not
+  // after it is behind the input: with the slot count free-running, the symbol
+  // with that tag was due at least two symbols ago. position_valid_q marks a
+  // symbol since the last core reset; cur_tag_valid is low only before the
+  // first symbol after a core reset or a pause.
+  localparam int STEP_BITS = $clog2(SYMBOL_CYCLES);
+  localparam logic [STEP_BITS-1:0] STEP_END = STEP_BITS'(SYMBOL_CYCLES - 1);
+
+  logic [STEP_BITS-1:0] step_count_q;
+  logic [7:0]           position_q;
+  logic                 position_valid_q;
+  logic                 paused;
+
+  function automatic logic [7:0] two_symbols_before(input logic [7:0] tag);
+    return tag[3:0] < 4'd2 ? {tag[7:4] - 4'd1, tag[3:0] + 4'd12} : tag - 8'd2;
+  endfunction
+
+  function automatic logic [7:0] next_symbol(input logic [7:0] tag);
+    return tag[3:0] >= 4'd13 ? {tag[7:4] + 4'd1, 4'd0} : tag + 8'd1;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      position_valid_q <= 1'b0;
+    end else if (sym_start) begin
+      position_valid_q <= 1'b1;
+    end
+    if (sym_start || step_count_q == STEP_END) begin
+      step_count_q <= '0;
+    end else begin
+      step_count_q <= step_count_q + STEP_BITS'(1);
+    end
+    if (sym_start) begin
+      position_q <= two_symbols_before(sym_tag);
+    end else if (step_count_q == STEP_END) begin
+      position_q <= next_symbol(position_q);
+    end
+  end
+
+  assign paused = position_valid_q && !cur_tag_valid;
+
   function automatic logic tag_behind(input logic [7:0] tag);
-    return (cur_tag_valid && !tag_after(tag, cur_tag)) || (sym_start_q && !tag_after(tag, sym_tag_q));
+    return (cur_tag_valid && !tag_after(tag, cur_tag))
+           || (sym_start_q && !tag_after(tag, sym_tag_q))
+           || (paused && !tag_after(tag, position_q));
   endfunction
 
   assign head_stale = tag_behind(head_tag);
   assign header_bad = head_runs > 5'(MAX_RUNS)
                       || head_beats < 16'd1 + 16'(head_runs)
                       || head_last != (head_beats == 16'd1);
-
-  // Age of the header at the head of the buffer: cycles since it got there,
-  // held at RECORD_LIFE. A header that is popped leaves its age to its slot.
-  localparam int AGE_BITS = $clog2(RECORD_LIFE + 1);
-  localparam logic [AGE_BITS-1:0] AGE_END = AGE_BITS'(RECORD_LIFE);
-
-  logic [AGE_BITS-1:0] head_age_q;
-  logic                head_expired;
-
-  assign head_expired = head_age_q == AGE_END;
 
   // record registers
   logic [7:0]  tag_q;
@@ -195,10 +231,8 @@ module clic_xch_parser
   logic [6:0]  previous_last_q;
 
   // slot states
-  slot_state_t         slot_state_q [2];
-  logic [7:0]          slot_tag_q [2];
-  logic [AGE_BITS-1:0] slot_age_q [2];
-  logic [1:0]          slot_expired;
+  slot_state_t slot_state_q [2];
+  logic [7:0]  slot_tag_q [2];
   logic        any_empty;
   logic        claim_slot;
 
@@ -258,10 +292,6 @@ module clic_xch_parser
           end else if (header_bad) begin
             pop = 1'b1;
             error_event = 1'b1;
-            state_next = head_last ? PARSE_HEADER : PARSE_DISCARD;
-          end else if (head_expired) begin
-            pop = 1'b1;
-            stale_event = 1'b1;
             state_next = head_last ? PARSE_HEADER : PARSE_DISCARD;
           end else if (any_empty) begin
             pop = 1'b1;
@@ -373,14 +403,6 @@ module clic_xch_parser
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (core_reset || state_q != PARSE_HEADER || !head_valid || pop) begin
-      head_age_q <= '0;
-    end else if (!head_expired) begin
-      head_age_q <= head_age_q + AGE_BITS'(1);
-    end
-  end
-
   always_ff @(posedge gated_clk) begin
     if (claim) begin
       tag_q <= head_tag;
@@ -399,9 +421,9 @@ module clic_xch_parser
   // A ready record is emptied when a symbol starts whose tag it is not after,
   // and a filling one when it completes behind the current symbol. A pause of
   // the traffic leaves the records as they are, so the first symbol after it
-  // judges the records taken before it by these rules. A record whose age
-  // reaches RECORD_LIFE is emptied too, a ready one at once and a filling one
-  // when it completes, since its tag may then read as ahead of the input.
+  // judges the records taken before it by these rules. Through the pause a
+  // ready record is emptied as soon as the input's position reaches its tag,
+  // and a filling one when it completes behind it.
   for (genvar s = 0; s < 2; s++) begin : g_slot
     always_ff @(posedge clk) begin
       if (core_reset) begin
@@ -417,14 +439,15 @@ module clic_xch_parser
             if (slot_q == 1'(s) && drop) begin
               slot_state_q[s] <= SLOT_EMPTY;
             end else if (slot_q == 1'(s) && complete) begin
-              slot_state_q[s] <= (tag_behind(tag_q) || (sym_start && !tag_after(tag_q, sym_tag)) || slot_expired[s])
+              slot_state_q[s] <= (tag_behind(tag_q) || (sym_start && !tag_after(tag_q, sym_tag)))
                                  ? SLOT_EMPTY : SLOT_READY;
             end
           end
           SLOT_READY: begin
             if (sym_start && sym_claim && sym_claim_slot == 1'(s)) begin
               slot_state_q[s] <= SLOT_IN_USE;
-            end else if ((sym_start && !tag_after(slot_tag_q[s], sym_tag)) || slot_expired[s]) begin
+            end else if ((sym_start && !tag_after(slot_tag_q[s], sym_tag))
+                         || (paused && !tag_after(slot_tag_q[s], position_q))) begin
               slot_state_q[s] <= SLOT_EMPTY;
             end
           end
@@ -445,17 +468,6 @@ module clic_xch_parser
         slot_tag_q[s] <= head_tag;
       end
     end
-
-    // the age counts on from the header's while the slot fills and is ready
-    always_ff @(posedge clk) begin
-      if (claim && claim_slot == 1'(s)) begin
-        slot_age_q[s] <= head_age_q;
-      end else if ((slot_state_q[s] == SLOT_FILLING || slot_state_q[s] == SLOT_READY) && !slot_expired[s]) begin
-        slot_age_q[s] <= slot_age_q[s] + AGE_BITS'(1);
-      end
-    end
-
-    assign slot_expired[s] = slot_age_q[s] == AGE_END;
 
     assign slot_ready[s] = slot_state_q[s] == SLOT_READY;
   end
