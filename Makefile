@@ -73,9 +73,9 @@ endef
 
 LAYERS4_WORK = build/bench_layers4
 LAYERS4_CASES = tests/cases_layers4
-# mixes takes about 2 s; skipped_symbol and skipped_slot, 8.1 and 9.5 million clk cycles
-# with their pauses, about 90 s and 110 to 130 s, so each run gets 300 s
-LAYERS4_RUNS = mixes skipped_symbol skipped_slot
+# mixes takes about 2 s; skipped_symbol, skipped_slot, skipped_queue3 and skipped_queue6, 8.1
+# to 10.1 million clk cycles with their pauses, about 90 to 130 s, so each run gets 300 s
+LAYERS4_RUNS = mixes skipped_symbol skipped_slot skipped_queue3 skipped_queue6
 
 bench-layers4:
 	@mkdir -p $(LAYERS4_WORK)
@@ -108,10 +108,11 @@ bench-random-start:
 
 PAUSE_WORK = build/bench_pause
 PAUSE_CASES = tests/cases_pause
-# 40 to 65, 70 to 90, 12 to 13, 12 to 20, 60 to 110 and 75 to 135 s in this order at two
-# layers, depending on the machine's load (the clk cycles of the pauses dominate), so each
-# run gets 300 s
-PAUSE_RUNS = pause_records pause_estimates early_records early_records_long skipped_symbol skipped_slot
+# 40 to 65, 70 to 90, 12 to 13, 12 to 20, 60 to 110, 75 to 135, about 90 and about 95 s in
+# this order at two layers, depending on the machine's load (the clk cycles of the pauses
+# dominate), so each run gets 300 s
+PAUSE_RUNS = pause_records pause_estimates early_records early_records_long skipped_symbol skipped_slot \
+	skipped_queue3 skipped_queue6
 
 bench-pause:
 	$(call bench-build,$(PAUSE_WORK),rtl/clic_pkg.sv)

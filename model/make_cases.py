@@ -930,9 +930,10 @@ def power_up(layers):
 PAUSE_SLOT = 3
 
 
-def before_pause(traffic, channel):
+def before_pause(traffic, channel, timed=False):
     """DMRS symbol 2 and data symbol 3 of slot count PAUSE_SLOT on time, each one sweep of antennas
-    0 and 16 over PRBs 0 to 127 with every port. Returns the cycle after the last beat."""
+    0 and 16 over PRBs 0 to 127 with every port, symbol 3 at once or, with timed, SYMBOL_CYCLES
+    after symbol 2. Returns the cycle after the last beat."""
     layers = traffic.layers
     rng = traffic.rng
     traffic.settings(0, theta=THETA_1US)
@@ -941,6 +942,9 @@ def before_pause(traffic, channel):
     data = traffic.record(tag(PAUSE_SLOT, 3), 0, full_runs(layers, rng, [128]))
     cycle = traffic.symbol(traffic.ready(tag(PAUSE_SLOT, 2)), tag(PAUSE_SLOT, 2), dmrs, channel, THETA_1US,
                            [(0, 16)])
+    if timed:
+        return timed_symbol(traffic, channel, cycle, traffic.starts[0][0] + SYMBOL_CYCLES, tag(PAUSE_SLOT, 3),
+                            data)
     return traffic.symbol(max(cycle, traffic.ready(tag(PAUSE_SLOT, 3))), tag(PAUSE_SLOT, 3), data, channel,
                           THETA_1US, [(0, 16)])
 
@@ -1020,9 +1024,9 @@ def hold_to(traffic, cycle, time):
     return cycle + wait
 
 
-def slot_time(t0, offset, number):
+def slot_time(t0, offset, number, slot_cycles=SLOT_CYCLES):
     """Clk time of symbol number of the slot offset slots after the one whose symbol 2 is at t0."""
-    return t0 + offset * SLOT_CYCLES + (number - 2) * SYMBOL_CYCLES
+    return t0 + offset * slot_cycles + (number - 2) * SYMBOL_CYCLES
 
 
 def slot_record(traffic, tag_value, not_before, split=None):
@@ -1044,12 +1048,12 @@ def timed_symbol(traffic, channel, cycle, time, tag_value, grid, pairs=((0, 16),
     return traffic.symbol(start, tag_value, grid, channel, THETA_1US, list(pairs))
 
 
-def timed_slots(traffic, channel, cycle, t0, symbols):
+def timed_slots(traffic, channel, cycle, t0, symbols, slot_cycles=SLOT_CYCLES):
     """Symbols (slot offset, symbol number) after slot count PAUSE_SLOT, at their clk times from
     t0, each one sweep of antennas 0 and 16 with its record offered as RECORD_LEAD says."""
     previous = -math.inf
     for offset, number in symbols:
-        time = slot_time(t0, offset, number)
+        time = slot_time(t0, offset, number, slot_cycles)
         value = tag(PAUSE_SLOT + offset, number)
         offer = hold_to(traffic, cycle, max(time - RECORD_LEAD, previous + RECORD_AFTER))
         grid = slot_record(traffic, value, offer)
@@ -1102,6 +1106,10 @@ def skipped_symbol(layers):
     return traffic
 
 
+# Cycles from the offer of the skipped slot's DMRS record to the rest of its data record
+SKIPPED_REST = 3_980_000
+
+
 def skipped_slot(layers, together=False):
     """Slot count PAUSE_SLOT, then no received beat for thirteen slots, but after the pause the
     records of symbols 2 (DMRS) and 3 of slot count PAUSE_SLOT + 3, which the lanes skip. Then slot
@@ -1121,13 +1129,56 @@ def skipped_slot(layers, together=False):
     slot_record(traffic, tag(skipped, 2), offer)
     header = offer if together else hold_to(traffic, offer + 1, slot_time(t0, 3, 3) - RECORD_LEAD)
     clock = Clock(traffic.events)
-    expiry = clock.time(offer) + exchange.RECORD_LIFE
-    rest = hold_to(traffic, header + 2 * HOLD_LEAST, expiry - 2 * HOLD_LEAST)
+    rest = hold_to(traffic, header + 2 * HOLD_LEAST, clock.time(offer) + SKIPPED_REST)
     slot_record(traffic, tag(skipped, 3), header, split=(1, rest))
     symbols = [(offset, number) for offset in (13, 15, 17, 19) for number in (2, 3)]
     timed_slots(traffic, channel, rest + 1, t0, symbols)
     traffic.finish()
     return traffic
+
+
+# Slots of 14 symbols of SYMBOL_CYCLES, as the sequencer's input position steps
+SBFD_SLOT_CYCLES = 14 * SYMBOL_CYCLES
+
+
+def skipped_queue(layers, count=3, name="skipped_queue3"):
+    """Slot count PAUSE_SLOT with symbol 3 one symbol after symbol 2, then no received beat for
+    thirteen slots. The records of symbols 2 (DMRS) to count + 1 of slot count PAUSE_SLOT + 3 are
+    queued on the stream, each RECORD_LEAD cycles before its symbol would begin, but the lanes
+    skip that slot. Then symbols 2 and 3 of slot counts PAUSE_SLOT + 13 to PAUSE_SLOT + 19 every
+    second slot and symbol 4 of the last, at their times in slots of 14 symbols, each record
+    offered as RECORD_LEAD says. Slots are SBFD_SLOT_CYCLES long throughout."""
+    traffic = Traffic(name, layers, seed(name))
+    channel = Channel(traffic.rng, layers)
+    end = before_pause(traffic, channel, timed=True)
+    t0 = traffic.starts[0][0]
+    skipped = PAUSE_SLOT + 3
+
+    # The first record takes the free grid slot; the other stays in use by symbol 3 until the next
+    # symbol. Each later header waits in the input buffer, and the records behind it on the
+    # stream, until the record before it falls behind the input, which is when the input's
+    # position, two symbols behind the slot count from the first beat of symbol 3, reaches that
+    # record's tag. The bench holds the exchange idle through a hold, so the rest of each waiting
+    # record is offered 2 * HOLD_GUARD cycles before that instant, and the next header once the
+    # record is surely taken.
+    symbol3 = t0 + SYMBOL_CYCLES
+    offer = hold_to(traffic, end, slot_time(t0, 3, 2, SBFD_SLOT_CYCLES) - RECORD_LEAD)
+    slot_record(traffic, tag(skipped, 2), offer)
+    for number in range(3, 2 + count):
+        queued = slot_time(t0, 3, number, SBFD_SLOT_CYCLES) - RECORD_LEAD
+        header = hold_to(traffic, offer + 1, max(queued, Clock(traffic.events).time(offer) + 1))
+        before = (3 * 14 + number - 1 - 3 + exchange.POSITION_LAG) * SYMBOL_CYCLES
+        rest = hold_to(traffic, header + 2 * exchange.HOLD_GUARD, symbol3 + before - 2 * exchange.HOLD_GUARD)
+        slot_record(traffic, tag(skipped, number), header, split=(1, rest))
+        offer = rest
+    symbols = [(offset, number) for offset in (13, 15, 17, 19) for number in (2, 3)] + [(19, 4)]
+    timed_slots(traffic, channel, offer + 1, t0, symbols, SBFD_SLOT_CYCLES)
+    traffic.finish()
+    return traffic
+
+
+def skipped_queue6(layers):
+    return skipped_queue(layers, count=6, name="skipped_queue6")
 
 
 RUNS = {
@@ -1274,6 +1325,8 @@ PAUSE_RUNS = {
     "early_records_long": early_records_long,
     "skipped_symbol": skipped_symbol,
     "skipped_slot": skipped_slot,
+    "skipped_queue3": skipped_queue,
+    "skipped_queue6": skipped_queue6,
 }
 PAUSE_CASES = ROOT / "tests" / "cases_pause"
 

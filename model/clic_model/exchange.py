@@ -33,15 +33,33 @@ PAUSE_CYCLES = 1 << 20
 PAUSE_GUARD = 16
 HOLD_GUARD = 1000
 
-# A record that no symbol has taken RECORD_LIFE cycles after its header reached the head of the
-# parser's input buffer in the header state is emptied from its slot, a ready one at once and a
-# filling one when it completes, and a header still waiting for an empty slot is read up to its
-# TLAST and discarded as stale. The header gets there a cycle or two after it is accepted, or
-# when the parser has finished the record before it. A symbol start that would take or empty the
-# record, or a slot freeing for a waiting header, within LIFE_GUARD cycles of that instant is
-# refused.
-RECORD_LIFE = 4_000_000
-LIFE_GUARD = 16
+# Input position through a pause. It starts two symbols before the tag of each symbol that
+# starts and steps one symbol, from symbol 13 to symbol 0 of the next slot count, every
+# SYMBOL_CYCLES cycles after that symbol's first beat. From a pause until the next symbol, a
+# tag that is not after the position is behind the input: a header is read up to its TLAST and
+# discarded as stale, a ready record is emptied at once and a filling one when it completes.
+# A header, symbol start or slot freeing within BEHIND_GUARD cycles of the instant the position
+# reaches a record's tag is refused.
+SYMBOL_CYCLES = 35_714
+POSITION_LAG = 2
+BEHIND_GUARD = 16
+
+# The interface's longest lead of a record's header before its symbol's first beat, with the
+# traffic after a pause coming from (n - 3) to (n + POSITION_LAG) symbols after the last symbol
+# before it, n being the symbols between their tags. Within it a record's tag is less than eight
+# slots after the position. The model takes what it is given; model/tests checks the bound.
+RECORD_LEAD_LIMIT = 3_750_000
+
+
+def next_symbol(tag):
+    return ((tag & 0xF0) + 0x10) & 0xFF if tag & 0xF >= 13 else tag + 1
+
+
+def symbols_before(tag, count):
+    slot, symbol = tag >> 4, (tag & 0xF) - count
+    while symbol < 0:
+        slot, symbol = slot - 1, symbol + 14
+    return ((slot % 16) << 4) | symbol
 
 
 class CaseError(Exception):
@@ -138,12 +156,44 @@ class Pass:
     def next_reset(self, cycle):
         return min([c for c, _ in self.resets if c > cycle], default=math.inf)
 
+    def behind_cycle(self, tag, cycle):
+        """First cycle from cycle on in which a pause's input position is not before tag, or
+        infinity."""
+        for pause in sorted(self.pauses):
+            # the position holds from the pause to the next symbol start or core reset
+            end = min([s.cycle for s in self.symbols if s.cycle > pause] + [self.next_reset(pause)])
+            if end <= cycle:
+                continue
+            since = max([c for c, _ in self.resets if c <= pause], default=-math.inf)
+            before = [s for s in self.symbols if since <= s.cycle < pause]
+            if not before:
+                continue
+            last = before[-1]
+            # the position in the first cycle that counts, then each step after it
+            first = max(pause, cycle)
+            steps = max(0, int((first - last.cycle - 1) // SYMBOL_CYCLES))
+            position = symbols_before(last.tag, POSITION_LAG)
+            for _ in range(steps):
+                position = next_symbol(position)
+            while tag_after(tag, position):
+                position = next_symbol(position)
+                steps += 1
+            behind = max(first, last.cycle + 1 + steps * SYMBOL_CYCLES)
+            if abs(behind - end) <= BEHIND_GUARD:
+                raise CaseError(f"record for tag {tag:#04x} falls behind the input at a symbol start")
+            if behind < end:
+                return behind
+        return math.inf
+
     def stale(self, tag, cycle):
         answers = {self.current_tag(cycle - 8), self.current_tag(cycle + 8)}
         if len(answers) != 1:
             raise CaseError(f"record header at cycle {cycle} too close to a symbol start")
         current = answers.pop()
-        return current is not None and not tag_after(tag, current)
+        behind = self.behind_cycle(tag, cycle - BEHIND_GUARD)
+        if cycle - BEHIND_GUARD < behind <= cycle + BEHIND_GUARD:
+            raise CaseError(f"record header at cycle {cycle} too close to the input position")
+        return (current is not None and not tag_after(tag, current)) or behind <= cycle
 
     def ready(self, trace, start):
         if self.late and trace.figure_cycle < start:
@@ -162,10 +212,10 @@ class Pass:
                 continue
             if tag_after(trace.header.tag, symbol.tag):
                 continue
-            if symbol.cycle >= expiry - LIFE_GUARD:
-                if symbol.cycle <= expiry + LIFE_GUARD:
+            if symbol.cycle >= expiry - BEHIND_GUARD:
+                if symbol.cycle <= expiry + BEHIND_GUARD:
                     raise CaseError(f"record for tag {trace.header.tag:#04x} at exchange beat "
-                                    f"{trace.first_beat} expires at a symbol start")
+                                    f"{trace.first_beat} falls behind the input at a symbol start")
                 break
             if symbol.tag == trace.header.tag and self.ready(trace, symbol.cycle):
                 release = symbol.next_cycle + (LATENCY + 4 if self.late else OUT_CYCLE)
@@ -173,7 +223,8 @@ class Pass:
             if self.late:
                 return -1, min(max(symbol.cycle, trace.complete_cycle) + 1, reset)
             return -1, symbol.cycle
-        # a record that no symbol takes is emptied at its expiry, or when it completes after it
+        # a record that no symbol takes is emptied as it falls behind the input in a pause, or
+        # when it completes after that
         return -1, min(max(expiry, trace.complete_cycle) + (1 if self.late else 0), reset)
 
     # the stream
@@ -232,20 +283,20 @@ class Pass:
                 header = Header.from_word(data)
                 trace = Trace(index, header, [data], accept)
                 trace.last_cycle = accept
-                # the header's age starts at the head of the buffer, after the record before it
-                trace.expiry_cycle = (max(accept, regen_end) if self.late else accept) + RECORD_LIFE
                 wait_until = -math.inf
                 if self.stale(header.tag, accept):
                     trace.outcome = "stale"
                     self.events.append(("stale_record", accept))
                 else:
+                    trace.expiry_cycle = self.behind_cycle(header.tag, accept)
                     slot = int(np.argmin(slots))
                     claim = max(accept, slots[slot])
-                    if abs(claim - trace.expiry_cycle) <= LIFE_GUARD:
-                        raise CaseError(f"record header at exchange beat {index} may expire as a slot frees")
+                    if abs(claim - trace.expiry_cycle) <= BEHIND_GUARD:
+                        raise CaseError(f"record header at exchange beat {index} may fall behind the input "
+                                        f"as a slot frees")
                     if claim > trace.expiry_cycle:
                         # read up to its TLAST and discarded, as a stale header is
-                        trace.outcome, trace.reason = "stale", "expired"
+                        trace.outcome, trace.reason = "stale", "behind"
                         self.events.append(("stale_record", trace.expiry_cycle))
                         wait_until = trace.expiry_cycle
                     else:

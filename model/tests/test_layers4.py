@@ -50,7 +50,7 @@ def test_mixes_files_are_current(tmp_path):
 
 
 # runs of tests/cases_pause written at four layers, python3 model/make_cases.py --pause --layers 4
-PAUSE_RUNS = ["skipped_symbol", "skipped_slot"]
+PAUSE_RUNS = ["skipped_symbol", "skipped_slot", "skipped_queue3", "skipped_queue6"]
 
 
 @pytest.mark.parametrize("name", PAUSE_RUNS)

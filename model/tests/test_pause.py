@@ -38,12 +38,18 @@ def test_clock_holds_the_case_at_each_pause():
     (LIMIT - exchange.PAUSE_GUARD, "refused"),
     (LIMIT, "refused"),
     (LIMIT + exchange.PAUSE_GUARD, "refused"),
-    (LIMIT + exchange.PAUSE_GUARD + 1, "no_estimate"),
+    (LIMIT + exchange.PAUSE_GUARD + 1, "behind"),
 ])
 def test_pause_from_the_limit_count(idle, outcome):
     if outcome == "refused":
         with pytest.raises(CaseError, match="near the pause"):
             run(mc.pause_estimates(LAYERS, idle=idle))
+        return
+    if outcome == "behind":
+        # From the pause on, the input's position is 29 symbols on from symbol 3 and past tag
+        # {SLOT, 5}, so the record sent after the pause is stale and the generator finds none.
+        with pytest.raises(ValueError, match="no record"):
+            mc.pause_estimates(LAYERS, idle=idle)
         return
     f = flags(run(mc.pause_estimates(LAYERS, idle=idle)))
     assert len(f) == NEW + mc.SUBCARRIERS
@@ -70,8 +76,9 @@ def test_records_after_a_short_gap_are_stale():
         mc.pause_records(LAYERS, idle=LIMIT - 1000)
 
 
-def claimed(offset, hold=exchange.PAUSE_CYCLES - 3000):
-    """A short record of symbol 5 claimed offset cycles after the pause instant, its symbol later."""
+def claimed(offset, hold=exchange.PAUSE_CYCLES - 3000, slot=SLOT + 2):
+    """A short record of symbol 5 of slot count slot claimed offset cycles after the pause instant,
+    its symbol later. Slot count SLOT + 2 follows the free-running count through the pause."""
     traffic = mc.Traffic("unit", LAYERS, 13)
     channel = mc.Channel(traffic.rng, LAYERS)
     end = mc.before_pause(traffic, channel)
@@ -79,9 +86,9 @@ def claimed(offset, hold=exchange.PAUSE_CYCLES - 3000):
 
     # the last beat is at case cycle end - 1, and case cycle end + 2,999 runs at its time + 2^20
     header = end - 1 + exchange.PAUSE_CYCLES - hold + offset
-    grid = traffic.record(mc.tag(SLOT, 5), 0, [Run(0, 7, mc.every_port(LAYERS), (0, 0, 0, 0), 1, 77)],
+    grid = traffic.record(mc.tag(slot, 5), 0, [Run(0, 7, mc.every_port(LAYERS), (0, 0, 0, 0), 1, 77)],
                           not_before=header)
-    traffic.symbol(header + 6000, mc.tag(SLOT, 5), grid, channel, mc.THETA_1US, [(0, 16)])
+    traffic.symbol(header + 6000, mc.tag(slot, 5), grid, channel, mc.THETA_1US, [(0, 16)])
     traffic.finish()
     return run(traffic)
 
@@ -89,6 +96,13 @@ def claimed(offset, hold=exchange.PAUSE_CYCLES - 3000):
 def test_record_claimed_before_the_pause_is_kept():
     f = flags(claimed(-100))
     assert (f[:NEW] == 0).all() and (f[NEW:NEW + 96] == 0b0101).all() and (f[NEW + 96:] == 0).all()
+
+
+def test_record_claimed_before_the_pause_behind_its_position_is_emptied():
+    # tag {SLOT, 5} is after the current symbol {SLOT, 3} until the pause, and behind the
+    # input's position from the pause on
+    f = flags(claimed(-100, slot=SLOT))
+    assert (f[:NEW] == 0).all() and (f[NEW:] == 0b0011).all()
 
 
 def test_record_claimed_after_the_pause_is_used_without_estimates():
@@ -101,30 +115,43 @@ def test_record_claimed_at_the_pause_is_refused():
         claimed(0)
 
 
-def ready_before(slots):
-    """A short record of symbol 5 ready before a pause of slots slots, its symbol after it."""
+def ready_before(slots, ahead=None):
+    """A short record of symbol 5 of slot count SLOT + ahead ready before a pause of slots slots,
+    its symbol after it; ahead is slots by default, as the free-running slot count has it."""
+    ahead = slots if ahead is None else ahead
     traffic = mc.Traffic("unit", LAYERS, 14)
     channel = mc.Channel(traffic.rng, LAYERS)
     end = mc.before_pause(traffic, channel)
-    grid = traffic.record(mc.tag(SLOT, 5), 0, [Run(0, 7, mc.every_port(LAYERS), (0, 0, 0, 0), 1, 78)],
+    grid = traffic.record(mc.tag(SLOT + ahead, 5), 0, [Run(0, 7, mc.every_port(LAYERS), (0, 0, 0, 0), 1, 78)],
                           not_before=end - 1400)
     traffic.pause(end, slots * mc.SLOT_CYCLES)
-    traffic.symbol(end + 6000, mc.tag(SLOT, 5), grid, channel, mc.THETA_1US, [(0, 16)])
+    traffic.symbol(end + 6000, mc.tag(SLOT + ahead, 5), grid, channel, mc.THETA_1US, [(0, 16)])
     traffic.finish()
     return run(traffic)
 
 
 def test_record_ready_before_the_pause_is_kept():
-    # a pause of three slots, within the record's life of eight
+    # its tag, three slot counts on, stays after the input's position through the pause
     result = ready_before(3)
     f = flags(result)
     assert (f[:NEW] == 0).all() and (f[NEW:NEW + 96] == 0b0101).all() and (f[NEW + 96:] == 0).all()
     assert list(result.reads.values()) == [0b100000]
 
 
-def test_record_ready_before_a_pause_of_ten_slots_expires():
-    # emptied at its age of eight slots without a status bit, so symbol 5 is late
+def test_record_sent_ten_slots_early_is_emptied():
+    # sent about 5,000,000 cycles before its symbol, more than the interface allows: its tag, ten
+    # slot counts after the current symbol, reads as behind it, so the record is stale
+    assert 10 * mc.SLOT_CYCLES > exchange.RECORD_LEAD_LIMIT
     result = ready_before(10)
+    f = flags(result)
+    assert (f[:NEW] == 0).all() and (f[NEW:] == 0b0011).all()
+    assert list(result.reads.values()) == [0b1010]
+
+
+def test_record_ready_before_a_pause_behind_its_position_is_emptied():
+    # tag {SLOT, 5} after a pause of ten slots: the position passes it at the pause, and the
+    # record is emptied without a status bit, so symbol 5 is late
+    result = ready_before(10, ahead=0)
     f = flags(result)
     assert (f[:NEW] == 0).all() and (f[NEW:] == 0b0011).all()
     assert list(result.reads.values()) == [0b10]
