@@ -9,7 +9,7 @@ export TMPDIR ?= /tmp
 # so that a new checkout reruns only the stages whose inputs changed
 KEEP_DATES := $(shell $(PYTHON) scripts/keep_dates.py build/dates.json)
 
-.PHONY: all cases model-test bench bench-layers4 bench-random-start bench-pause bench-clear-reset \
+.PHONY: all cases model-test bench bench-layers4 bench-random-start bench-pause bench-clear-reset mutant-position \
 	bench-mutants mutant-proofs early ci check-final signoff placed-sims rtl-cone-proofs rtl-cone-proofs-bad
 
 all: place
@@ -46,13 +46,13 @@ BENCH_MODELS = sim/fakeram7_2048x39.v sim/fakeram_256x128.v sim/fakeregfile_64x6
 BENCH_SOURCES = $(filter-out rtl/clic_pkg.sv,$(shell $(PYTHON) -c "import json; d = json.load(open('design.json')); print(*d['files'], *d['bench']['files'])"))
 bench-passed = test $$status = 0 && grep -qx 'BENCH PASS' $$log && ! grep -q -e '^ERROR' -e 'BENCH FAIL' -e '%Error' $$log
 
-# $(1): work folder, $(2): package
+# $(1): work folder, $(2): package, $(3): sources in place of BENCH_SOURCES
 define bench-build
 	@mkdir -p $(1); rm -f $(1)/*.log
 	verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 		-Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
 		--x-initial unique --x-assign unique --top-module clic_tb -Itb -Irtl \
-		--Mdir $(1)/obj -o bench $(BENCH_MODELS) $(2) $(BENCH_SOURCES) \
+		--Mdir $(1)/obj -o bench $(BENCH_MODELS) $(2) $(or $(3),$(BENCH_SOURCES)) \
 		> $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; exit 1; }
 endef
 
@@ -117,6 +117,28 @@ PAUSE_RUNS = pause_records pause_estimates early_records early_records_long skip
 bench-pause:
 	$(call bench-build,$(PAUSE_WORK),rtl/clic_pkg.sv)
 	$(call bench-runs,bench-pause,$(PAUSE_WORK),$(PAUSE_CASES),$(PAUSE_RUNS),300)
+
+# Sign-off's mutant 101 of the RTL of ec7dadb, bit 9 of the parser's step count stuck at 1,
+# survives the signed-off bench, whose runs have no pause (runs/mutants.rst). The bench run
+# early_records, which make bench-pause passes on the RTL, must fail on it. MUTANT_MASK is the
+# stuck bit; with 16'h0000 the copy is the RTL, and this check must fail.
+MUTANT_POSITION = build/mutant_position
+MUTANT_MASK ?= 16'h0200
+
+mutant-position:
+	@mkdir -p $(MUTANT_POSITION)
+	sed -e "s/step_count_q == STEP_END/(step_count_q | STEP_BITS'($(MUTANT_MASK))) == STEP_END/" \
+		-e "s/step_count_q + STEP_BITS'(1)/(step_count_q | STEP_BITS'($(MUTANT_MASK))) + STEP_BITS'(1)/" \
+		rtl/clic_xch_parser.sv > $(MUTANT_POSITION)/clic_xch_parser.sv
+	test "$$(grep -c "STEP_BITS'($(MUTANT_MASK))" $(MUTANT_POSITION)/clic_xch_parser.sv)" = 3
+	$(call bench-build,$(MUTANT_POSITION),rtl/clic_pkg.sv,$(filter-out rtl/clic_xch_parser.sv,$(BENCH_SOURCES)) $(MUTANT_POSITION)/clic_xch_parser.sv)
+	@log=$(MUTANT_POSITION)/early_records.log; \
+	timeout 300 $(MUTANT_POSITION)/obj/bench +test=early_records +cases=$(PAUSE_CASES) +period_ns=1 > $$log 2>&1; \
+	status=$$?; \
+	if test $$status = 124; then echo "mutant-position: early_records timed out"; exit 1; fi; \
+	if grep -qx 'BENCH PASS' $$log; then echo "mutant-position: early_records passes on the mutant"; exit 1; fi; \
+	grep -m 1 '^ERROR' $$log || { echo "mutant-position: early_records stopped without an error line"; tail -5 $$log; exit 1; }; \
+	echo "mutant-position: early_records fails on the mutant (exit $$status), as it must"
 
 CLEAR_RESET = build/clear_reset
 CLEAR_RESET_CASES = tests/cases_clear_reset
@@ -191,7 +213,7 @@ placed-sims:
 	$(MAKE) --no-print-directory scan-sim scan-sim-bad xcheck-sim xcheck-sim-bad NETLIST=$(FLOW_RESULTS)/3_9_place.v
 
 # Continuous integration: the README's test command
-CI_STEPS = model-test check-cell-list-bad bench-mutants bench-layers4 bench-random-start bench-pause \
+CI_STEPS = model-test check-cell-list-bad bench-mutants bench-layers4 bench-random-start bench-pause mutant-position \
 	bench-clear-reset mutant-proofs place rtl-cone-proofs rtl-cone-proofs-bad early placed-sims
 
 bench-mutants:

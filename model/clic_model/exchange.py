@@ -92,6 +92,7 @@ class Trace:
     slot: int = -1
     symbol: int = -1
     consumption: np.ndarray = None
+    stall: float = 0
     gapless: bool = False
     figure_cycle: float = math.inf
 
@@ -244,7 +245,10 @@ class Pass:
             if self.late and trace is not None and trace.consumption is not None:
                 bit_index = len(trace.words) - 1 - trace.header.runs
                 if 0 <= bit_index < len(trace.consumption):
-                    accept = max(accept, trace.consumption[bit_index])
+                    # a coded beat that comes after the regenerator wanted it stalls the
+                    # regenerator, and every later beat is wanted that much later
+                    accept = max(accept, trace.consumption[bit_index] + trace.stall)
+                    trace.stall = max(trace.stall, accept - trace.consumption[bit_index])
 
             # core resets between the previous beat and this one
             after = False
@@ -391,7 +395,7 @@ class Pass:
             self.events.append(("record_error", cycle if self.late else trace.header_cycle))
             return
         if self.late:
-            trace.complete_cycle = max(trace.regen_start + regen_cycles(header, trace.grid.runs),
+            trace.complete_cycle = max(trace.regen_start + regen_cycles(header, trace.grid.runs) + trace.stall,
                                        cycle + 50)
             if trace.gapless:
                 trace.figure_cycle = trace.header_cycle + RECORD_CYCLES + header.runs - 1
