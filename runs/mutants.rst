@@ -1,6 +1,6 @@
-======================================
-Surviving mutants 17, 95, 96 and 109
-======================================
+===========================================
+Surviving mutants 17, 95, 96, 101 and 109
+===========================================
 
 Sign-off's ``mutants`` check on the RTL of ``bff97d9`` catches 29 of 30 mutants
 over all modules and 18 of 20 in control logic. Three survive, and the check's
@@ -29,6 +29,25 @@ header, and the delay line's mutant above moves to number 96:
 
     note: survivor 95 (control): rtl/clic_xch_parser.sv:262: bit 0 of a constant inverted in 'end else if (head_expired) begin', in the logic of u_grid_store.u_alloc.header_write
     note: survivor 96 (control): rtl/clic_delay_line.sv:219: u_delay_line.next_valid stuck at 1 as the condition of 'if (next_valid) begin', in the logic of u_delay_line.used_slot_q
+
+On the RTL of ``ec7dadb`` (the input position through a pause, which takes
+the record age and its discard out) the check catches 29 of 30 and 18 of 20
+(``signoff run --only lock,design,bench,mutants,coverage`` on ``3298104``, the
+CI step ``bench-mutants``). The delay line's mutant is number 95 again, the
+one that ``make mutant-proofs`` proves under its earlier number 96, survivor
+17 is unchanged, and the draw's number 101 falls on the parser's new step
+count:
+
+    note: survivor 101 (control): rtl/clic_xch_parser.sv:193: u_grid_store.u_parser.step_count_q[9] stuck at 1 (Yosys's $dff, pin Q, bit 9 of 16)
+
+Mutant 101 changes the block: the position steps about twice as fast, so the
+records taken before a pause fall behind before their symbols come. It
+survives because no run of the signed-off bench has a pause. ``make
+mutant-position`` (in CI) builds the bench with that bit stuck in a copy of
+the parser and runs ``early_records`` of ``make bench-pause``, which fails on
+it at its first DMRS beat after the pause (case cycle 30,365, ``late`` set on
+lane 0); with ``MUTANT_MASK=16'h0000`` the copy is the RTL, the run passes, and
+the target fails, as it must. The table below is of the draw on ``5517957``.
 
 No bench case can reach any of them, by the arguments below.
 Mutants 17, 96 and 109 change a register only in cycles where nothing reads
