@@ -94,12 +94,15 @@ covers it. Bench runs are described in ``tests/cases/README.rst``.
        records up to eight slots apart and marks slot boundaries and the
        slot of the estimates. A pause of 2\ :sup:`20` − 1 cycles without a
        beat ends the slot, so traffic that comes back after one is never
-       taken for an old slot, and a record that no symbol has taken eight
-       slots after it arrived is emptied. The DMRS sequence takes its slot
-       number through each run's ``c_init``.
+       taken for an old slot. Through a pause the records are judged against
+       the input's position, which the parser steps from the last symbol by
+       the free-running slot count, so a record whose symbol the lanes never
+       carry is emptied two symbols after that symbol was due. The DMRS
+       sequence takes its slot number through each run's ``c_init``.
      - ``frame`` (slot count passing 15), ``pause_records`` and
        ``pause_estimates`` (pauses of 5,000,000 and 8,000,000 cycles),
-       ``skipped_symbol`` and ``skipped_slot`` (``make bench-pause``)
+       ``skipped_symbol``, ``skipped_slot``, ``skipped_queue3`` and
+       ``skipped_queue6`` (``make bench-pause``)
    * - 10
      - At two layers the south band was too small for the logic.
      - serious

@@ -362,10 +362,13 @@ of the BUFx2 that its constraints put on every input, ``clk`` and
 Caveats of the views
 ====================
 
-* The views are those of run life's final database (run ``eco2``), the
-  layout of the current RTL (``5517957``), which sign-off passed
-  (``runs/life-run.rst``); ``make signoff`` wrote them and the port timing
-  table, and ``check-views`` passed on them.
+* The views are those of run life's final database (run ``eco2``), a layout
+  of the RTL of ``5517957``, which sign-off passed (``runs/life-run.rst``);
+  ``make signoff`` wrote them and the port timing table, and ``check-views``
+  passed on them. They are not views of the current RTL, ``ec7dadb``, whose
+  exchange parser differs in how it empties records through a pause. That
+  change adds no port, but no finished layout of it has given views, timing
+  or power yet (``runs/queue-run.rst``).
 * The models have no derates. A top that times the block by its model must
   add its own 5% on the model's arcs, or it reads the block up to 64 ps easier
   than the block's own timing (table above).
@@ -395,14 +398,26 @@ Known limitations
 
 * The subband's CRB alignment and the lanes' rules above are the integrator's
   to keep; the block does not check the alignment.
-* Run life, the layout of the current RTL (``5517957``), is signed off
-  (SIGNOFF PASS, ``runs/life-run.rst``), and ``signoff/pending`` holds
-  nothing for ``clic``. The block has 132,525 synthesized cells at two
-  layers, against the requirements' estimate of
-  about 50,000; doc/plan.rst, Size, records that count as the corrected
-  planned size.
-* A record must be offered less than 4,000,000 cycles (eight slots at
-  1.0 GHz) before its symbol. An older one is emptied unused and its symbol is
-  late (doc/interface.rst, Timing of a record).
+* Run life, the last finished layout, is signed off (SIGNOFF PASS,
+  ``runs/life-run.rst``), and ``signoff/pending`` holds nothing for ``clic``.
+  It is a layout of the RTL of ``5517957``, not of the current RTL,
+  ``ec7dadb``; run queue, ``make signoff`` of ``ec7dadb``, has not finished
+  (``runs/queue-run.rst``).
+  The block has 132,525 synthesized cells at two layers in run life, against
+  the requirements' estimate of about 50,000; doc/plan.rst, Size, records
+  that count as the corrected planned size.
+* A record must be offered less than 3,750,000 cycles (7.5 slots at 1.0 GHz)
+  before its symbol; an older one may be stale and its symbol late
+  (doc/interface.rst, Timing of a record).
+* The traffic after a pause must keep to the free-running slot count, its
+  first symbol within three symbols early and two symbols late of the time its
+  tag gives (doc/interface.rst, Received lanes). A symbol that comes later, or
+  traffic that comes back with another slot count, finds its records emptied
+  and is late; at 100 ppm between ``clk`` and the traffic's timing that margin
+  lasts through pauses of about 0.7 s.
+* Without a pause, a record whose symbol the lanes skip stays until a later
+  symbol starts, and that symbol is late if its own record waited behind the
+  skipped one (doc/plan.rst, Grid slots). The block cannot tell a skipped
+  symbol from a late one within a gap shorter than a pause.
 * Timing and power through the SRAM macros rest on their typical-only views at
   every corner and are estimates.

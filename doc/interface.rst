@@ -58,8 +58,24 @@ Gaps are allowed anywhere, but a gap of 2\ :sup:`20` − 1 cycles (1.05 ms at
 1.0 GHz) or more is a pause and ends the slot (``doc/plan.rst``, Grid slots),
 so the gaps inside a slot must be shorter. A slot is 14 symbols of 35.7 us, so
 in practice every gap inside one is below 0.5 ms. The traffic after a pause
-starts a new slot, whatever its tags, with a slot boundary at its first beat
-and no estimates until an on-time DMRS symbol of that slot.
+starts a new slot, with a slot boundary at its first beat and no estimates
+until an on-time DMRS symbol of that slot.
+
+The slot count runs on through a pause, and the traffic after it must keep
+to it: with *n* the number of symbols from the tag of the last symbol before
+the pause to the tag of the first symbol after it (14 a slot, modulo 16
+slots), that symbol's first beat must come between (*n* − 3) × 35,714 and
+(*n* + 2) × 35,714 cycles after the first beat of the last symbol before the
+pause. The parser steps the input's position by that clock through the pause
+and empties every record whose tag it has passed (``doc/plan.rst``, Grid
+slots), so a symbol that comes more than two symbols after its time is late,
+and traffic that comes back with another slot count finds its records stale
+until its tags pass the position again. The position counts ``clk`` cycles,
+so an offset of ``clk`` from the traffic's timing moves it by that share of the
+pause: at 100 ppm the two symbols of margin last through a pause of about
+0.7 s. After a longer pause the first symbols may find their records stale
+and be late; the first symbol that starts ends the pause, and the records of
+the symbols after it are judged against it as usual.
 
 Sweeps cut short
 ----------------
@@ -120,7 +136,8 @@ bit   flag             set when
 13    ``bypass``       the RE left uncancelled, for any of the reasons below or
                        because cancellation is disabled (``control.enable`` = 0)
 14    ``late``         the symbol's exchange record was late, missing, stale,
-                       dropped or emptied unused after eight slots
+                       dropped, or emptied unused behind the input's position
+                       in a pause
 15    ``no_estimate``  the slot has no estimates, the antenna was not validly swept
                        in the slot's DMRS symbol, an active layer of the RE has no
                        usable anchor, in the DMRS symbol the bundle's anchors
@@ -203,7 +220,8 @@ A record is dropped, and its symbol is late, when:
 * the number of coded-bit beats differs from the number the allocation needs.
 
 Every dropped record sets the ``record_error`` status bit. A record whose tag
-is not after the input's current symbol is read and discarded without further
+is not after the input's current symbol, or in a pause not after the input's
+position (``doc/plan.rst``, Grid slots), is read and discarded without further
 checks, and sets ``stale_record`` alone, never ``record_error``. The parser
 holds ``xch_tready`` low while it waits for an empty grid slot and while the
 regenerator's bit buffer is full, and high otherwise, except in reset.
@@ -221,9 +239,13 @@ header accepted in cycle *H*, a first beat accepted in cycle *H* + *T* − 1 or
 later is on time. A full 770-beat record takes 1,547 cycles. A record may
 arrive as soon as a slot is empty, which is at the latest about 70 cycles
 after the previous symbol's first beat. Its header must be offered less than
-4,000,000 cycles (eight slots at 1.0 GHz) before its symbol's first beat,
-because a record that no symbol has taken by then is emptied
-(``doc/plan.rst``, Grid slots).
+3,750,000 cycles (7.5 slots at 1.0 GHz) before its symbol's first beat: tags
+order records only up to eight slots apart, and through a pause the input's
+position, against which a record is judged, runs up to two symbols behind
+the slot count and the traffic after the pause may come up to three symbols
+early (Received lanes). A record whose symbol the lanes skip is emptied
+through a pause when the position passes its tag (``doc/plan.rst``, Grid
+slots).
 
 Register ring
 =============
@@ -343,10 +365,11 @@ late record against its symbol's first beat  the symbol is late if the record's
 record waiting for a slot against its        the record is stale, read and
 symbol's first beat                          discarded, ``stale_record`` set; the
                                              symbol is late
-record waiting for a slot reaching eight     the record is read and discarded,
-slots of age against a slot emptying         ``stale_record`` set
-ready record reaching eight slots of age     the symbol takes the record and is
-against its symbol's first beat              on time
+record waiting for a slot falling behind     the record is read and discarded,
+the input's position in a pause against a    ``stale_record`` set
+slot emptying
+ready record falling behind the input's      the symbol takes the record and is
+position against its symbol's first beat     on time
 ring commit during an open transfer          remembered; the latest committed set
                                              is sent when the transfer ends
 status clear and a new event in one cycle    the event wins

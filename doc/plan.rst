@@ -341,16 +341,26 @@ and DMRS flag. A slot is empty, filling, ready or in use.
   becomes in use. Otherwise the symbol is late. Ready or filling slots whose
   tag is now behind the input are emptied, and a filling slot whose record
   later completes with such a tag is emptied at once.
-* A record that no symbol has taken 4,000,000 cycles (eight slots at 1.0 GHz)
-  after its header reached the head of the parser's input buffer is emptied.
-  A ready slot is emptied at once and a filling one when its record completes,
-  with no status bit. A header still waiting for a slot is read and discarded,
-  which sets ``stale_record``. Tags alone cannot tell a record whose symbol
-  never comes from one sent early, and after eight slots of silence the tag
-  of such a record would read as ahead of the input. Note that a header waits
-  only while one slot is in use and the other holds an older record, which is
-  emptied first, so in legal traffic the header takes that slot and the
-  discard is never reached.
+* From a pause until the next symbol, the parser judges records against the
+  input's position instead of the current symbol. The position starts two
+  symbols before the tag of each symbol that starts and steps one symbol, from
+  symbol 13 to symbol 0 of the next slot count, every 35,714 cycles (one symbol
+  at 1.0 GHz) after that symbol's first beat; the slot count is free-running,
+  so the traffic after a pause is due at its tags (doc/interface.rst, Received
+  lanes). A tag that is not after the position is behind the input: a header
+  is read and discarded, which sets ``stale_record``, a ready slot is emptied
+  at once and a filling one when its record completes, with no status bit.
+  Through a pause this rule empties every record whose symbol never comes,
+  however many such records are queued: each falls behind one symbol after
+  the one before it, two symbols after its symbol was due, so the records
+  behind it on the stream reach the grid slots in time for their own symbols.
+  At a pause the position is already at least 27 symbols past the last
+  symbol's tag, because the pause comes 2\ :sup:`20` − 1 cycles after the last
+  beat. After a core reset there
+  is no position until the first symbol. Without a pause nothing but a later
+  symbol empties a record whose symbol the lanes skip, since a gap shorter
+  than a pause may end with any symbol; that symbol is late if its own record
+  waited behind the skipped one.
 * A slot in use is emptied when the output side sees a valid beat that no
   longer uses it.
 
@@ -359,7 +369,8 @@ input buffer, not when the header is accepted, so a header that waits for an
 empty slot is judged again throughout the wait. When its own symbol starts
 during the wait, the record is read and discarded as stale and sets
 ``stale_record`` (the symbol is late either way). Before the first symbol after
-a reset or a pause no record is stale. A record is good when all its coded
+a reset no record is stale, and before the first symbol after a pause only
+records behind the input's position are. A record is good when all its coded
 beats were loaded and fewer than 64 bits were left unread.
 
 Tags are compared as 8-bit numbers {slot count, symbol}: a tag is after
@@ -371,7 +382,8 @@ A long gap in the received traffic ends its slot. The sequencer counts the
 ``clk`` cycles without a beat at its input register, and a run of
 2\ :sup:`20` − 1 such cycles (1.05 ms at 1.0 GHz, about two slots of 0.5 ms) is
 a pause. In its last cycle the current symbol is dropped. The records taken
-before it stay, and the next symbol judges them as any symbol does. The slot
+before it stay until the input's position passes them (above), and the next
+symbol judges them as any symbol does. The slot
 in use stays until the next symbol's first beat leaves, as without a pause.
 The next symbol is then judged as the first after a core reset: no record is
 stale against a symbol before the pause, no estimates are carried over
@@ -826,7 +838,7 @@ The RTL is frozen at commit ``80eb476``. From there on, a change under
 test that asks for it. The first routed run (``base``) rests on the RTL of
 commit ``8387420``, which the freeze changes in the output control's
 ``anchor_late`` event and in the estimator's and canceller's pipeline stages.
-Five changes have been made since, each for bench runs that failed on the RTL
+Six changes have been made since, each for bench runs that failed on the RTL
 before it. The first two were made for runs that failed on the frozen RTL.
 Commit ``bff97d9`` fixes the anchor store for sweeps cut short by TLAST (run
 ``lanes``). Commit ``f344c4f`` mends four
@@ -846,8 +858,11 @@ after the reset and cleared the events that followed it (run ``clear_reset``,
 parser took before a pause, which the pause had emptied, so a record sent early
 for the traffic after a pause is on time (runs ``early_records`` and
 ``early_records_long``, ``make bench-pause``). Commit ``5517957`` empties a
-record that no symbol has taken eight slots after it arrived (Grid slots), so
-a record whose symbol the lanes never carry no longer holds a grid slot through
-a long silence and meets the symbol with its tag 16 slots later (runs
-``skipped_symbol`` and ``skipped_slot``, ``make bench-pause`` and ``make
-bench-layers4``).
+record whose symbol the lanes never carry, so that it no longer holds a grid
+slot through a long silence and meets the symbol with its tag 16 slots later
+(runs ``skipped_symbol`` and ``skipped_slot``, ``make bench-pause`` and ``make
+bench-layers4``). Commit ``ec7dadb`` judges the records through a pause against
+the input's position (Grid slots), so that records queued for an SBFD slot that
+the lanes skip no longer keep the records of the traffic after the pause off
+the grid slots (runs ``skipped_queue3`` and ``skipped_queue6``, ``make
+bench-pause`` and ``make bench-layers4``).

@@ -136,10 +136,13 @@ signal                width  meaning
 ``slot_ready`` and the tags, so a record completes in time only if its last
 word was written before the cycle of ``sym_start``. On ``sym_start`` the grid
 store empties every ready slot whose tag is not after ``sym_tag``, except the
-claimed one, and a filling one when its record completes. A record whose age
-reaches 4,000,000 cycles is emptied in the same way, counted from the cycle
-its header reached the head of the parser's input buffer (``RECORD_LIFE`` in
-``clic_pkg``).
+claimed one, and a filling one when its record completes. From a pause until
+the next ``sym_start`` the grid store judges the slots and the waiting header
+in the same way against the input's position, which it keeps from
+``sym_start`` and ``sym_tag``: two symbols before the last symbol's tag,
+stepped one symbol every ``SYMBOL_CYCLES`` (35,714, in ``clic_pkg``) cycles
+after that symbol's first beat (``doc/plan.rst``, Grid slots). A pause is
+seen as ``cur_tag_valid`` low after a symbol since the last core reset.
 
 Anchor bus
 ==========

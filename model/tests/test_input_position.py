@@ -120,7 +120,7 @@ def test_filling_record_completed_behind_the_position_is_emptied():
 def test_waiting_header_is_discarded_when_the_position_passes_it(layers):
     """The exchange pass takes the symbol starts and the pause as given. Both grid slots stay in
     use, the symbols having no next start, so the header of a third record waits until the pause,
-    when the position, 29 symbols on from the last symbol, is past its tag. It is then read up to
+    when the position, 27 symbols past the last symbol, is past its tag. It is then read up to
     its TLAST and discarded with stale_record, and the header of a fourth record, offered after
     the pause, is stale as it comes."""
     traffic = mc.Traffic("unit", layers, 23)

@@ -46,7 +46,7 @@ def test_pause_from_the_limit_count(idle, outcome):
             run(mc.pause_estimates(LAYERS, idle=idle))
         return
     if outcome == "behind":
-        # From the pause on, the input's position is 29 symbols on from symbol 3 and past tag
+        # From the pause on, the input's position is 27 symbols past symbol 3 and past tag
         # {SLOT, 5}, so the record sent after the pause is stale and the generator finds none.
         with pytest.raises(ValueError, match="no record"):
             mc.pause_estimates(LAYERS, idle=idle)

@@ -13,7 +13,7 @@ and registers are in [doc/interface.rst](doc/interface.rst), the RTL units in
 [doc/units.rst](doc/units.rst), the review of the plan in
 [doc/design_review.rst](doc/design_review.rst), and notes for the chip team in
 [doc/integration.rst](doc/integration.rst). The RTL was frozen at commit
-`80eb476` (doc/plan.rst, RTL freeze). It has changed five times since, each
+`80eb476` (doc/plan.rst, RTL freeze). It has changed six times since, each
 time with bench runs that fail on the RTL before the change: the anchor store's
 fix for sweeps cut short by TLAST (`bff97d9`); `f344c4f`, which mends the set
 taken from the ring at power-up, the output side's set at close slot
@@ -22,19 +22,32 @@ regenerator's bit buffer at four layers; `303242f` (with a comment corrected
 in `27209a9`), which ends the traffic's slot after a pause of 2^20 − 1 cycles
 without a received beat and takes no word that a reset met on its way;
 `f63de0b`, which keeps the records taken before a pause for the symbols after
-it; and `5517957`, which empties a record that no symbol has taken eight slots
-after it arrived.
+it; `5517957`, which empties a record whose symbol the lanes never carry; and
+`ec7dadb`, which judges the records through a pause against the input's
+position, stepped from the last symbol by the free-running slot count, so that
+records queued for a slot that the lanes skip no longer keep the traffic's own
+records off the grid slots.
 
 ![routed layout of run life, cells by unit with the power grid left out, drawn by make pictures-of](runs/life-units.png)
 
-Run `life` (runs/life-run.rst) is the layout of the current RTL, `5517957`,
-and it is **signed off**: one `make signoff` from an empty build folder gave
+Run `life` (runs/life-run.rst) is the last finished layout, and it is
+**signed off**: one `make signoff` from an empty build folder gave
 **SIGNOFF PASS** for `clic`, with 29 checks passed and none failed or open,
-and the project's own checks pass on its final netlist. It took 6 h 33 min
-from an empty build folder to the final GDS and 7 h 34 min to the views, so
-the requirements' six hours for a clean `make signoff` are not met on this
-machine (3 h 38 min for run pause, of `27209a9`, the layout before the
-parser's changes of `f63de0b` and `5517957`).
+and the project's own checks pass on its final netlist. It was made from
+commit `a551422`, with the RTL of `5517957` and the flow of `b3c94c7`, so it
+is **not a layout of the current RTL**: the parser of `ec7dadb` empties a
+record whose symbol never comes by the input's position in a pause, where
+run life's parser does it by the record's age. Run life took 6 h 33 min from
+an empty build folder to the final GDS and 7 h 34 min to the views, so the
+requirements' six hours for a clean `make signoff` are not met on this
+machine (3 h 38 min for run pause, of `27209a9`, whose stages each took about
+half run life's time; the cause was not looked into).
+
+Run `queue` (runs/queue-run.rst) is `make signoff` of `ec7dadb`, the current
+RTL with the flow of run life, from an empty build folder. It had passed
+synthesis (132,785 cells in yosys's statistics) and the floorplan and was in
+placement when this was written, so it has no sign-off and no figures below
+come from it.
 
 The flow is that of run `join` (runs/join-run.rst): timing-driven placement,
 constant pipeline registers kept through synthesis, scan chains stitched along
@@ -52,20 +65,21 @@ four `xch_tdata` inputs) and `rtl` open.
 Layout figures are from run life unless the row names another run. Run life
 was made from commit `a551422`, which this history does not hold; its RTL is
 that of `5517957`, which the commit column names, and its constraints and
-flow are those of `b3c94c7`, unchanged since. Timing and power through the SRAM macros rest on
+flow are those of `b3c94c7`, unchanged since. Its figures are of that RTL, not
+of the current RTL of `ec7dadb`, which no finished layout has yet. Timing and power through the SRAM macros rest on
 their typical-only views and are estimates.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| bench: one latency for every RE | spread 0, at most 72 cycles | `FIGURE latency_cycles` 71 on every RE, spread 0, on the RTL of `5517957` (16 of 16 bench items) and through gatesim on the final netlist | life (signoff `bench`, `gatesim`) | 5517957 |
-| bench: throughput | 24,576 cycles per 32-antenna symbol | `FIGURE symbol_cycles` 24,576 on the RTL of `5517957` and through gatesim on the final netlist | life (signoff `bench`, `gatesim`) | 5517957 |
-| bench against the reference model | bit-exact | every run passes (16 of 16 items) on the RTL of `5517957`, with the `frame` and `boundary` runs that fail on the RTL of `5ae5b6d` | CI of `98e73ef` (signoff `bench`) | 98e73ef |
-| bench at four layers, and power-up from random start states | every run passes | `make bench-layers4`: `mixes`, `skipped_symbol` and `skipped_slot`, 0 errors; `make bench-random-start`: 48 of 48 seeds (on `5ae5b6d` `mixes` fails, and the power-up at 5 of 48 seeds) | CI of `98e73ef` | 98e73ef |
-| bench: traffic after pauses and silences of three to sixteen slots | every symbol on time and cancelled with its own record and estimates; no estimates carried over | `make bench-pause`: 6 of 6 runs, 0 errors (`pause_records`, `pause_estimates`, `early_records`, `early_records_long`, `skipped_symbol`, `skipped_slot`); the early-record runs fail on the RTL of `c64e7c7`, the skipped ones on `b3c94c7` at two and four layers, `pause_*` on `412e2d6` (runs/life-run.rst, runs/pause-run.rst) | CI of `98e73ef` | 98e73ef |
-| bench: status clears met by a core reset while under way | every status read after a reset holds the events that followed it | `make bench-clear-reset`: 40 of 40 reads give 0x03, BENCH PASS (on the RTL of `412e2d6`, 20 of 40 give 0x01) | CI of `98e73ef` | 98e73ef |
-| gate-level bench on the synthesized and final netlists | every run from three random starts and all ones | 24 of 24 items pass | life (signoff `gatesim`) | 5517957 |
-| coverage | 90% of lines and branches | 97.7% of lines, 95.8% of branches on the RTL of `5517957` (the pause and record-age branches are reached only by `make bench-pause`, the discard of a waiting header by no run) | CI of `98e73ef` (signoff `coverage`) | 98e73ef |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 on the RTL of `5517957`; survivors 17, 95 and 96 change no output: 96 proved equivalent (`make mutant-proofs`), 17 and 95 by argument only (runs/mutants.rst) | CI of `98e73ef` (signoff `mutants`) | 98e73ef |
+| bench: one latency for every RE | spread 0, at most 72 cycles | `FIGURE latency_cycles` 71 on every RE, spread 0, on the RTL of `ec7dadb` (16 of 16 bench items); through gatesim on run life's final netlist, of `5517957` | CI of `73e3db8` (signoff `bench`); life (`gatesim`) | 73e3db8; 5517957 |
+| bench: throughput | 24,576 cycles per 32-antenna symbol | `FIGURE symbol_cycles` 24,576 on the RTL of `ec7dadb`; through gatesim on run life's final netlist, of `5517957` | CI of `73e3db8` (signoff `bench`); life (`gatesim`) | 73e3db8; 5517957 |
+| bench against the reference model | bit-exact | every run passes (16 of 16 items) on the RTL of `ec7dadb`, with the `frame` and `boundary` runs that fail on the RTL of `5ae5b6d` | CI of `73e3db8` (signoff `bench`) | 73e3db8 |
+| bench at four layers, and power-up from random start states | every run passes | `make bench-layers4`: `mixes`, `skipped_symbol`, `skipped_slot`, `skipped_queue3` and `skipped_queue6`, 0 errors; `make bench-random-start`: 48 of 48 seeds (on `5ae5b6d` `mixes` fails, and the power-up at 5 of 48 seeds) | CI of `73e3db8` | 73e3db8 |
+| bench: traffic after pauses and silences of three to sixteen slots | every symbol on time and cancelled with its own record and estimates; no estimates carried over | `make bench-pause`: 8 of 8 runs, 0 errors (`pause_records`, `pause_estimates`, `early_records`, `early_records_long`, `skipped_symbol`, `skipped_slot`, `skipped_queue3`, `skipped_queue6`); the queued-record runs fail on the RTL of `50ae0e6` at two and four layers (runs/queue-run.rst), the early-record runs on `c64e7c7`, the skipped ones on `b3c94c7`, `pause_*` on `412e2d6` (runs/life-run.rst, runs/pause-run.rst) | CI of `73e3db8` | 73e3db8 |
+| bench: status clears met by a core reset while under way | every status read after a reset holds the events that followed it | `make bench-clear-reset`: 40 of 40 reads give 0x03, BENCH PASS (on the RTL of `412e2d6`, 20 of 40 give 0x01) | CI of `73e3db8` | 73e3db8 |
+| gate-level bench on the synthesized and final netlists | every run from three random starts and all ones | 24 of 24 items pass on run life's netlists, of `5517957` | life (signoff `gatesim`) | 5517957 |
+| coverage | 90% of lines and branches | 97.6% of lines, 96.0% of branches on the RTL of `ec7dadb` (the pause and input-position branches are reached only by `make bench-pause`) | CI of `73e3db8` (signoff `coverage`) | 73e3db8 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 on the RTL of `ec7dadb`; survivors 17 and 95 change no output (95, the delay line's, proved equivalent by `make mutant-proofs`; 17 by argument only), and 101, a stuck bit of the parser's step count, is caught by `make mutant-position` (runs/mutants.rst) | CI of `73e3db8` (signoff `mutants`) | 73e3db8 |
 | synthesized size | about 50,000 cells (an estimate); corrected planned size 132,000 at two layers (doc/plan.rst, Size; signoff/clic.limits.toml) | 132,525 at two layers; size check passes (ceiling 150,000) | life (signoff `size`) | 5517957 |
 | approved cells, SLVT share | 0 outside, at most 25% | 0 outside; SLVT 17.9% at synthesis, 12.9% on the final netlist (135,257 cells) | life (`check-final`) | 5517957 |
 | outline | frozen die, 58,300 to 58,420 um2 | 190.94 x 305.64 um (58,359 um2, aspect 1.6007) | life (signoff `goals`) | 5517957 |
@@ -102,11 +116,12 @@ which the router's memory grows past the machine's (runs/README.rst, router memo
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs the Python packages, then `make ci` |
-| `make ci` | model tests, the cell-list check on a bad netlist, `signoff run --only lock,design,bench,mutants,coverage`, the bench at four layers, the power-up run from 48 random start states, the runs with pauses and silences of three to sixteen slots (tests/cases_pause, and two of them at four layers), the status clears at core resets, the mutant proofs, the flow through global placement with its checks (unconstrained endpoints, unmatched constraints, macros, supplies, floorplan and scan targets, the cell list), the cone proofs and their bad input, `signoff run --early` on the placed database, and the scan shift and reset simulations of the placed netlist with their bad inputs |
+| `make ci` | model tests, the cell-list check on a bad netlist, `signoff run --only lock,design,bench,mutants,coverage`, the bench at four layers, the power-up run from 48 random start states, the runs with pauses and silences of three to sixteen slots (tests/cases_pause, and four of them at four layers), the bench run that catches sign-off's surviving mutant 101, the status clears at core resets, the mutant proofs, the flow through global placement with its checks (unconstrained endpoints, unmatched constraints, macros, supplies, floorplan and scan targets, the cell list), the cone proofs and their bad input, `signoff run --early` on the placed database, and the scan shift and reset simulations of the placed netlist with their bad inputs |
 | `make bench` | the bench on the RTL through `signoff` |
-| `make bench-layers4` | the bench built by Verilator with `NUM_LAYERS` = 4 on the runs of `tests/cases_layers4/` (every modulation mix of 26 to 30 bits a subcarrier, each record timed to the interface's 1,547 cycles) |
+| `make bench-layers4` | the bench built by Verilator with `NUM_LAYERS` = 4 on the runs of `tests/cases_layers4/` (every modulation mix of 26 to 30 bits a subcarrier, each record timed to the interface's 1,547 cycles, and the four runs of skipped symbols and slots of `tests/cases_pause/`) |
 | `make bench-random-start` | the bench's power-up run with both resets at their minimum lengths, from 48 random start states (`tests/cases_random_start/`) |
-| `make bench-pause` | the bench's six runs in which no beat is received for three to sixteen slots, with records sent early before a pause and records of symbols that the lanes skip, each pause held by the testbench in place of millions of idle lines (`tests/cases_pause/`) |
+| `make bench-pause` | the bench's eight runs in which no beat is received for three to sixteen slots, with records sent early before a pause and records of symbols and slots that the lanes skip, queued three and six deep, each pause held by the testbench in place of millions of idle lines (`tests/cases_pause/`) |
+| `make mutant-position` | the bench run `early_records` on a copy of the parser with sign-off's surviving mutant 101 (a stuck bit of the step count), which must fail; `MUTANT_MASK=16'h0000` shows the target failing on the unchanged parser |
 | `make bench-clear-reset` | the bench's run of forty status clears, each met by a core reset while its transfer is under way (`tests/cases_clear_reset/`), outside the signed-off bench, whose twelve runs are the most that sign-off allows |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make mutant-proofs` | proves surviving mutants 96 and 109 equivalent to the RTL (sby, k-induction) and shows the proofs failing on two mutants that do change the block |
