@@ -100,6 +100,10 @@ life            5517957    ECO routes                                           
 life            5517957    sign-off       +22.5     0         +4.0               0     135,257 cells  life-run.rst
 life repeat     98e73ef    global route   +10.5     0                 0                               life-run.rst
 life repeat     98e73ef    detail route                                          0                    life-run.rst
+queue           ec7dadb    global place   +35.5     n/a       n/a     n/a        n/a                  queue-run.rst
+queue           ec7dadb    global route   +10.6                       0                               queue-run.rst
+queue           ec7dadb    detail route                                          0                    queue-run.rst
+queue           ec7dadb    second ECO     running                                                    queue-run.rst
 =============== ========== ============== ========= ========= ======= ========== ===== ============== ===================
 
 The area of a synthesis row is yosys's chip area with macros. The ``ntd`` row

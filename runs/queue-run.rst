@@ -78,6 +78,29 @@ How it ran
 ==========
 
 One ``make signoff`` of ``ec7dadb`` in a worktree of its own, from an empty
-build folder, ORFS on 8 threads, started at 08:31 UTC on 2026-12-31. Synthesis
-ended at 08:45 (132,785 cells in yosys's statistics) and the floorplan at
-08:51. The run had not reached the routed database when this was written.
+build folder, ORFS on 8 threads, started at 08:31 UTC on 2026-12-31, with a
+local CI run of ``73e3db8`` beside it from 09:02 to 11:03 (14 of 14 steps
+passed). Stage times are from the logs' dates, to the minute.
+
+============================== ========== ============ =======================================================
+stage                          ended      peak memory  result
+============================== ========== ============ =======================================================
+synthesis                      08:45      1.3 GB       132,785 cells in yosys's statistics
+floorplan                      08:51
+placement                      09:46      2.5 GB       timing-driven global placement: worst slack +35.5 ps
+clock tree and repair          09:59      3.1 GB       1,526 hold buffers
+global route and repair        10:22      4.1 GB       worst slack +10.59 ps, 176 more hold buffers
+detailed route                 11:43      40.6 GB      23,996, 1,742, 566, 3 and 0 violations, 80 min
+fill, routed database          11:47
+first ECO round                13:33                   final database of run ``eco``
+second ECO round               running                 in its detailed route at 14:22
+============================== ========== ============ =======================================================
+
+The record was written at 14:22, when the second ECO round was routing, so the
+run has no sign-off here, and no figure of the README's table comes from it.
+Its remaining stages are the second ECO round's route and report, sign-off and
+the views, about 2 h 15 min by run life's times. Run life (made from
+``a551422``, with the RTL of ``5517957`` and the flow of ``b3c94c7``) stays the
+last finished and signed-off layout. The timing figures above are the flow's
+own reports at SS, not sign-off's; the SRAM views are typical-only, so paths
+through the macros are estimates.

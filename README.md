@@ -44,10 +44,11 @@ machine (3 h 38 min for run pause, of `27209a9`, whose stages each took about
 half run life's time; the cause was not looked into).
 
 Run `queue` (runs/queue-run.rst) is `make signoff` of `ec7dadb`, the current
-RTL with the flow of run life, from an empty build folder. It had passed
-synthesis (132,785 cells in yosys's statistics) and the floorplan and was in
-placement when this was written, so it has no sign-off and no figures below
-come from it.
+RTL with the flow of run life, from an empty build folder, started at 08:31
+UTC. It reached the routed database at 11:47 (detailed route 0 violations
+after five passes, 40.6 GB) and the first ECO round's final database at
+13:33, and was in the second ECO round's route when this was written, so it
+has **not finished**, has no sign-off, and no figures below come from it.
 
 The flow is that of run `join` (runs/join-run.rst): timing-driven placement,
 constant pipeline registers kept through synthesis, scan chains stitched along
