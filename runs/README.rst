@@ -103,7 +103,7 @@ life repeat     98e73ef    detail route                                         
 queue           ec7dadb    global place   +35.5     n/a       n/a     n/a        n/a                  queue-run.rst
 queue           ec7dadb    global route   +10.6                       0                               queue-run.rst
 queue           ec7dadb    detail route                                          0                    queue-run.rst
-queue           ec7dadb    second ECO     running                                                    queue-run.rst
+queue           ec7dadb    second ECO     running                                                     queue-run.rst
 =============== ========== ============== ========= ========= ======= ========== ===== ============== ===================
 
 The area of a synthesis row is yosys's chip area with macros. The ``ntd`` row
