@@ -186,13 +186,13 @@ OWN_CHECKS = check-final scan-sim xcheck-sim
 OWN_LOG = build/signoff/own_checks.log
 SIGNOFF_SPEF = build/signoff/clic/parasitics
 
-check-final: flow-eco2
+check-final: flow-eco3
 	$(PYTHON) scripts/cell_list.py check $(FINAL_NETLIST) > $(FLOW_REPORTS)/cell_list_final.txt; \
 		status=$$?; cat $(FLOW_REPORTS)/cell_list_final.txt; exit $$status
 	$(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=6_check_floorplan CLIC_CHECK_ODB=$(FINAL_RESULTS)/6_final.odb \
 		CLIC_CHECK_FLOORPLAN=$(FLOW_RESULTS)/2_1_floorplan.odb
 
-signoff: flow-eco2
+signoff: flow-eco3
 	@mkdir -p $(dir $(OWN_LOG)); status=0; \
 	{ own=0; for check in $(OWN_CHECKS); do \
 		echo "== signoff: $$check"; \

@@ -1,4 +1,5 @@
-# Second ECO round on the routed database: hold at sign-off's extraction.
+# Second ECO round on the routed database, and the closing swaps after it: setup and
+# hold at sign-off's extraction.
 #
 # Reads CLIC_ECO_BASE/6_final.odb (the first round's routed result) and sign-off's
 # parasitics of it (CLIC_ECO_SPEF/SS.spef and FF.spef). The first round times the nets
@@ -7,12 +8,16 @@
 # (xch_tdata[21] of release run 1.0: 13.05 fF estimated for its 75 um, 6.01 fF
 # extracted), so a hold buffer on a long net comes out faster once routed.
 #
-# Each endpoint below CLIC_ECO2_HOLD_MARGIN (ps) at either corner is mended first
-# without touching a wire (CLIC_ECO2_PHASE swap): the combinational cells of its path
-# take a slower threshold-voltage flavour of the same footprint, while setup at the
-# slow corner keeps SETUP_SLACK_MARGIN and no slew or capacitance limit is newly
-# broken. The extraction stays valid for those cells. This phase reads
-# CLIC_ECO_BASE/6_final.odb and writes 6_eco2_swap.odb of this run.
+# Repairs come first without touching a wire (CLIC_ECO2_PHASE swap). Each endpoint
+# below SETUP_SLACK_MARGIN (ps) at the slow corner has the combinational cells of its
+# worst path take a faster threshold-voltage flavour of the same footprint, while hold
+# through each swapped cell keeps CLIC_ECO2_HOLD_MARGIN (or what it had) at both
+# corners. Then each endpoint below CLIC_ECO2_HOLD_MARGIN at either corner has the
+# cells of its path take a slower flavour, while setup keeps SETUP_SLACK_MARGIN (or
+# what it had). No swap may newly break a slew or capacitance limit. The extraction
+# stays valid for those cells. This phase reads CLIC_ECO_BASE/6_final.odb and writes
+# 6_eco2_swap.odb of this run; the closing swaps (flow/flow.mk, run eco3) are this
+# phase alone on the second round's routed result.
 #
 # A buffer inserted in the session that swapped masters stops with EST-0104
 # (inconsistent parasitics state), so the buffers come in a session of their own
@@ -128,11 +133,12 @@ proc output_pins {inst} {
   return $pins
 }
 
-# Worst setup slack (ps) through any output of an instance
-proc setup_through {inst} {
+# Worst setup (max) or hold (min) slack (ps) through any output of an instance, the
+# worse of the corners
+proc slack_through {side inst} {
   set worst 1e9
   foreach pin [output_pins $inst] {
-    foreach end [find_timing_paths -through $pin -path_delay max -group_path_count 1] {
+    foreach end [find_timing_paths -through $pin -path_delay $side -group_path_count 1] {
       set worst [expr {min($worst, [ps [$end slack]])}]
     }
   }
@@ -154,14 +160,21 @@ proc is_dont_use {name} {
   return 0
 }
 
-# Slower flavours of the same cell, nearest first: SLVT, then LVT, then RVT
-proc slower_flavours {master_name} {
+# The other threshold-voltage flavours of the same cell that are faster (toward SLVT)
+# or slower (toward RVT), the farthest first
+proc flavours_farthest {direction master_name} {
   if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master_name -> stem flavour]} {
     return {}
   }
   set order {SL L R}
+  set at [lsearch $order $flavour]
+  if {$direction eq "faster"} {
+    set names [lrange $order 0 [expr {$at - 1}]]
+  } else {
+    set names [lreverse [lrange $order [expr {$at + 1}] end]]
+  }
   set found {}
-  foreach next [lrange $order [expr {[lsearch $order $flavour] + 1}] end] {
+  foreach next $names {
     set name $stem$next
     if {![is_dont_use $name] && [$::db findMaster $name] ne "NULL"} {
       lappend found $name
@@ -170,10 +183,10 @@ proc slower_flavours {master_name} {
   return $found
 }
 
-# Endpoint pins below a hold slack (ps), worst first
-proc short_endpoints {margin} {
+# Endpoint pins below a setup (max) or hold (min) slack (ps), worst first
+proc endpoints_below {side margin} {
   set pins {}
-  foreach end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 \
+  foreach end [find_timing_paths -path_delay $side -slack_max $margin -group_path_count 100000 \
     -endpoint_path_count 1 -sort_by_slack] {
     lappend pins [[$end vertex] pin]
   }
@@ -186,10 +199,11 @@ proc is_storage {db_inst} {
   return [expr {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]}]
 }
 
-# The combinational cells of the worst hold path into a pin, each as its database and
-# its timing instance, from the pin backwards, up to the launching register or the port
-proc path_cells {pin} {
-  set end [lindex [find_timing_paths -to $pin -path_delay min -group_path_count 1] 0]
+# The combinational cells of the worst hold (min) or setup (max) path into a pin, each
+# as its database and its timing instance, from the pin backwards, up to the launching
+# register or the port
+proc path_cells {pin side} {
+  set end [lindex [find_timing_paths -to $pin -path_delay $side -group_path_count 1] 0]
   set endpoint [sta::sta_to_db_inst [$pin instance]]
   set cells {}
   # The path's pins come from the endpoint backwards
@@ -225,43 +239,70 @@ proc eco2_report {stage} {
 
 eco2_report "start ($phase)"
 set misses [limit_misses]
-set short [short_endpoints $hold_margin]
+set short [endpoints_below min $hold_margin]
 puts "eco2: [llength $short] endpoints below the hold margin of $hold_margin ps"
 
-if {$phase eq "swap"} {
-  # Swaps: each tried cell keeps its slower flavour only if setup and the limits hold
+# Swaps along the worst path of one side (max or min) into a pin, until its slack on
+# that side reaches TARGET. Each cell of the path tries in turn the flavours that the
+# command FLAVOURS gives for its master, and keeps one only if the pin gains, the other
+# side's slack through the cell (the command GUARD) keeps GUARD_MARGIN or what it had,
+# and no slew or capacitance limit is newly broken. Returns the pin's slack and the
+# swaps kept.
+proc swap_path {pin side target flavours guard guard_margin misses} {
+  set names {max setup min hold}
+  set other [dict get $names [expr {$side eq "max" ? "min" : "max"}]]
+  set slack [endpoint_slack $pin $side]
   set swaps 0
-  foreach pin $short {
-    set pin_name [get_full_name $pin]
-    set slack [hold_slack $pin]
-    set cells [path_cells $pin]
-    puts [format "eco2: %s at %.2f ps, %d cells on its path" $pin_name $slack [llength $cells]]
-    foreach cell $cells {
-      if {$slack >= $hold_margin} {
+  if {$slack >= $target} {
+    return [list $slack $swaps]
+  }
+  set cells [path_cells $pin $side]
+  puts [format "eco2: %s %s at %.2f ps, %d cells on its path" [get_full_name $pin] \
+    [dict get $names $side] $slack [llength $cells]]
+  foreach cell $cells {
+    if {$slack >= $target} {
+      break
+    }
+    lassign $cell inst sta_inst
+    set original [[$inst getMaster] getName]
+    set guard_before [{*}$guard $sta_inst]
+    foreach flavour [{*}$flavours $original] {
+      $inst swapMaster [$::db findMaster $flavour]
+      set slack_after [endpoint_slack $pin $side]
+      set guard_after [{*}$guard $sta_inst]
+      if {$slack_after > $slack && $guard_after >= min($guard_margin, $guard_before)
+          && [limit_misses] <= $misses} {
+        puts [format "eco2: %s %s -> %s, %s %.2f -> %.2f ps, %s through it %.2f -> %.2f ps" \
+          [$inst getName] $original $flavour [dict get $names $side] $slack $slack_after \
+          $other $guard_before $guard_after]
+        set slack $slack_after
+        incr swaps
         break
       }
-      lassign $cell inst sta_inst
-      set original [[$inst getMaster] getName]
-      set setup_before [setup_through $sta_inst]
-      foreach flavour [lreverse [slower_flavours $original]] {
-        $inst swapMaster [$::db findMaster $flavour]
-        set setup_after [setup_through $sta_inst]
-        set slack_after [hold_slack $pin]
-        if {$slack_after > $slack && $setup_after >= min($setup_margin, $setup_before)
-            && [limit_misses] <= $misses} {
-          puts [format "eco2: %s %s -> %s, hold %.2f -> %.2f ps, setup through it %.2f -> %.2f ps" \
-            [$inst getName] $original $flavour $slack $slack_after $setup_before $setup_after]
-          set slack $slack_after
-          incr swaps
-          break
-        }
-        $inst swapMaster [$::db findMaster $original]
-      }
+      $inst swapMaster [$::db findMaster $original]
     }
-    puts [format "eco2: %s at %.2f ps after swaps" $pin_name $slack]
   }
-  puts "eco2: $swaps cells swapped to a slower flavour"
-  eco2_report "after the swaps"
+  puts [format "eco2: %s %s at %.2f ps after swaps" [get_full_name $pin] [dict get $names $side] $slack]
+  return [list $slack $swaps]
+}
+
+if {$phase eq "swap"} {
+  # Setup first, with faster flavours, keeping hold through each cell; then hold,
+  # with slower flavours, keeping setup through each cell
+  set sides {max setup min hold}
+  foreach {side target direction guard_side guard_margin} \
+    [list max $setup_margin faster min $hold_margin min $hold_margin slower max $setup_margin] {
+    set pins [endpoints_below $side $target]
+    puts "eco2: [llength $pins] endpoints below the [dict get $sides $side] margin of $target ps"
+    set kept 0
+    foreach pin $pins {
+      lassign [swap_path $pin $side $target [list flavours_farthest $direction] \
+        [list slack_through $guard_side] $guard_margin $misses] slack swaps
+      incr kept $swaps
+    }
+    puts "eco2: $kept cells swapped to a $direction flavour"
+    eco2_report "after the [dict get $sides $side] swaps"
+  }
   orfs_write_db $swapped
   exit
 }
@@ -316,7 +357,7 @@ proc port_nets_over_limits {block} {
 }
 
 # Buffers at the pins of the endpoints still short, and at ports over a limit
-set still [short_endpoints $hold_margin]
+set still [endpoints_below min $hold_margin]
 set port_nets [port_nets_over_limits $block]
 set new_insts {}
 if {[llength $still] > 0 || [llength $port_nets] > 0 || [limit_misses] > 0} {
@@ -451,7 +492,7 @@ if {[llength $new_insts] > 0} {
   check_placement
   global_connect
 }
-set final_short [short_endpoints 0]
+set final_short [endpoints_below min 0]
 if {[llength $final_short] > 0} {
   puts "eco2: [llength $final_short] endpoints still miss hold:"
   foreach pin $final_short {

@@ -26,7 +26,7 @@ ORFS_COMMON = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS = $(ORFS_COMMON) FLOW_VARIANT=$(FLOW_VARIANT)
 
 .PHONY: cell-list check-cell-list-bad flow-synth flow-floorplan flow-place place check-place-bad \
-	check-floorplan check-floorplan-bad bumps flow-cts flow-route flow-final flow-eco flow-eco2 \
+	check-floorplan check-floorplan-bad bumps flow-cts flow-route flow-final flow-eco flow-eco2 flow-eco3 \
 	hold-report hold-report-bad eco-route-trial eco-route-bad
 
 # Approved cells
@@ -235,10 +235,10 @@ eco-route-fast = $(call eco-route-step,$(1),split) || exit 1; \
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_eco_placed.odb $(ECO_ROUTE_SCRIPTS)
 	$(call eco-route-$(ECO_ROUTE),$(ECO_VARIANT))
 
-# Second ECO round (flow/eco2.tcl): hold at sign-off's extraction of the first round's
-# routed result. A run whose repairs are all swaps of a cell's threshold-voltage
-# flavour has nothing to route; one that adds buffers routes their nets as above.
-# FINAL_VARIANT is the run that sign-off, the views and the pictures take.
+# Second ECO round (flow/eco2.tcl): setup, then hold, at sign-off's extraction of the
+# first round's routed result. A run whose repairs are all swaps of a cell's
+# threshold-voltage flavour has nothing to route; one that adds buffers routes their
+# nets as above, which routes every signal net again.
 ECO2_VARIANT ?= eco2
 ECO2_RESULTS = $(FLOW_ROOT)/results/asap7/clic/$(ECO2_VARIANT)
 # Sign-off's extraction of the first round's routed database
@@ -247,8 +247,20 @@ ECO2_HOLD_MARGIN ?= 5
 ECO2_BUFFER ?= BUFx2_ASAP7_75t_R
 # Drives the loads of an input port whose net is over a slew or capacitance limit
 ECO2_PORT_BUFFER ?= BUFx4_ASAP7_75t_R
-FINAL_VARIANT = $(ECO2_VARIANT)
-FINAL_RESULTS = $(ECO2_RESULTS)
+
+# Closing swaps (flow/eco2.tcl, its swap phase alone) at sign-off's extraction of the
+# second round's routed result. A round that routes every signal net again gives each
+# net new wires, so the repairs that its timer made on the old ones need not hold on
+# the new. This round only swaps cells' threshold-voltage flavours, which keeps every
+# wire, so sign-off reads the extraction that the round repaired against. What swaps
+# cannot mend stays a miss.
+# FINAL_VARIANT is the run that sign-off, the views and the pictures take.
+ECO3_VARIANT ?= eco3
+ECO3_RESULTS = $(FLOW_ROOT)/results/asap7/clic/$(ECO3_VARIANT)
+# Sign-off's extraction of the second round's routed database
+ECO3_PARASITICS = $(abspath build/signoff/$(ECO3_VARIANT)_start)
+FINAL_VARIANT = $(ECO3_VARIANT)
+FINAL_RESULTS = $(ECO3_RESULTS)
 
 $(ECO2_PARASITICS)/parasitics/SS.spef: $(ECO_RESULTS)/6_final.odb
 	$(SIGNOFF) run signoff/clic.toml -D variant=$(ECO_VARIANT) --only parasitics \
@@ -284,17 +296,40 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	cp $< $@
 
-$(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_1_fill.odb
+# The second round's result is likewise only the closing swaps' start.
+$(ECO2_RESULTS)/6_final.odb: $(ECO2_RESULTS)/6_1_fill.odb
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO2_RESULTS)/1_2_yosys.v
 	cp $(ECO2_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_final.sdc
-	$(ORFS_COMMON) FLOW_VARIANT=$(ECO2_VARIANT) do-6_report
-	$(ORFS_COMMON) FLOW_VARIANT=$(ECO2_VARIANT) do-gds
+	cp $< $@
+
+$(ECO3_PARASITICS)/parasitics/SS.spef: $(ECO2_RESULTS)/6_final.odb
+	$(SIGNOFF) run signoff/clic.toml -D variant=$(ECO2_VARIANT) --only parasitics \
+		-j $(SIGNOFF_CORES) --out $(ECO3_PARASITICS)
+
+# The swap phase writes 6_eco2_swap.odb of this run, with the fill and every wire in place
+$(ECO3_RESULTS)/6_eco2_swap.odb: $(ECO2_RESULTS)/6_final.odb $(ECO3_PARASITICS)/parasitics/SS.spef flow/eco2.tcl
+	mkdir -p $(ECO3_RESULTS)
+	$(ORFS_COMMON) FLOW_VARIANT=$(ECO3_VARIANT) run RUN_SCRIPT=$(abspath flow/eco2.tcl) \
+		CLIC_ECO_BASE=$(ECO2_RESULTS) CLIC_ECO_SPEF=$(ECO3_PARASITICS)/parasitics \
+		CLIC_ECO2_HOLD_MARGIN=$(ECO2_HOLD_MARGIN) CLIC_ECO2_BUFFER=$(ECO2_BUFFER) \
+		CLIC_ECO2_PORT_BUFFER=$(ECO2_PORT_BUFFER) CLIC_ECO2_ROUTE=$(ECO3_RESULTS)/eco3_route.txt \
+		RUN_LOG_NAME_STEM=6_eco3_swap CLIC_ECO2_PHASE=swap
+
+$(ECO3_RESULTS)/6_final.gds: $(ECO3_RESULTS)/6_eco2_swap.odb
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(ECO3_RESULTS)/1_2_yosys.v
+	cp $< $(ECO3_RESULTS)/6_1_fill.odb
+	cp $(ECO2_RESULTS)/6_1_fill.sdc $(ECO3_RESULTS)/6_1_fill.sdc
+	cp $(ECO2_RESULTS)/6_1_fill.sdc $(ECO3_RESULTS)/6_final.sdc
+	$(ORFS_COMMON) FLOW_VARIANT=$(ECO3_VARIANT) do-6_report
+	$(ORFS_COMMON) FLOW_VARIANT=$(ECO3_VARIANT) do-gds
 
 flow-eco: flow-final $(ECO_RESULTS)/6_final.odb
 
-flow-eco2: flow-eco $(ECO2_RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FLOW_VARIANT=$(ECO2_VARIANT) \
-		$(call clock-reports,$(FLOW_ROOT)/reports/asap7/clic/$(ECO2_VARIANT),6_final)
+flow-eco2: flow-eco $(ECO2_RESULTS)/6_final.odb
+
+flow-eco3: flow-eco2 $(ECO3_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FLOW_VARIANT=$(ECO3_VARIANT) \
+		$(call clock-reports,$(FLOW_ROOT)/reports/asap7/clic/$(ECO3_VARIANT),6_final)
 
 # Trial of the ECO route on a routed database (ECO_TRIAL_ODB): ECO_TRIAL_BUFFERS
 # buffers at register D pins, as the second round inserts them (flow/eco_trial.tcl),

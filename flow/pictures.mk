@@ -7,7 +7,7 @@ PICTURE_KLAYOUT ?= klayout
 PICTURE_THREADS ?= 2
 
 # Units, cell density and clock tree of the final layout
-picture: flow-eco2
+picture: flow-eco3
 	$(MAKE) --no-print-directory pictures-of ODB=$(FINAL_RESULTS)/6_final.odb \
 		OUT=$(FLOW_ROOT)/reports/asap7/clic/$(FINAL_VARIANT)/pictures
 

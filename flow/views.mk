@@ -24,7 +24,7 @@ ORFS_VIEWS = $(ORFS_COMMON) FLOW_VARIANT=$(FINAL_VARIANT) run NUM_CORES=$(VIEWS_
 	TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	CLIC_VIEWS_ODB=$(VIEWS_ODB)
 
-views: flow-eco2
+views: flow-eco3
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-only
 
 views-only: $(addprefix $(VIEWS)/,$(VIEW_FILES)) $(VIEWS_WORK)/port_timing.rst

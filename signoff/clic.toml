@@ -6,11 +6,12 @@ design = "design.json"
 # About 140,000 cells flat: every tool gets four times its usual time
 patience = 4
 
-# The run that is judged: the closing ECO's second round (flow/eco2.tcl) on its first
-# round (flow/eco.tcl) on the routed run base. -D variant=eco judges the first round,
-# -D variant=base the routed run itself.
+# The run that is judged: the closing swaps (flow/eco2.tcl, swap phase) on the closing
+# ECO's second round (flow/eco2.tcl) on its first round (flow/eco.tcl) on the routed run
+# base. -D variant=eco2 judges the second round, -D variant=eco the first, -D
+# variant=base the routed run itself.
 [vars]
-variant = "eco2"
+variant = "eco3"
 
 [files]
 synth = "build/flow/results/asap7/clic/$variant/1_2_yosys.v"
