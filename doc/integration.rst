@@ -177,8 +177,10 @@ to the bumps. The release layout read 1.73% on VDD at the north edge.
 Hand-off views
 ==============
 
-``make views`` runs the flow through both rounds of the closing ECO and writes
-the views of its final database (run ``eco2``) to ``build/flow/views/eco2/``:
+``make views`` runs the flow through both rounds of the closing ECO and the
+closing swaps, and writes the views of its final database (run ``eco3``; run
+``eco2`` until ``a0b6059``, run life's among them) to
+``build/flow/views/eco3/``:
 
 ================ ===================================== =================================================
 view             files                                 made by
@@ -224,7 +226,7 @@ signoff`` builds the views after its sign-off run and passes that run's
 extraction (``build/signoff/clic/parasitics/``) to them, so the views carry
 exactly the parasitics that were signed off. ``make views`` on its own runs the
 same extraction as ``signoff run --only parasitics`` into the views' work
-folder (``build/flow/views/eco2_work/extraction/``), which also checks at each
+folder (``build/flow/views/eco3_work/extraction/``), which also checks at each
 corner that every loaded net is annotated. ASAP7 has one set of extraction
 rules, so the three files hold the same parasitics under the names that a
 top-level flow expects.
@@ -311,7 +313,7 @@ Timing models against the block
 The tables compare the models with the block's own timing at the same corner,
 at a few named ports. All figures are in ps and come from the views of run life
 (``runs/life-run.rst``), which is signed off. ``scripts/port_timing.py``
-writes the tables (``make views``, in ``build/flow/views/eco2_work/port_timing.rst``).
+writes the tables (``make views``, in ``build/flow/views/eco3_work/port_timing.rst``).
 
 For an input, the model's setup and hold are the constraints of its arc to
 ``clk`` or ``ring_clk`` (the larger of rise and fall). The block's figure is
@@ -368,7 +370,9 @@ Caveats of the views
   passed on them. They are not views of the current RTL, ``ec7dadb``, whose
   exchange parser differs in how it empties records through a pause. That
   change adds no port, but no finished layout of it has given views, timing
-  or power yet (``runs/queue-run.rst``).
+  or power yet: ``make signoff`` of ``94fe2d2`` missed setup at SS, and the
+  flow's change for it (``a0b6059``) has no sign-off yet
+  (``runs/swap-run.rst``).
 * The models have no derates. A top that times the block by its model must
   add its own 5% on the model's arcs, or it reads the block up to 64 ps easier
   than the block's own timing (table above).
@@ -401,8 +405,10 @@ Known limitations
 * Run life, the last finished layout, is signed off (SIGNOFF PASS,
   ``runs/life-run.rst``), and ``signoff/pending`` holds nothing for ``clic``.
   It is a layout of the RTL of ``5517957``, not of the current RTL,
-  ``ec7dadb``; run queue, ``make signoff`` of ``ec7dadb``, has not finished
-  (``runs/queue-run.rst``).
+  ``ec7dadb``. ``make signoff`` of ``94fe2d2``, which has that RTL, fails
+  setup at SS by 22.73 ps on 9 endpoints of the estimator gate's T4 stage;
+  ``a0b6059`` adds setup swaps after the last route of the ECO, and has no
+  sign-off yet (``runs/swap-run.rst``).
   The block has 132,525 synthesized cells at two layers in run life, against
   the requirements' estimate of about 50,000; doc/plan.rst, Size, records
   that count as the corrected planned size.

@@ -103,7 +103,12 @@ life repeat     98e73ef    detail route                                         
 queue           ec7dadb    global place   +35.5     n/a       n/a     n/a        n/a                  queue-run.rst
 queue           ec7dadb    global route   +10.6                       0                               queue-run.rst
 queue           ec7dadb    detail route                                          0                    queue-run.rst
-queue           ec7dadb    second ECO     running                                                     queue-run.rst
+queue           ec7dadb    second ECO     stopped                                                     queue-run.rst
+swap            94fe2d2    global place   +35.5     n/a       n/a     n/a        n/a                  swap-run.rst
+swap            94fe2d2    global route   +10.6     0         +8.0    0                               swap-run.rst
+swap            94fe2d2    detail route   -24.9     -0.12     -18.0              0                    swap-run.rst
+swap            94fe2d2    ECO repair     +18.0     0         +8.0                                    swap-run.rst
+swap            a0b6059    setup swaps    +10.2     0                                                 swap-run.rst
 =============== ========== ============== ========= ========= ======= ========== ===== ============== ===================
 
 The area of a synthesis row is yosys's chip area with macros. The ``ntd`` row
@@ -171,6 +176,13 @@ with run ``close``'s synthesis, floorplan and placement (same inputs;
 ``join-run.rst``); its rows read as run ``close``'s, and its second ECO
 round's row gives the router's violations only (8 swaps and 9 hold buffers
 on the round's own timer).
+Run ``swap`` is ``make signoff`` of ``94fe2d2`` from an empty build folder,
+which repeats run queue up to the routed database and is then continued on the
+flow of ``a0b6059`` from the first ECO round's route on (``swap-run.rst``). Its
+detail-route row gives setup (SS) and hold on sign-off's extraction of the
+routed database, as the first ECO round read them; its ECO row gives that
+round's own timer before its route; its setup-swap row is the swap phase of
+``a0b6059`` tried on the routed database with the same extraction, setup only.
 Run scan is the tree stage alone with the chains restitched along the leaf
 groups (``flow/scan_order.tcl``, as committed with its record), on the placed
 database of the full run of ``1297ee7``.

@@ -93,13 +93,15 @@ global route and repair        10:22      4.1 GB       worst slack +10.59 ps, 17
 detailed route                 11:43      40.6 GB      23,996, 1,742, 566, 3 and 0 violations, 80 min
 fill, routed database          11:47
 first ECO round                13:33                   final database of run ``eco``
-second ECO round               running                 in its detailed route at 14:22
+second ECO round               stopped                 in its detailed route, with its session
 ============================== ========== ============ =======================================================
 
-The record was written at 14:22, when the second ECO round was routing, so the
-run has no sign-off here, and no figure of the README's table comes from it.
-Its remaining stages are the second ECO round's route and report, sign-off and
-the views, about 2 h 15 min by run life's times. Run life (made from
+The record was written at 14:22, when the second ECO round was routing. The
+run stopped there with its session and has no sign-off, and no figure of the
+README's table comes from it. ``make signoff`` of ``94fe2d2``, which has this
+run's RTL and flow, fails setup at SS by 22.73 ps after both ECO rounds; run
+swap repeats this run up to the first ECO round and finds the cause
+(runs/swap-run.rst). Run life (made from
 ``a551422``, with the RTL of ``5517957`` and the flow of ``b3c94c7``) stays the
 last finished and signed-off layout. The timing figures above are the flow's
 own reports at SS, not sign-off's; the SRAM views are typical-only, so paths

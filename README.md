@@ -43,19 +43,31 @@ requirements' six hours for a clean `make signoff` are not met on this
 machine (3 h 38 min for run pause, of `27209a9`, whose stages each took about
 half run life's time; the cause was not looked into).
 
-Run `queue` (runs/queue-run.rst) is `make signoff` of `ec7dadb`, the current
-RTL with the flow of run life, from an empty build folder, started at 08:31
-UTC. It reached the routed database at 11:47 (detailed route 0 violations
-after five passes, 40.6 GB) and the first ECO round's final database at
-13:33, and was in the second ECO round's route when this was written, so it
-has **not finished**, has no sign-off, and no figures below come from it.
+`make signoff` of `94fe2d2` (the current RTL, `ec7dadb`, with the flow of run
+life) **fails**: setup at SS misses by 22.73 ps on 9 of 32,478 endpoints,
+from the estimator's threshold digits to lane 1's gate `margin_partial_t5`.
+Run `swap` (runs/swap-run.rst) repeats that run and finds the cause: the
+first ECO round repairs setup against sign-off's extraction (-24.93 ps before,
++17.97 ps after on its timer), but its route then routes every signal net
+again, and no later step repaired setup. Since `a0b6059` the second ECO round
+also swaps the cells of paths below the setup margin to a faster flavour, and
+a closing run of swaps alone (`eco3`), which keeps every wire, follows it on
+sign-off's extraction of its result. Tried on run swap's routed database, the
+setup swaps took setup from -24.93 to +10.24 ps with 10 swaps. Run swap was in
+the first ECO round's route on the flow of `a0b6059` when this was written, so
+**no sign-off of the change exists yet** and the miss is not shown closed. Run
+queue, an earlier `make signoff` of `ec7dadb`, stopped with its session in the
+second ECO round (runs/queue-run.rst).
 
 The flow is that of run `join` (runs/join-run.rst): timing-driven placement,
 constant pipeline registers kept through synthesis, scan chains stitched along
 the clock leaves, leaf drivers left on the trunk joined to the last level,
 `test_mode` buffered at its pin, and the last hold misses closed in two ECO
 rounds on the routed database. Since `c00882d` each ECO round routes every
-signal net again from its global route guides.
+signal net again from its global route guides. Since `a0b6059` the second
+round repairs setup by threshold-voltage swaps before hold, and closing swaps
+on sign-off's extraction of its routed result give the final database (run
+`eco3`).
 
 Release 1.0 (runs/release.rst, commit `68f61b9`) was the earlier layout, and
 was not signed off: SIGNOFF FAIL, with `slack` failed (hold at FF, -7.5 ps at
@@ -67,8 +79,10 @@ Layout figures are from run life unless the row names another run. Run life
 was made from commit `a551422`, which this history does not hold; its RTL is
 that of `5517957`, which the commit column names, and its constraints and
 flow are those of `b3c94c7`, unchanged since. Its figures are of that RTL, not
-of the current RTL of `ec7dadb`, which no finished layout has yet. Timing and power through the SRAM macros rest on
-their typical-only views and are estimates.
+of the current RTL of `ec7dadb`, which no finished layout has yet; the
+sign-off row below gives the miss of `make signoff` of `94fe2d2`. Timing and
+power through the SRAM macros rest on their typical-only views and are
+estimates.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -90,6 +104,7 @@ their typical-only views and are estimates.
 | sign-off clocks check | clock-pin slew at most 60 ps at TT, port registers near the mean | pass (16 of 16 items), clock slew 46.9 ps, port registers within 39.3 ps of the mean on clk at SS (limit 50) | life (signoff `clocks`) | 5517957 |
 | detailed routing | no violations, within the machine's 48 GB | 0 violations after 7 passes in 79 min, peak 40.8 GB; both ECO routes 0 violations; no swap | life | 5517957 |
 | setup and hold after routing, sign-off's extraction | 0 at every corner and mode | setup +22.5 ps at SS, +159.8 ps at TT, +208.3 ps at FF; hold +14.2 ps at SS, +13.1 ps at TT, +4.0 ps at FF (`xch_tdata` to the parser) | life (signoff `slack`) | 5517957 |
+| setup after routing on the current RTL, sign-off's extraction | 0 at every corner and mode | **miss**: `make signoff` of `94fe2d2` gives -22.73 ps at SS (9 of 32,478 endpoints, 0.0876 ns in all); on run swap's routed database -24.93 ps, +17.97 ps on the first ECO round's timer before its route, and +10.24 ps after the setup swaps of `a0b6059` (a trial on the routed database, not a sign-off) | swap (runs/swap-run.rst) | ec7dadb; a0b6059 |
 | DRC, LVS, routing | no class beyond a stock block's, LVS clean | drc pass (0 markers outside the 15 stock rules in 124 of 620 windows), lvs pass, routing pass (0 of 135,835 nets open) | life | 5517957 |
 | static IR drop, bump feed of the specification | at most 2% per rail | VDD 1.47% (10.3 mV), VSS 1.30% (9.1 mV), estimates | life (signoff `ir`) | 5517957 |
 | power at TT, workload run | none stated | 82.2 mW (estimate, typical-only SRAM views) | life (signoff `power`) | 5517957 |
@@ -131,13 +146,14 @@ which the router's memory grows past the machine's (runs/README.rst, router memo
 | `make flow-final` | the rest of the flow: repair, clock tree, routing, fill and the routed database (run `base`) |
 | `make flow-eco` | the closing ECO on the routed database (run `eco`, `flow/eco.tcl`): slew, setup and hold repair against sign-off's extraction, incremental routing, the final report and the GDS |
 | `make eco-route-trial ECO_ROUTE=fast` | a synthetic ECO of eight buffers at register D pins on the routed run (`flow/eco_trial.tcl`), routed by the fast ECO route, which routes only the ECO's nets in a scratch database with every other net held as special wiring and checks that the held wiring is unchanged (runs/eco-route-fast.rst); `ECO_ROUTE=fast` selects the same route for `make flow-eco` and `make flow-eco2`, and `make eco-route-bad` shows its checks failing on broken copies of the trial |
-| `make flow-eco2` | the ECO's second round (run `eco2`, `flow/eco2.tcl`): hold at sign-off's extraction of run `eco`, first by swapping cells on the short paths to a slower threshold-voltage flavour of the same footprint, which leaves the wires as they are, then by a buffer at the pin of each endpoint still short, and a buffer beside each input port whose net is over a slew or capacitance limit (such as `test_mode`, which `repair_design` leaves under case analysis), whose nets alone are routed; the final report and the GDS |
-| `make views` | the hand-off views of run `eco2` (GDS, abstract LEF, Liberty at SS, FF and TT, netlist, sign-off's SPEF at each corner, SDC of each mode, pin table), checked against each other; `make views-only` does the same on an existing final database, and `make check-views-bad` shows the check failing on broken views |
+| `make flow-eco2` | the ECO's second round (run `eco2`, `flow/eco2.tcl`): setup, then hold, at sign-off's extraction of run `eco`, first by swapping the cells of the late paths to a faster and those of the short paths to a slower threshold-voltage flavour of the same footprint, which leaves the wires as they are, then by a buffer at the pin of each endpoint still short, and a buffer beside each input port whose net is over a slew or capacitance limit (such as `test_mode`, which `repair_design` leaves under case analysis), after which every signal net is routed again; its routed result is the start of `make flow-eco3` |
+| `make flow-eco3` | the closing swaps (run `eco3`): the second round's swap phase alone, setup then hold, on sign-off's extraction of run `eco2`, which keeps every wire, so that sign-off reads the extraction that the swaps were made against; the final report and the GDS |
+| `make views` | the hand-off views of run `eco3` (GDS, abstract LEF, Liberty at SS, FF and TT, netlist, sign-off's SPEF at each corner, SDC of each mode, pin table), checked against each other; `make views-only` does the same on an existing final database, and `make check-views-bad` shows the check failing on broken views |
 | `make hold-report` | every hold buffer of a stage's database (`HOLD_STAGE`, default `5_1_grt`) in its chain, with the worst hold path through the chain at the slow and the fast corner, classed by endpoint and start point (`flow/hold_report.tcl`, runs/hold-buffers.rst); `make hold-report-bad` shows the report failing on a copy without hold buffers and on a missing stage |
 | `openroad -python -exit scripts/wire_rc.py layers DB OUT`, then `python3 scripts/wire_rc.py fit OUT SPEF SETRC [NET ...]` | the routed length of every net by layer, then a fit of the extraction's capacitance per um of each layer against the layer values of the flow's estimates, with named nets side by side (runs/join-run.rst, Hold at the exchange ports); a measurement, not a check |
 | `make pictures-of ODB=db OUT=dir` | pictures of cells by unit, cell density and the clock tree of any placed database |
 | `make bumps` | the bump feed points of the sign-off configuration, from the floorplan's M9 straps |
-| `make signoff` | the flow to GDS with both ECO rounds, then the project's own checks on the final design (cell list, outline and scan report, scan shift and reset simulations) beside every check of `signoff run signoff/clic.toml` on run `eco2`, recorded in runs/signoff.csv, and last the views, on sign-off's own extraction |
+| `make signoff` | the flow to GDS with both ECO rounds and the closing swaps, then the project's own checks on the final design (cell list, outline and scan report, scan shift and reset simulations) beside every check of `signoff run signoff/clic.toml` on run `eco3`, recorded in runs/signoff.csv, and last the views, on sign-off's own extraction |
 
 `build/` holds every result and can be a link to a cache folder. Unchanged
 committed files keep the dates of the last build (`scripts/keep_dates.py`), so
