@@ -46,8 +46,8 @@ first ECO round, repair         11:20      sign-off's extraction: setup -24.93 p
                                            0), hold -17.96 ps; after the repairs setup +17.97 ps and
                                            hold +8.02 ps on the round's timer, 163 cells added, 1
                                            resized, 327 nets to reroute
-first ECO round, route          running    started again at 11:32; 24,195 and 1,638 violations after
-                                           its first two passes, in its third at 13:00
+first ECO round, route          13:17      started again at 11:32; 24,195, 1,638, 595 and 0
+                                           violations
 =============================== ========== ==========================================================
 
 The run was stopped at 11:25, in the first round's route, to give the machine's
@@ -136,9 +136,9 @@ the tree stage of run swap). That was not changed.
 Not done here
 =============
 
-* Run swap was in the first ECO round's route when this was written (13:00);
-  the second round with its setup swaps, the closing swaps, sign-off and the
-  views are still to run, so the miss is **not shown closed**: no sign-off of
+* Run swap had finished the first ECO round's route when this was written
+  (13:20); the second round with its setup swaps, the closing swaps, sign-off
+  and the views are still to run, so the miss is **not shown closed**: no sign-off of
   ``a0b6059`` exists. By run life's times they take about three and a half hours
   more.
   Setup on sign-off's extraction after the first round's route, which would

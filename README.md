@@ -53,8 +53,9 @@ again, and no later step repaired setup. Since `a0b6059` the second ECO round
 also swaps the cells of paths below the setup margin to a faster flavour, and
 a closing run of swaps alone (`eco3`), which keeps every wire, follows it on
 sign-off's extraction of its result. Tried on run swap's routed database, the
-setup swaps took setup from -24.93 to +10.24 ps with 10 swaps. Run swap was in
-the first ECO round's route on the flow of `a0b6059` when this was written, so
+setup swaps took setup from -24.93 to +10.24 ps with 10 swaps. Run swap had
+finished the first ECO round's route on the flow of `a0b6059` when this was
+written, so
 **no sign-off of the change exists yet** and the miss is not shown closed. Run
 queue, an earlier `make signoff` of `ec7dadb`, stopped with its session in the
 second ECO round (runs/queue-run.rst).
