@@ -87,13 +87,12 @@ flop.
 ===== ============ ======= ================
 chain clock        flops   polarity
 ===== ============ ======= ================
-0     ``clk``      2,202   direct
-1-6   ``clk``      2,203   inverted
+0-6   ``clk``      2,197   inverted
 7     ``ring_clk`` 229     inverted
 ===== ============ ======= ================
 
-These are the chains of run life, as ``make scan-sim`` traced them on its
-final netlist, 15,649 flops in all. A chain of odd length inverts as a whole
+These are the chains of run swap, as ``make scan-sim`` traced them on its
+final netlist, 15,608 flops in all. A chain of odd length inverts as a whole
 (SDFH has only QN).
 
 Each chain enters on ``scan_in[k]`` and leaves on ``scan_out[k]``. The first
@@ -115,8 +114,8 @@ uplink stream switch's port order from west to east: exchange, lane 0 in,
 lane 0 out, lane 1 in, lane 1 out. Within each interface the pins run TVALID,
 TREADY, the TDATA bits LSB first, the TUSER bits LSB first, then TLAST. The
 other 56 pins (clocks, resets, ring and test ports) are on the north edge, also
-on M5. This is the south edge of run life, the signed-off layout
-(``runs/life-run.rst``), measured from the die's west edge:
+on M5. This is the south edge of run swap, the signed-off layout
+(``runs/swap-run.rst``), measured from the die's west edge:
 
 ========= ==== ================= ================ ========== ========
 interface pins first pin         last pin         from (um)  to (um)
@@ -129,7 +128,7 @@ interface pins first pin         last pin         from (um)  to (um)
 ========= ==== ================= ================ ========== ========
 
 On the north edge, ``clk`` is at 115.98 um, over the channel between the
-anchor SRAMs, and the other 55 pins lie between 22.1 and 165.2 um in the order
+anchor SRAMs, and the other 55 pins lie between 21.8 and 159.9 um in the order
 that the pin placer chose, which follows the placement. ``doc/pins.rst`` lists
 every pin with its direction, edge, position along the edge, layer and
 coordinates. It is generated from the final database by
@@ -159,27 +158,30 @@ fakeram_256x128      3         3.0 mW
 fakeregfile_64x64    1         1.5 mW
 ==================== ========= ==========
 
-On the layout of run life, sign-off's static analysis at TT gives these drops,
+On the layout of run swap, sign-off's static analysis at TT gives these drops,
 with the grid fed only at the bump points. They are estimates, because the
 SRAM views carry no power of their own and the macro powers above stand in.
 
 ====== ================== ======== =================================================
 rail   worst drop         limit    worst node
 ====== ================== ======== =================================================
-VDD    10.3 mV (1.47%)    14 mV    a clock buffer at (133.27, 188.73) um, north half
-VSS    9.1 mV (1.30%)     14 mV    a clock leaf buffer at (124.74, 59.94) um, south half
+VDD    13.8 mV (1.97%)    14 mV    a clock leaf buffer at (133.43, 183.33) um, at the end
+                                   of a row beside the anchor SRAM of layer 1, north half
+VSS    8.4 mV (1.19%)     14 mV    the delay line's register file at (117.99, 59.18) um,
+                                   south half
 ====== ================== ======== =================================================
 
 The drop of the top's grid adds to these. With the requirements' 2% for the
-whole path, the SoC's grid may drop at most 0.53% on VDD and 0.70% on VSS up
-to the bumps. The release layout read 1.73% on VDD at the north edge.
+whole path, the SoC's grid may drop at most 0.03% on VDD and 0.81% on VSS up
+to the bumps. Run life, of the RTL of ``5517957``, read 1.47% on VDD at
+(133.27, 188.73) um, 5.4 um from this worst node; the cause of the difference
+was not looked into.
 
 Hand-off views
 ==============
 
 ``make views`` runs the flow through both rounds of the closing ECO and the
-closing swaps, and writes the views of its final database (run ``eco3``; run
-``eco2`` until ``a0b6059``, run life's among them) to
+closing swaps, and writes the views of its final database (run ``eco3``) to
 ``build/flow/views/eco3/``:
 
 ================ ===================================== =================================================
@@ -242,22 +244,23 @@ would count the clock port's driver into every arc, and at the top that delay
 belongs to the top's own clock network. ``write_timing_model`` gives VDD and
 VSS as plain inputs, so ``flow/views.tcl`` makes them ``pg_pin`` groups with a
 ``voltage_map`` at the corner's voltage. The models carry the clock insertion
-delay as minimum and maximum clock tree path arcs. In the views of run life
-they give 253 and 343 ps for the rising edge of ``clk`` at SS and 164 and
-231 ps at FF, and 139 and 193 ps for ``ring_clk`` at SS and 93 and 139 ps at FF.
+delay as minimum and maximum clock tree path arcs. In the views of run swap
+they give 249 and 333 ps for the rising edge of ``clk`` at SS and 161 and
+221 ps at FF, and 142 and 178 ps for ``ring_clk`` at SS and 96 and 128 ps at FF.
 
 The SDC of each mode is written after ``constraints/clic.sdc`` has been read
 with ``CLIC_MODE`` set to ``func`` or ``shift`` and ``CLIC_SCAN_EN=held``, on
 the routed netlist with the SS parasitics. It is in ps and fF, like the ASAP7
 libraries, and keeps the BUFx2 drivers and 5 fF loads. The budgets count from
 the clock pin of the register nearest the mean clock arrival
-(``-reference_pin``), as sign-off does. In run life at SS that is
-``u_estimator.group_threshold[0][10]$_DFFE_PP_/CLK`` for ``clk`` in the
-functional mode and ``u_output_side.u_lane1.sum_q_c4[9]$_SDFF_PN0_/CLK`` in
-the shift mode, and ``u_ring_node.status_copy_q[5]$_SDFFE_PP0P_/CLK`` for
-``ring_clk`` in both. Read at FF, the functional constraints chose
-``u_core_config.queue_q[0][14]$_DFFE_PP_/CLK`` for ``clk`` and
-``u_ring_node.committed_theta_q[11]$_SDFFE_PP0P_/CLK`` for ``ring_clk``. The SDCs name internal pins,
+(``-reference_pin``), as sign-off does. In run swap at SS that is
+``u_output_side.g_lane[1].g_layer[1].u_interpolator.difference_i[12]$_DFFE_PP_/CLK``
+for ``clk`` and ``u_ring_node.u_config_send.hold[7]$_DFFE_PP_/CLK`` for
+``ring_clk`` in the functional mode, and ``u_delay_line.read_data_q[58]$_DFF_P_/CLK``
+and ``u_ring_node.in_data_q[2]$_DFF_P_/CLK`` in the shift mode. Read at FF,
+the functional constraints chose
+``u_output_side.u_lane0.g_layer[0].u_product.p_q[14]$_DFF_P_/CLK`` for ``clk``
+and ``u_ring_node.u_config_send.hold[30]$_DFFE_PP_/CLK`` for ``ring_clk``. The SDCs name internal pins,
 so they serve the flat netlist, not the models.
 
 The check
@@ -271,9 +274,9 @@ It fails when the LEF, the three models, the three SPEFs and the netlist
 disagree on the set of pins or on their directions, bus bits expanded, when
 an SDC leaves a port other than the two clocks without an input or output
 delay, and when VDD or VSS lacks LEF shapes on M8 or M9. Each difference is
-printed with the pin and the file. On run life it printed::
+printed with the pin and the file. On run swap it printed::
 
-  check-views: 12 views in .../views/eco2, none missing or empty
+  check-views: 12 views in .../views/eco3, none missing or empty
   check-views: 321 pins (191 inputs, 130 outputs) agree in clic.v, clic.lef, clic_SS.lib,
     clic_SS.spef, clic_FF.lib, clic_FF.spef, clic_TT.lib, clic_TT.spef
   check-views: clic_func.sdc, clic_shift.sdc delay every port but the clocks
@@ -290,29 +293,29 @@ shift SDC. The check failed on each, for example::
   check-views FAIL: clic_FF.lib: pin xch_tready is input, output in clic.v
   check-views FAIL: 1 problem in .../bad/liberty_direction
 
-The views of run life have these sizes:
+The views of run swap have these sizes:
 
 ======================================== ============
 file                                     bytes
 ======================================== ============
-``clic.gds``                             168,329,912
-``clic.lef``                             53,832
-``clic.v``                               16,914,436
-``clic_SS.lib``                          253,271
-``clic_FF.lib``                          252,738
-``clic_TT.lib``                          252,995
-``clic_SS.spef``, ``_FF``, ``_TT``       200,342,122 each
-``clic_func.sdc``                        145,460
-``clic_shift.sdc``                       145,742
-``clic_pins.rst``                        25,427
+``clic.gds``                             168,410,984
+``clic.lef``                             53,836
+``clic.v``                               16,945,434
+``clic_SS.lib``                          253,328
+``clic_FF.lib``                          252,789
+``clic_TT.lib``                          253,053
+``clic_SS.spef``, ``_FF``, ``_TT``       200,138,141 each
+``clic_func.sdc``                        163,622
+``clic_shift.sdc``                       140,581
+``clic_pins.rst``                        25,243
 ======================================== ============
 
 Timing models against the block
 ===============================
 
 The tables compare the models with the block's own timing at the same corner,
-at a few named ports. All figures are in ps and come from the views of run life
-(``runs/life-run.rst``), which is signed off. ``scripts/port_timing.py``
+at a few named ports. All figures are in ps and come from the views of run swap
+(``runs/swap-run.rst``), which is signed off. ``scripts/port_timing.py``
 writes the tables (``make views``, in ``build/flow/views/eco3_work/port_timing.rst``).
 
 For an input, the model's setup and hold are the constraints of its arc to
@@ -325,12 +328,12 @@ The slacks are the block's own against the budgets above.
 =================== ====== ============ ============ =========== =========== =========== ==========
 port                corner setup, model setup, block hold, model hold, block setup slack hold slack
 =================== ====== ============ ============ =========== =========== =========== ==========
-``rx0_tdata[0]``    SS     -141.5       -120.4       186.1       212.1       312.1       59.5
-``xch_tdata[0]``    SS     -79.3        -57.6        162.6       198.5       199.0       73.1
-``ring_in_data[0]`` SS     19.7         -7.6         40.8        104.6       5758.0      75.7
-``rx0_tdata[0]``    FF     -113.5       -101.3       142.4       157.0       409.0       16.0
-``xch_tdata[0]``    FF     -60.6        -45.2        111.2       132.8       302.8       40.2
-``ring_in_data[0]`` FF     6.2          1.9          24.0        49.8        5839.0      53.4
+``rx0_tdata[0]``    SS     -129.3       -111.2       173.8       200.5       305.7       66.7
+``xch_tdata[0]``    SS     -122.4       -102.3       187.6       218.8       246.5       48.4
+``ring_in_data[0]`` SS     -22.0        -48.5        72.7        134.3       5793.0      51.4
+``rx0_tdata[0]``    FF     -105.0       -93.7        133.8       148.4       405.0       22.2
+``xch_tdata[0]``    FF     -98.3        -84.6        141.2       158.8       345.9       11.7
+``ring_in_data[0]`` FF     -31.5        -35.9        55.7        78.8        5874.0      26.6
 =================== ====== ============ ============ =========== =========== =========== ==========
 
 For an output, the model's clock-to-output is its arc at the constraints'
@@ -340,22 +343,26 @@ lane 0 stream ``cx0`` has outputs only, so two of its outputs are shown.
 ==================== ====== ====================== =========== ============ =========== ==========
 port                 corner clock to output, model block, late block, early setup slack hold slack
 ==================== ====== ====================== =========== ============ =========== ==========
-``rx0_tready``       SS     524.9                  552.0       467.8        296.4       180.2
-``cx0_tdata[0]``     SS     476.2                  501.7       428.7        346.7       141.0
-``cx0_tlast``        SS     420.8                  453.6       386.0        394.8       98.4
-``xch_tready``       SS     554.1                  582.7       494.0        215.8       206.3
-``ring_out_data[0]`` SS     458.0                  521.4       448.1        5669.0      251.8
-``rx0_tready``       FF     310.7                  326.4       279.3        405.8       90.3
-``cx0_tdata[0]``     FF     285.7                  300.5       258.4        431.8       69.4
-``cx0_tlast``        FF     256.5                  274.3       236.2        457.9       47.2
-``xch_tready``       FF     342.4                  359.6       305.3        322.7       116.3
-``ring_out_data[0]`` FF     272.0                  297.6       253.6        5802.0      134.4
+``rx0_tready``       SS     521.5                  548.3       468.4        297.3       185.2
+``cx0_tdata[0]``     SS     499.6                  525.5       451.2        320.1       168.0
+``cx0_tlast``        SS     551.2                  582.8       495.0        262.7       211.8
+``xch_tready``       SS     502.2 *                542.8       457.3        252.8       174.1
+``ring_out_data[0]`` SS     485.5                  556.0       477.5        5640.0      275.8
+``rx0_tready``       FF     310.6                  326.3       277.9        402.4       91.4
+``cx0_tdata[0]``     FF     292.4                  307.1       265.1        421.6       78.6
+``cx0_tlast``        FF     321.0                  337.7       293.0        391.0       106.4
+``xch_tready``       FF     309.3 *                331.5       281.3        347.2       94.7
+``ring_out_data[0]`` FF     282.0                  309.1       266.5        5793.0      145.0
 ==================== ====== ====================== =========== ============ =========== ==========
 
+\* The model's table for ``xch_tready`` starts above 5 fF at both corners, so
+the figure follows the line through its two lowest loads, as a timer
+extrapolates it.
+
 At ``rx0_tdata[0]`` and ``xch_tdata[0]`` the model is easier than the block
-in setup, by 12 to 22 ps, and at ``ring_in_data[0]`` harder, by 4 to 27 ps.
-In hold the model is easier at every input, by 15 to 64 ps, and its
-clock-to-output is 15 to 64 ps earlier than the block's late arrival at the
+in setup, by 11 to 20 ps, and at ``ring_in_data[0]`` harder, by 4 to 27 ps.
+In hold the model is easier at every input, by 15 to 62 ps, and its
+clock-to-output is 15 to 71 ps earlier than the block's late arrival at the
 outputs. Two things that the top must supply itself cause most of it. The
 model leaves out the constraints' 5% derates, and the block counts the delay
 of the BUFx2 that its constraints put on every input, ``clk`` and
@@ -364,20 +371,15 @@ of the BUFx2 that its constraints put on every input, ``clk`` and
 Caveats of the views
 ====================
 
-* The views are those of run life's final database (run ``eco2``), a layout
-  of the RTL of ``5517957``, which sign-off passed (``runs/life-run.rst``);
-  ``make signoff`` wrote them and the port timing table, and ``check-views``
-  passed on them. They are not views of the current RTL, ``ec7dadb``, whose
-  exchange parser differs in how it empties records through a pause. That
-  change adds no port, but no finished layout of it has given views, timing
-  or power yet: ``make signoff`` of ``94fe2d2`` missed setup at SS, and the
-  flow's change for it (``a0b6059``) has no sign-off yet
-  (``runs/swap-run.rst``).
+* The views are those of run swap's final database (run ``eco3``), a layout
+  of the current RTL, ``ec7dadb``, which sign-off passed
+  (``runs/swap-run.rst``); ``make signoff`` wrote them and the port timing
+  table, and ``check-views`` passed on them.
 * The models have no derates. A top that times the block by its model must
-  add its own 5% on the model's arcs, or it reads the block up to 64 ps easier
+  add its own 5% on the model's arcs, or it reads the block up to 71 ps easier
   than the block's own timing (table above).
 * A model has one clock-to-output table per arc, from the late path. The
-  block's early arrival is 10 to 60 ps before it at SS and 18 to 37 ps at FF, so
+  block's early arrival is 8 to 56 ps before it at SS and 16 to 33 ps at FF, so
   the top's hold check against a block output is optimistic by that much. Hold
   at the block's outputs must be taken from the early figures or timed flat
   with the netlist, SPEF and SDC.
@@ -385,7 +387,7 @@ Caveats of the views
   are held at 0 there and have no arcs. Shift mode at the top needs the flat
   netlist with ``clic_shift.sdc``.
 * The models carry no power. The block's power at TT comes from sign-off's
-  power check, 82.2 mW on the workload for run life, an estimate
+  power check, 82.4 mW on the workload for run swap, an estimate
   because the SRAM views carry no power of their own.
 * The abstract obstructs M1 to M9 from x = 2.16 to 188.73 um over the die's
   full height, the pin shapes included, so nothing of the top may route over
@@ -402,14 +404,11 @@ Known limitations
 
 * The subband's CRB alignment and the lanes' rules above are the integrator's
   to keep; the block does not check the alignment.
-* Run life, the last finished layout, is signed off (SIGNOFF PASS,
-  ``runs/life-run.rst``), and ``signoff/pending`` holds nothing for ``clic``.
-  It is a layout of the RTL of ``5517957``, not of the current RTL,
-  ``ec7dadb``. ``make signoff`` of ``94fe2d2``, which has that RTL, fails
-  setup at SS by 22.73 ps on 9 endpoints of the estimator gate's T4 stage;
-  ``a0b6059`` adds setup swaps after the last route of the ECO, and has no
-  sign-off yet (``runs/swap-run.rst``).
-  The block has 132,525 synthesized cells at two layers in run life, against
+* Run swap, the last finished layout, is a layout of the current RTL and is
+  signed off (SIGNOFF PASS, ``runs/swap-run.rst``); ``signoff/pending`` holds
+  nothing for ``clic``. Setup at SS has 12.7 ps and hold at FF 5.7 ps, and the
+  VDD drop is 0.2 mV under its limit.
+  The block has 132,779 synthesized cells at two layers in run swap, against
   the requirements' estimate of about 50,000; doc/plan.rst, Size, records
   that count as the corrected planned size.
 * A record must be offered less than 3,750,000 cycles (7.5 slots at 1.0 GHz)

@@ -108,7 +108,12 @@ swap            94fe2d2    global place   +35.5     n/a       n/a     n/a       
 swap            94fe2d2    global route   +10.6     0         +8.0    0                               swap-run.rst
 swap            94fe2d2    detail route   -24.9     -0.12     -18.0              0                    swap-run.rst
 swap            94fe2d2    ECO repair     +18.0     0         +8.0                                    swap-run.rst
-swap            a0b6059    setup swaps    +10.2     0                                                 swap-run.rst
+swap            a0b6059    swap trial     +10.2     0                                                 swap-run.rst
+swap            a0b6059    ECO route      -25.2     -0.12     +15.2              0                    swap-run.rst
+swap            512e47a    2nd ECO round  +7.4      0         +5.95                                   swap-run.rst
+swap            512e47a    2nd ECO route  +8.9      0         +4.7               0                    swap-run.rst
+swap            512e47a    closing swaps  +12.7     0         +5.0                                    swap-run.rst
+swap            512e47a    sign-off       +12.7     0         +5.7               0     135,451 cells  swap-run.rst
 =============== ========== ============== ========= ========= ======= ========== ===== ============== ===================
 
 The area of a synthesis row is yosys's chip area with macros. The ``ntd`` row
@@ -176,13 +181,20 @@ with run ``close``'s synthesis, floorplan and placement (same inputs;
 ``join-run.rst``); its rows read as run ``close``'s, and its second ECO
 round's row gives the router's violations only (8 swaps and 9 hold buffers
 on the round's own timer).
-Run ``swap`` is ``make signoff`` of ``94fe2d2`` from an empty build folder,
-which repeats run queue up to the routed database and is then continued on the
-flow of ``a0b6059`` from the first ECO round's route on (``swap-run.rst``). Its
-detail-route row gives setup (SS) and hold on sign-off's extraction of the
-routed database, as the first ECO round read them; its ECO row gives that
-round's own timer before its route; its setup-swap row is the swap phase of
-``a0b6059`` tried on the routed database with the same extraction, setup only.
+Run ``swap`` is ``make signoff`` of the RTL of ``ec7dadb`` from an empty build
+folder, made in three parts on one build folder: from the checkout of
+``94fe2d2``, which repeats run queue up to the routed database, then on the
+flow of ``a0b6059`` from the first ECO round's route on, and from the second
+ECO round on in the checkout of ``512e47a`` (``swap-run.rst``). Its
+detail-route and ECO-route rows give setup (SS) and hold on sign-off's
+extraction of that routed database (hold at SS for the ECO route, whose
+timing at FF was cut off with its session); its ECO repair and second ECO
+round rows give the round's own timer before its route; its swap-trial row
+is the swap phase of ``a0b6059`` tried on the routed database with the same
+extraction, setup only; its second-ECO-route and closing-swap rows give the
+closing swaps' timer before and after its swaps, and its sign-off row (SIGNOFF
+PASS) setup at SS, hold at FF, the router's violations and the final netlist's
+cell count.
 Run scan is the tree stage alone with the chains restitched along the leaf
 groups (``flow/scan_order.tcl``, as committed with its record), on the placed
 database of the full run of ``1297ee7``.
@@ -228,4 +240,8 @@ lock, design, bench,         98e73ef    pass (CI run); lines 97.7%, branches 95.
 mutants, coverage                       mutants 29 of 30 and 18 of 20 (survivors 17, 95, 96)
 all checks, make signoff     5517957    SIGNOFF PASS on run life, 29 passed, none failed
                                         or open (life-run.rst)
+all checks, make signoff     94fe2d2    fail in slack, from a clean checkout: setup at SS -22.73 ps on 9
+                                        of 32,478 endpoints (swap-run.rst)
+all checks, make signoff     512e47a    SIGNOFF PASS on run swap, 29 passed, none failed
+                                        or open (swap-run.rst)
 ============================ ========== =================================================

@@ -28,37 +28,25 @@ position, stepped from the last symbol by the free-running slot count, so that
 records queued for a slot that the lanes skip no longer keep the traffic's own
 records off the grid slots.
 
-![routed layout of run life, cells by unit with the power grid left out, drawn by make pictures-of](runs/life-units.png)
+![routed layout of run swap, cells by unit with the power grid left out, drawn by make pictures-of](runs/swap-units.png)
 
-Run `life` (runs/life-run.rst) is the last finished layout, and it is
-**signed off**: one `make signoff` from an empty build folder gave
-**SIGNOFF PASS** for `clic`, with 29 checks passed and none failed or open,
-and the project's own checks pass on its final netlist. It was made from
-commit `a551422`, with the RTL of `5517957` and the flow of `b3c94c7`, so it
-is **not a layout of the current RTL**: the parser of `ec7dadb` empties a
-record whose symbol never comes by the input's position in a pause, where
-run life's parser does it by the record's age. Run life took 6 h 33 min from
-an empty build folder to the final GDS and 7 h 34 min to the views, so the
-requirements' six hours for a clean `make signoff` are not met on this
-machine (3 h 38 min for run pause, of `27209a9`, whose stages each took about
-half run life's time; the cause was not looked into).
+Run `swap` (runs/swap-run.rst) is the last finished layout. It is a layout of
+the current RTL, that of `ec7dadb`, with the flow of `a0b6059`, and it is
+**signed off**: `make signoff` gave **SIGNOFF PASS** for `clic`, with 29
+checks passed and none failed or open, and the project's own checks pass on
+its final netlist. Setup at SS is +12.7 ps and hold at FF +5.7 ps on sign-off's
+extraction. The run was made in three parts on one build folder, the first
+from the checkout of `94fe2d2` and the last from that of `512e47a` (equal flow
+files from the first ECO round's route on), so its elapsed time is not that
+of a clean `make signoff`.
 
-`make signoff` of `94fe2d2` (the current RTL, `ec7dadb`, with the flow of run
-life) **fails**: setup at SS misses by 22.73 ps on 9 of 32,478 endpoints,
-from the estimator's threshold digits to lane 1's gate `margin_partial_t5`.
-Run `swap` (runs/swap-run.rst) repeats that run and finds the cause: the
-first ECO round repairs setup against sign-off's extraction (-24.93 ps before,
-+17.97 ps after on its timer), but its route then routes every signal net
-again, and no later step repaired setup. Since `a0b6059` the second ECO round
-also swaps the cells of paths below the setup margin to a faster flavour, and
-a closing run of swaps alone (`eco3`), which keeps every wire, follows it on
-sign-off's extraction of its result. Tried on run swap's routed database, the
-setup swaps took setup from -24.93 to +10.24 ps with 10 swaps. Run swap had
-finished the first ECO round's route on the flow of `a0b6059` when this was
-written, so
-**no sign-off of the change exists yet** and the miss is not shown closed. Run
-queue, an earlier `make signoff` of `ec7dadb`, stopped with its session in the
-second ECO round (runs/queue-run.rst).
+The last measured clean `make signoff` is run life's (runs/life-run.rst), of
+the RTL of `5517957`: 6 h 33 min from an empty build folder to the final GDS
+and 7 h 34 min to the views, so the requirements' six hours are not met on
+this machine (3 h 38 min for run pause, of `27209a9`, whose stages each took
+about half run life's time; the cause was not looked into). The present flow
+adds two stages to run life's, which took 13 minutes in run swap
+(runs/swap-run.rst, Open).
 
 The flow is that of run `join` (runs/join-run.rst): timing-driven placement,
 constant pipeline registers kept through synthesis, scan chains stitched along
@@ -76,48 +64,48 @@ four `xch_tdata` inputs) and `rtl` open.
 
 ## Targets and measured results
 
-Layout figures are from run life unless the row names another run. Run life
-was made from commit `a551422`, which this history does not hold; its RTL is
-that of `5517957`, which the commit column names, and its constraints and
-flow are those of `b3c94c7`, unchanged since. Its figures are of that RTL, not
-of the current RTL of `ec7dadb`, which no finished layout has yet; the
-sign-off row below gives the miss of `make signoff` of `94fe2d2`. Timing and
-power through the SRAM macros rest on their typical-only views and are
-estimates.
+Layout figures are from run swap unless the row names another run. Run swap
+was made from the checkouts of `94fe2d2` and `512e47a` (runs/swap-run.rst);
+its RTL is that of `ec7dadb`, which the commit column names, and its flow that
+of `a0b6059`. Timing and power through the SRAM macros rest on their
+typical-only views and are estimates.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| bench: one latency for every RE | spread 0, at most 72 cycles | `FIGURE latency_cycles` 71 on every RE, spread 0, on the RTL of `ec7dadb` (16 of 16 bench items); through gatesim on run life's final netlist, of `5517957` | CI of `73e3db8` (signoff `bench`); life (`gatesim`) | 73e3db8; 5517957 |
-| bench: throughput | 24,576 cycles per 32-antenna symbol | `FIGURE symbol_cycles` 24,576 on the RTL of `ec7dadb`; through gatesim on run life's final netlist, of `5517957` | CI of `73e3db8` (signoff `bench`); life (`gatesim`) | 73e3db8; 5517957 |
+| bench: one latency for every RE | spread 0, at most 72 cycles | `FIGURE latency_cycles` 71 on every RE, spread 0, on the RTL of `ec7dadb` (16 of 16 bench items), and through gatesim on run swap's synthesized and final netlists | swap (signoff `bench`, `gatesim`) | ec7dadb |
+| bench: throughput | 24,576 cycles per 32-antenna symbol | `FIGURE symbol_cycles` 24,576 on the RTL of `ec7dadb`, and through gatesim on run swap's netlists | swap (signoff `bench`, `gatesim`) | ec7dadb |
 | bench against the reference model | bit-exact | every run passes (16 of 16 items) on the RTL of `ec7dadb`, with the `frame` and `boundary` runs that fail on the RTL of `5ae5b6d` | CI of `73e3db8` (signoff `bench`) | 73e3db8 |
 | bench at four layers, and power-up from random start states | every run passes | `make bench-layers4`: `mixes`, `skipped_symbol`, `skipped_slot`, `skipped_queue3` and `skipped_queue6`, 0 errors; `make bench-random-start`: 48 of 48 seeds (on `5ae5b6d` `mixes` fails, and the power-up at 5 of 48 seeds) | CI of `73e3db8` | 73e3db8 |
 | bench: traffic after pauses and silences of three to sixteen slots | every symbol on time and cancelled with its own record and estimates; no estimates carried over | `make bench-pause`: 8 of 8 runs, 0 errors (`pause_records`, `pause_estimates`, `early_records`, `early_records_long`, `skipped_symbol`, `skipped_slot`, `skipped_queue3`, `skipped_queue6`); the queued-record runs fail on the RTL of `50ae0e6` at two and four layers (runs/queue-run.rst), the early-record runs on `c64e7c7`, the skipped ones on `b3c94c7`, `pause_*` on `412e2d6` (runs/life-run.rst, runs/pause-run.rst) | CI of `73e3db8` | 73e3db8 |
 | bench: status clears met by a core reset while under way | every status read after a reset holds the events that followed it | `make bench-clear-reset`: 40 of 40 reads give 0x03, BENCH PASS (on the RTL of `412e2d6`, 20 of 40 give 0x01) | CI of `73e3db8` | 73e3db8 |
-| gate-level bench on the synthesized and final netlists | every run from three random starts and all ones | 24 of 24 items pass on run life's netlists, of `5517957` | life (signoff `gatesim`) | 5517957 |
+| gate-level bench on the synthesized and final netlists | every run from three random starts and all ones | 24 of 24 items pass on run swap's netlists | swap (signoff `gatesim`) | ec7dadb |
 | coverage | 90% of lines and branches | 97.6% of lines, 96.0% of branches on the RTL of `ec7dadb` (the pause and input-position branches are reached only by `make bench-pause`) | CI of `73e3db8` (signoff `coverage`) | 73e3db8 |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 on the RTL of `ec7dadb`; survivors 17 and 95 change no output (95, the delay line's, proved equivalent by `make mutant-proofs`; 17 by argument only), and 101, a stuck bit of the parser's step count, is caught by `make mutant-position` (runs/mutants.rst) | CI of `73e3db8` (signoff `mutants`) | 73e3db8 |
-| synthesized size | about 50,000 cells (an estimate); corrected planned size 132,000 at two layers (doc/plan.rst, Size; signoff/clic.limits.toml) | 132,525 at two layers; size check passes (ceiling 150,000) | life (signoff `size`) | 5517957 |
-| approved cells, SLVT share | 0 outside, at most 25% | 0 outside; SLVT 17.9% at synthesis, 12.9% on the final netlist (135,257 cells) | life (`check-final`) | 5517957 |
-| outline | frozen die, 58,300 to 58,420 um2 | 190.94 x 305.64 um (58,359 um2, aspect 1.6007) | life (signoff `goals`) | 5517957 |
-| placed setup slack at SS | WNS no worse than -50 ps | +32.9 ps after timing-driven global placement, +32.1 ps after detailed placement | life | 5517957 |
-| setup and hold after the clock tree at SS | 0, with the 10 ps and 8 ps margins | +10.72 ps and +8.02 ps after the tree (1,580 hold buffers); +10.46 ps at global routing, no overflow (107 more hold buffers) | life | 5517957 |
-| clock tree at SS | insertion at most 480 ps, skew at most 100 ps, macros 40 ps early to 20 ps late, slew at most 60 ps at TT, 3,500 hold buffers (doc/plan.rst) | on the final database with its SPEF: 296.6 to 375.1 ps, skew 78.5 ps; macros 21.3 ps early to 17.9 ps late, worst clock-pin slew 46.9 ps at TT, 1,817 hold buffers; all met | life (flow/clock_report.tcl) | 5517957 |
-| sign-off clocks check | clock-pin slew at most 60 ps at TT, port registers near the mean | pass (16 of 16 items), clock slew 46.9 ps, port registers within 39.3 ps of the mean on clk at SS (limit 50) | life (signoff `clocks`) | 5517957 |
-| detailed routing | no violations, within the machine's 48 GB | 0 violations after 7 passes in 79 min, peak 40.8 GB; both ECO routes 0 violations; no swap | life | 5517957 |
-| setup and hold after routing, sign-off's extraction | 0 at every corner and mode | setup +22.5 ps at SS, +159.8 ps at TT, +208.3 ps at FF; hold +14.2 ps at SS, +13.1 ps at TT, +4.0 ps at FF (`xch_tdata` to the parser) | life (signoff `slack`) | 5517957 |
-| setup after routing on the current RTL, sign-off's extraction | 0 at every corner and mode | **miss**: `make signoff` of `94fe2d2` gives -22.73 ps at SS (9 of 32,478 endpoints, 0.0876 ns in all); on run swap's routed database -24.93 ps, +17.97 ps on the first ECO round's timer before its route, and +10.24 ps after the setup swaps of `a0b6059` (a trial on the routed database, not a sign-off) | swap (runs/swap-run.rst) | ec7dadb; a0b6059 |
-| DRC, LVS, routing | no class beyond a stock block's, LVS clean | drc pass (0 markers outside the 15 stock rules in 124 of 620 windows), lvs pass, routing pass (0 of 135,835 nets open) | life | 5517957 |
-| static IR drop, bump feed of the specification | at most 2% per rail | VDD 1.47% (10.3 mV), VSS 1.30% (9.1 mV), estimates | life (signoff `ir`) | 5517957 |
-| power at TT, workload run | none stated | 82.2 mW (estimate, typical-only SRAM views) | life (signoff `power`) | 5517957 |
-| scan shift simulation | every chain reproduces its pattern | SCAN SHIFT PASS on the final netlist | life (`scan-sim`) | 5517957 |
-| four-state reset simulation | no control output unknown after reset | pass on the final netlist | life (`xcheck-sim`) | 5517957 |
+| synthesized size | about 50,000 cells (an estimate); corrected planned size 132,000 at two layers (doc/plan.rst, Size; signoff/clic.limits.toml) | 132,779 at two layers; size check passes (125,487 cells without buffers and ties, ceiling 150,000) | swap (signoff `size`) | ec7dadb |
+| approved cells, SLVT share | 0 outside, at most 25% | 0 outside; SLVT 18.5% at synthesis, 13.5% on the final netlist (135,451 cells) | swap (`check-final`) | ec7dadb |
+| outline | frozen die, 58,300 to 58,420 um2 | 190.94 x 305.64 um (58,359 um2, aspect 1.6007) | swap (signoff `goals`) | ec7dadb |
+| placed setup slack at SS | WNS no worse than -50 ps | +35.5 ps after timing-driven global placement | swap | ec7dadb |
+| setup and hold after the clock tree at SS | 0, with the 10 ps and 8 ps margins | +10.67 ps and +8.02 ps after the tree (1,526 hold buffers); +10.59 ps at global routing, no overflow (176 more hold buffers) | swap | ec7dadb |
+| clock tree at SS | insertion at most 480 ps, skew at most 100 ps, macros 40 ps early to 20 ps late, slew at most 60 ps at TT, 3,500 hold buffers (doc/plan.rst) | on the final database with its SPEF: 293.5 to 365.0 ps, skew 71.5 ps; macros 24.7 ps early to 15.6 ps late, worst clock-pin slew 46.6 ps at TT, 1,864 hold buffers; all met | swap (flow/clock_report.tcl) | ec7dadb |
+| sign-off clocks check | clock-pin slew at most 60 ps at TT, port registers near the mean | pass (16 of 16 items), clock slew 46.6 ps, port registers within 36.2 ps of the mean on clk at SS (limit 50) | swap (signoff `clocks`) | ec7dadb |
+| detailed routing | no violations, within the machine's 48 GB | 0 violations after 5 passes in 80 min, peak 40.6 GB; both ECO routes 0 violations (peak 40.3 GB in the second); no swap used in the part of the run from the second ECO round on, not recorded before it | swap | ec7dadb |
+| setup and hold after routing, sign-off's extraction | 0 at every corner and mode | setup +12.7 ps at SS, +179.1 ps at TT, +237.2 ps at FF; hold +14.2 ps at SS, +13.3 ps at TT, +5.7 ps at FF (`xch_tdata` to the parser) | swap (signoff `slack`) | ec7dadb |
+| DRC, LVS, routing | no class beyond a stock block's, LVS clean | drc pass (0 markers outside the 16 stock rules in 124 of 620 windows), lvs pass, routing pass (0 of 136,019 nets open) | swap | ec7dadb |
+| static IR drop, bump feed of the specification | at most 2% per rail | VDD 1.97% (13.8 mV, at a clock leaf buffer by the anchor SRAM of layer 1), VSS 1.19% (8.4 mV), estimates | swap (signoff `ir`) | ec7dadb |
+| power at TT, workload run | none stated | 82.4 mW (estimate, typical-only SRAM views) | swap (signoff `power`) | ec7dadb |
+| scan shift simulation | every chain reproduces its pattern | SCAN SHIFT PASS on the final netlist | swap (`scan-sim`) | ec7dadb |
+| four-state reset simulation | no control output unknown after reset | pass on the final netlist | swap (`xcheck-sim`) | ec7dadb |
 | clean `make signoff` | within six hours on this machine, no swap | **not met**: 6 h 33 min from an empty build folder to the final GDS and 7 h 34 min to the views, no swap, peak 42.1 GB (3 h 38 min for run pause, of `27209a9`); a repeat of `98e73ef` with the machine to itself from 1 h 47 min on repeated every figure of run life up to the first ECO round's repair and reached the routed database in 3 h 21 min, against run life's 3 h 24 min, so the CI runs that shared run life's machine are not the cause (runs/life-run.rst) | life (runs/life-run.rst) | 5517957 |
-| routed and signed off | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed; `rtl` passes 7 of 7 items (18 of 49,316 compare points rest on random cycles) | life | 5517957 |
+| routed and signed off | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed; `rtl` passes 7 of 7 items (11 of 49,194 compare points rest on random cycles) | swap | ec7dadb |
 
 `signoff/pending` holds nothing for `clic`. What the flow still leaves to the
 ECO rounds is recorded in runs/join-run.rst and again in runs/life-run.rst:
 hold at the exchange parser's inputs, whose long M5 port wires the flow's
-layer estimate loads twice as much as sign-off's extraction does. The trial
+layer estimate loads twice as much as sign-off's extraction does. Each ECO
+round that adds buffers routes every signal net again, which moves setup on
+the estimator's threshold-to-T5 paths by as much as 43 ps between the round's timer
+and the next extraction; the closing swaps read the last extraction itself
+(runs/swap-run.rst). The trial
 script `flow/hold_rc_trial.tcl` is outside the flow and runs at `5ae5b6d`, on
 run join's tree database. runs/README.rst lists every
 run, and runs/burn-down.rst follows each class of sign-off through them.
