@@ -1137,8 +1137,8 @@ def skipped_slot(layers, together=False):
     return traffic
 
 
-# Slots of 14 symbols of SYMBOL_CYCLES, as the sequencer's input position steps
-SBFD_SLOT_CYCLES = 14 * SYMBOL_CYCLES
+# Slots of 0.5 ms, in which the parser's input position steps 14 symbols
+SBFD_SLOT_CYCLES = exchange.SLOT_CYCLES
 
 
 def skipped_queue(layers, count=3, name="skipped_queue3"):
@@ -1167,7 +1167,7 @@ def skipped_queue(layers, count=3, name="skipped_queue3"):
     for number in range(3, 2 + count):
         queued = slot_time(t0, 3, number, SBFD_SLOT_CYCLES) - RECORD_LEAD
         header = hold_to(traffic, offer + 1, max(queued, Clock(traffic.events).time(offer) + 1))
-        before = (3 * 14 + number - 1 - 3 + exchange.POSITION_LAG) * SYMBOL_CYCLES
+        before = exchange.position_cycles(tag(PAUSE_SLOT, 3), tag(skipped, number - 1))
         rest = hold_to(traffic, header + 2 * exchange.HOLD_GUARD, symbol3 + before - 2 * exchange.HOLD_GUARD)
         slot_record(traffic, tag(skipped, number), header, split=(1, rest))
         offer = rest
@@ -1179,6 +1179,37 @@ def skipped_queue(layers, count=3, name="skipped_queue3"):
 
 def skipped_queue6(layers):
     return skipped_queue(layers, count=6, name="skipped_queue6")
+
+
+def skipped_running(layers, count=2, name="skipped_running"):
+    """Slot count PAUSE_SLOT with symbol 3 one symbol after symbol 2. The records of symbols 2
+    (DMRS) to count + 1 of slot count PAUSE_SLOT + 1 are queued on the stream, each RECORD_LEAD
+    cycles before its symbol would begin, but the lanes skip that slot. Then symbols 2 and 3 of
+    slot counts PAUSE_SLOT + 2 and PAUSE_SLOT + 3 at their times, each record offered as
+    RECORD_LEAD says. The longest gap on the lanes is shorter than a pause, so the traffic runs
+    on throughout."""
+    traffic = Traffic(name, layers, seed(name))
+    channel = Channel(traffic.rng, layers)
+    end = before_pause(traffic, channel, timed=True)
+    t0 = traffic.starts[0][0]
+    skipped = PAUSE_SLOT + 1
+
+    # As in skipped_queue: each later header waits until the record before it falls behind the
+    # input, and the rest of it is offered 2 * HOLD_GUARD cycles before that instant.
+    symbol3 = t0 + SYMBOL_CYCLES
+    offer = hold_to(traffic, end, slot_time(t0, 1, 2, SBFD_SLOT_CYCLES) - RECORD_LEAD)
+    slot_record(traffic, tag(skipped, 2), offer)
+    for number in range(3, 2 + count):
+        queued = slot_time(t0, 1, number, SBFD_SLOT_CYCLES) - RECORD_LEAD
+        header = hold_to(traffic, offer + 1, max(queued, Clock(traffic.events).time(offer) + 1))
+        before = exchange.position_cycles(tag(PAUSE_SLOT, 3), tag(skipped, number - 1))
+        rest = hold_to(traffic, header + 2 * exchange.HOLD_GUARD, symbol3 + before - 2 * exchange.HOLD_GUARD)
+        slot_record(traffic, tag(skipped, number), header, split=(1, rest))
+        offer = rest
+    symbols = [(offset, number) for offset in (2, 3) for number in (2, 3)]
+    timed_slots(traffic, channel, offer + 1, t0, symbols, SBFD_SLOT_CYCLES)
+    traffic.finish()
+    return traffic
 
 
 RUNS = {
@@ -1327,6 +1358,7 @@ PAUSE_RUNS = {
     "skipped_slot": skipped_slot,
     "skipped_queue3": skipped_queue,
     "skipped_queue6": skipped_queue6,
+    "skipped_running": skipped_running,
 }
 PAUSE_CASES = ROOT / "tests" / "cases_pause"
 

@@ -18,9 +18,12 @@ package clic_pkg;
   localparam int OUT_CYCLE = 63;
   localparam int LATENCY = 71;
 
-  // Cycles of one symbol at 1.0 GHz (14 a slot of 0.5 ms), by which the parser
-  // steps the input's position through a pause
+  // Cycles of a slot of 0.5 ms at 1.0 GHz, and of its 14 symbols: SYMBOL_CYCLES,
+  // and one more for LONG_SYMBOLS of them, so that the parser steps the input's
+  // position 14 symbols in exactly SLOT_CYCLES
+  localparam int SLOT_CYCLES = 500_000;
   localparam int SYMBOL_CYCLES = 35_714;
+  localparam int LONG_SYMBOLS = SLOT_CYCLES - 14 * SYMBOL_CYCLES;
 
   localparam int GRID_READ_LATENCY = 4;
   localparam int ROTATOR_LATENCY = 3;

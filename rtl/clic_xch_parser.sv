@@ -3,9 +3,9 @@
 // header, claims an empty slot, writes the runs into the allocation table,
 // starts the regenerator and feeds it the coded-bit beats, and a good record
 // that completes in time makes its slot ready. Stale, bad and unframed records
-// are read up to their TLAST and dropped. Through a pause a record is also
-// stale once the input's position, stepped one symbol every SYMBOL_CYCLES from
-// the last symbol's first beat, is two symbols past its tag.
+// are read up to their TLAST and dropped. A record is also stale once the
+// input's position, stepped 14 symbols a slot of 0.5 ms from the last symbol's
+// first beat, is two symbols past its tag.
 module clic_xch_parser
   import clic_pkg::*;
 (
@@ -166,21 +166,21 @@ module clic_xch_parser
     sym_tag_q <= sym_tag;
   end
 
-  // Input position through a pause. position_q starts two symbols before the
-  // tag of each symbol that starts and steps one symbol, from symbol 13 to
-  // symbol 0 of the next slot count, every SYMBOL_CYCLES cycles after that
-  // symbol's first beat. From a pause until the next symbol a tag that is not
-  // after it is behind the input: with the slot count free-running, the symbol
-  // with that tag was due at least two symbols ago. position_valid_q marks a
-  // symbol since the last core reset; cur_tag_valid is low only before the
-  // first symbol after a core reset or a pause.
-  localparam int STEP_BITS = $clog2(SYMBOL_CYCLES);
+  // Input position. position_q starts two symbols before the tag of each
+  // symbol that starts and steps one symbol, from symbol 13 to symbol 0 of the
+  // next slot count, after SYMBOL_CYCLES cycles, or one more from the symbols
+  // of long_step, so that 14 steps take SLOT_CYCLES. From the first symbol
+  // after a core reset on, in running traffic and through a pause alike, a tag
+  // that is not after it is behind the input: with the slot count
+  // free-running, the symbol with that tag was due at least two symbols ago.
+  // position_valid_q marks a symbol since the last core reset.
+  localparam int STEP_BITS = $clog2(SYMBOL_CYCLES + 1);
   localparam logic [STEP_BITS-1:0] STEP_END = STEP_BITS'(SYMBOL_CYCLES - 1);
 
   logic [STEP_BITS-1:0] step_count_q;
   logic [7:0]           position_q;
   logic                 position_valid_q;
-  logic                 paused;
+  logic                 step_end;
 
   function automatic logic [7:0] two_symbols_before(input logic [7:0] tag);
     return tag[3:0] < 4'd2 ? {tag[7:4] - 4'd1, tag[3:0] + 4'd12} : tag - 8'd2;
@@ -190,30 +190,35 @@ module clic_xch_parser
     return tag[3:0] >= 4'd13 ? {tag[7:4] + 4'd1, 4'd0} : tag + 8'd1;
   endfunction
 
+  // The LONG_SYMBOLS (4) steps of a slot that take one cycle more, spread over it
+  function automatic logic long_step(input logic [3:0] symbol);
+    return symbol == 4'd1 || symbol == 4'd5 || symbol == 4'd8 || symbol == 4'd12;
+  endfunction
+
+  assign step_end = step_count_q == STEP_END + STEP_BITS'(long_step(position_q[3:0]));
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       position_valid_q <= 1'b0;
     end else if (sym_start) begin
       position_valid_q <= 1'b1;
     end
-    if (sym_start || step_count_q == STEP_END) begin
+    if (sym_start || step_end) begin
       step_count_q <= '0;
     end else begin
       step_count_q <= step_count_q + STEP_BITS'(1);
     end
     if (sym_start) begin
       position_q <= two_symbols_before(sym_tag);
-    end else if (step_count_q == STEP_END) begin
+    end else if (step_end) begin
       position_q <= next_symbol(position_q);
     end
   end
 
-  assign paused = position_valid_q && !cur_tag_valid;
-
   function automatic logic tag_behind(input logic [7:0] tag);
     return (cur_tag_valid && !tag_after(tag, cur_tag))
            || (sym_start_q && !tag_after(tag, sym_tag_q))
-           || (paused && !tag_after(tag, position_q));
+           || (position_valid_q && !tag_after(tag, position_q));
   endfunction
 
   assign head_stale = tag_behind(head_tag);
@@ -419,11 +424,11 @@ module clic_xch_parser
 
   // slot state machines
   // A ready record is emptied when a symbol starts whose tag it is not after,
-  // and a filling one when it completes behind the current symbol. A pause of
-  // the traffic leaves the records as they are, so the first symbol after it
-  // judges the records taken before it by these rules. Through the pause a
-  // ready record is emptied as soon as the input's position reaches its tag,
-  // and a filling one when it completes behind it.
+  // and a filling one when it completes behind the current symbol. A ready
+  // record is also emptied as soon as the input's position reaches its tag, and
+  // a filling one when it completes behind it, so that the record of a symbol
+  // that the lanes skip leaves its grid slot two symbols after that symbol was
+  // due, in running traffic and through a pause alike.
   for (genvar s = 0; s < 2; s++) begin : g_slot
     always_ff @(posedge clk) begin
       if (core_reset) begin
@@ -447,7 +452,7 @@ module clic_xch_parser
             if (sym_start && sym_claim && sym_claim_slot == 1'(s)) begin
               slot_state_q[s] <= SLOT_IN_USE;
             end else if ((sym_start && !tag_after(slot_tag_q[s], sym_tag))
-                         || (paused && !tag_after(slot_tag_q[s], position_q))) begin
+                         || (position_valid_q && !tag_after(slot_tag_q[s], position_q))) begin
               slot_state_q[s] <= SLOT_EMPTY;
             end
           end

@@ -33,14 +33,17 @@ PAUSE_CYCLES = 1 << 20
 PAUSE_GUARD = 16
 HOLD_GUARD = 1000
 
-# Input position through a pause. It starts two symbols before the tag of each symbol that
-# starts and steps one symbol, from symbol 13 to symbol 0 of the next slot count, every
-# SYMBOL_CYCLES cycles after that symbol's first beat. From a pause until the next symbol, a
-# tag that is not after the position is behind the input: a header is read up to its TLAST and
-# discarded as stale, a ready record is emptied at once and a filling one when it completes.
+# Input position. It starts two symbols before the tag of each symbol that starts and steps
+# one symbol, from symbol 13 to symbol 0 of the next slot count, after SYMBOL_CYCLES cycles, or
+# one more from the symbols of LONG_STEPS, so that 14 steps take SLOT_CYCLES. From the first
+# symbol after a core reset on, in running traffic and through a pause alike, a tag that is not
+# after the position is behind the input: a header is read up to its TLAST and discarded as
+# stale, a ready record is emptied at once and a filling one when it completes.
 # A header, symbol start or slot freeing within BEHIND_GUARD cycles of the instant the position
 # reaches a record's tag is refused.
+SLOT_CYCLES = 500_000
 SYMBOL_CYCLES = 35_714
+LONG_STEPS = (1, 5, 8, 12)
 POSITION_LAG = 2
 BEHIND_GUARD = 16
 
@@ -53,6 +56,21 @@ RECORD_LEAD_LIMIT = 3_750_000
 
 def next_symbol(tag):
     return ((tag & 0xF0) + 0x10) & 0xFF if tag & 0xF >= 13 else tag + 1
+
+
+def step_cycles(position):
+    """Cycles that the input's position holds the value position."""
+    return SYMBOL_CYCLES + (1 if position & 0xF in LONG_STEPS else 0)
+
+
+def position_cycles(last_tag, tag):
+    """Cycles from the cycle after the first beat of the symbol last_tag until the input's
+    position, counting from that symbol, is no longer before tag."""
+    position, cycles = symbols_before(last_tag, POSITION_LAG), 0
+    while tag_after(tag, position):
+        cycles += step_cycles(position)
+        position = next_symbol(position)
+    return cycles
 
 
 def symbols_before(tag, count):
@@ -158,28 +176,31 @@ class Pass:
         return min([c for c, _ in self.resets if c > cycle], default=math.inf)
 
     def behind_cycle(self, tag, cycle):
-        """First cycle from cycle on in which a pause's input position is not before tag, or
+        """First cycle from cycle on in which the input's position is not before tag, or
         infinity."""
-        for pause in sorted(self.pauses):
-            # the position holds from the pause to the next symbol start or core reset
-            end = min([s.cycle for s in self.symbols if s.cycle > pause] + [self.next_reset(pause)])
+        for last in self.symbols:
+            # the position counts from each symbol start to the next one or a core reset
+            end = min([s.cycle for s in self.symbols if s.cycle > last.cycle] + [self.next_reset(last.cycle)])
             if end <= cycle:
                 continue
-            since = max([c for c, _ in self.resets if c <= pause], default=-math.inf)
-            before = [s for s in self.symbols if since <= s.cycle < pause]
-            if not before:
-                continue
-            last = before[-1]
+            first = max(last.cycle + 1, cycle)
+            if not tag_after(tag, last.tag):
+                # behind the current symbol already, and so through the position only once a
+                # pause has ended the traffic's symbol
+                pauses = [p for p in self.pauses if last.cycle < p < end]
+                if not pauses:
+                    continue
+                first = max(first, pauses[0])
             # the position in the first cycle that counts, then each step after it
-            first = max(pause, cycle)
-            steps = max(0, int((first - last.cycle - 1) // SYMBOL_CYCLES))
             position = symbols_before(last.tag, POSITION_LAG)
-            for _ in range(steps):
+            held = last.cycle + 1
+            while held + step_cycles(position) <= first:
+                held += step_cycles(position)
                 position = next_symbol(position)
             while tag_after(tag, position):
+                held += step_cycles(position)
                 position = next_symbol(position)
-                steps += 1
-            behind = max(first, last.cycle + 1 + steps * SYMBOL_CYCLES)
+            behind = max(first, held)
             if abs(behind - end) <= BEHIND_GUARD:
                 raise CaseError(f"record for tag {tag:#04x} falls behind the input at a symbol start")
             if behind < end:
