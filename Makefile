@@ -75,7 +75,7 @@ LAYERS4_WORK = build/bench_layers4
 LAYERS4_CASES = tests/cases_layers4
 # mixes takes about 2 s; skipped_symbol, skipped_slot, skipped_queue3 and skipped_queue6, 8.1
 # to 10.1 million clk cycles with their pauses, about 90 to 130 s, so each run gets 300 s
-LAYERS4_RUNS = mixes skipped_symbol skipped_slot skipped_queue3 skipped_queue6
+LAYERS4_RUNS = mixes skipped_symbol skipped_slot skipped_queue3 skipped_queue6 skipped_running
 
 bench-layers4:
 	@mkdir -p $(LAYERS4_WORK)
@@ -112,7 +112,7 @@ PAUSE_CASES = tests/cases_pause
 # this order at two layers, depending on the machine's load (the clk cycles of the pauses
 # dominate), so each run gets 300 s
 PAUSE_RUNS = pause_records pause_estimates early_records early_records_long skipped_symbol skipped_slot \
-	skipped_queue3 skipped_queue6
+	skipped_queue3 skipped_queue6 skipped_running
 
 bench-pause:
 	$(call bench-build,$(PAUSE_WORK),rtl/clic_pkg.sv)

@@ -169,7 +169,7 @@ module clic_xch_parser
   // Input position. position_q starts two symbols before the tag of each
   // symbol that starts and steps one symbol, from symbol 13 to symbol 0 of the
   // next slot count, after SYMBOL_CYCLES cycles, or one more from the symbols
-  // of long_step, so that 14 steps take SLOT_CYCLES. From the first symbol
+  // of LONG_STEPS, so that any 14 steps take SLOT_CYCLES. From the first symbol
   // after a core reset on, in running traffic and through a pause alike, a tag
   // that is not after it is behind the input: with the slot count
   // free-running, the symbol with that tag was due at least two symbols ago.
@@ -190,12 +190,20 @@ module clic_xch_parser
     return tag[3:0] >= 4'd13 ? {tag[7:4] + 4'd1, 4'd0} : tag + 8'd1;
   endfunction
 
-  // The LONG_SYMBOLS (4) steps of a slot that take one cycle more, spread over it
-  function automatic logic long_step(input logic [3:0] symbol);
-    return symbol == 4'd1 || symbol == 4'd5 || symbol == 4'd8 || symbol == 4'd12;
+  // The LONG_SYMBOLS steps of a slot that take one cycle more, spread over it:
+  // the step from symbol s is long where (s + 1) * LONG_SYMBOLS / 14 passes an
+  // integer, from symbols 3, 6, 10 and 13 at 1.0 GHz
+  function automatic logic [15:0] long_steps();
+    logic [15:0] mask = '0;
+    for (int s = 0; s < 14; s++) begin
+      mask[s] = (s + 1) * LONG_SYMBOLS / 14 != s * LONG_SYMBOLS / 14;
+    end
+    return mask;
   endfunction
 
-  assign step_end = step_count_q == STEP_END + STEP_BITS'(long_step(position_q[3:0]));
+  localparam logic [15:0] LONG_STEPS = long_steps();
+
+  assign step_end = step_count_q == STEP_END + STEP_BITS'(LONG_STEPS[position_q[3:0]]);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin

@@ -43,7 +43,10 @@ HOLD_GUARD = 1000
 # reaches a record's tag is refused.
 SLOT_CYCLES = 500_000
 SYMBOL_CYCLES = 35_714
-LONG_STEPS = (1, 5, 8, 12)
+# The steps from these symbols take one cycle more, spread over the slot as in the RTL
+LONG_STEPS = tuple(s for s in range(14)
+                   if (s + 1) * (SLOT_CYCLES - 14 * SYMBOL_CYCLES) // 14
+                   != s * (SLOT_CYCLES - 14 * SYMBOL_CYCLES) // 14)
 POSITION_LAG = 2
 BEHIND_GUARD = 16
 
