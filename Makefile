@@ -118,6 +118,19 @@ bench-pause:
 	$(call bench-build,$(PAUSE_WORK),rtl/clic_pkg.sv)
 	$(call bench-runs,bench-pause,$(PAUSE_WORK),$(PAUSE_CASES),$(PAUSE_RUNS),300)
 
+# The parser's input position over whole slots, the parser alone (tb/parser_position_tb.sv):
+# 14 steps in exactly 500,000 cycles, and each symbol's tag ahead of the position at its
+# first beat on NR timing, for a pause of any length
+PARSER_POSITION_WORK = build/parser_position
+parser-position:
+	@mkdir -p $(PARSER_POSITION_WORK)
+	verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+		--top-module parser_position_tb -Irtl --Mdir $(PARSER_POSITION_WORK)/obj -o tb \
+		rtl/clic_pkg.sv rtl/clic_xch_parser.sv tb/parser_position_tb.sv \
+		> $(PARSER_POSITION_WORK)/build.log 2>&1 || { tail -n 20 $(PARSER_POSITION_WORK)/build.log; exit 1; }
+	timeout 120 $(PARSER_POSITION_WORK)/obj/tb > $(PARSER_POSITION_WORK)/run.log 2>&1; \
+		grep -v '^-' $(PARSER_POSITION_WORK)/run.log | head -20; grep -qx 'POSITION PASS' $(PARSER_POSITION_WORK)/run.log
+
 # Sign-off's mutant 101 of the RTL of ec7dadb, bit 9 of the parser's step count stuck at 1,
 # survives the signed-off bench, whose runs have no pause (runs/mutants.rst). The bench run
 # early_records, which make bench-pause passes on the RTL, must fail on it. MUTANT_MASK is the
