@@ -143,7 +143,7 @@ mutant-position:
 	sed -e "s/step_count_q == STEP_END/(step_count_q | STEP_BITS'($(MUTANT_MASK))) == STEP_END/" \
 		-e "s/step_count_q + STEP_BITS'(1)/(step_count_q | STEP_BITS'($(MUTANT_MASK))) + STEP_BITS'(1)/" \
 		rtl/clic_xch_parser.sv > $(MUTANT_POSITION)/clic_xch_parser.sv
-	test "$$(grep -c "STEP_BITS'($(MUTANT_MASK))" $(MUTANT_POSITION)/clic_xch_parser.sv)" = 3
+	test "$$(grep -c "STEP_BITS'($(MUTANT_MASK))" $(MUTANT_POSITION)/clic_xch_parser.sv)" = 2
 	$(call bench-build,$(MUTANT_POSITION),rtl/clic_pkg.sv,$(filter-out rtl/clic_xch_parser.sv,$(BENCH_SOURCES)) $(MUTANT_POSITION)/clic_xch_parser.sv)
 	@log=$(MUTANT_POSITION)/early_records.log; \
 	timeout 300 $(MUTANT_POSITION)/obj/bench +test=early_records +cases=$(PAUSE_CASES) +period_ns=1 > $$log 2>&1; \

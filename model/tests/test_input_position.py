@@ -47,7 +47,7 @@ def ready_record(offset):
     end = mc.before_pause(traffic, channel)
     value = mc.tag(SLOT + 3, 2)
     grid = short_record(traffic, value, end + HEADER)
-    behind = traffic.starts[1][0] + 1 + TO_NEXT_DMRS * STEP
+    behind = traffic.starts[1][0] + 1 + exchange.position_cycles(mc.tag(SLOT, 3), value)
     start = mc.hold_to(traffic, end + 3000, behind + offset)
     traffic.symbol(start, value, grid, channel, mc.THETA_1US, [(0, 16)])
     traffic.finish()
@@ -89,7 +89,7 @@ def filling_record(rest):
     channel = mc.Channel(traffic.rng, LAYERS)
     end = mc.before_pause(traffic, channel)
     value = mc.tag(SLOT + 3, 2)
-    behind = traffic.starts[1][0] + 1 + TO_NEXT_DMRS * STEP
+    behind = traffic.starts[1][0] + 1 + exchange.position_cycles(mc.tag(SLOT, 3), value)
     after = mc.hold_to(traffic, end + 3000, behind + rest)
     grid = short_record(traffic, value, end + HEADER, split=(1, after))
     start = mc.hold_to(traffic, after + 1, behind + rest + 6000)
@@ -119,10 +119,10 @@ def test_filling_record_completed_behind_the_position_is_emptied():
 @pytest.mark.parametrize("layers", [2, 4])
 def test_waiting_header_is_discarded_when_the_position_passes_it(layers):
     """The exchange pass takes the symbol starts and the pause as given. Both grid slots stay in
-    use, the symbols having no next start, so the header of a third record waits until the pause,
-    when the position, 27 symbols past the last symbol, is past its tag. It is then read up to
-    its TLAST and discarded with stale_record, and the header of a fourth record, offered after
-    the pause, is stale as it comes."""
+    use, the symbols having no next start, so the header of a third record waits until the
+    position, stepping on from the last symbol, reaches its tag, three steps on and before the
+    pause. It is then read up to its TLAST and discarded with stale_record, and the header of a
+    fourth record, offered after the pause, is stale as it comes."""
     traffic = mc.Traffic("unit", layers, 23)
     traffic.throwaway()
     pause = 10100 + exchange.PAUSE_CYCLES
@@ -137,15 +137,17 @@ def test_waiting_header_is_discarded_when_the_position_passes_it(layers):
     assert (waiting.outcome, waiting.reason) == ("stale", "behind")
     assert (behind.outcome, behind.reason) == ("stale", "")
     assert result.symbol_records == [used, taken]
-    assert waiting.header_cycle == 20000 and waiting.expiry_cycle == pause
+    reached = 10100 + 1 + exchange.position_cycles(mc.tag(1, 2), mc.tag(1, 3))
+    assert waiting.header_cycle == 20000 and waiting.expiry_cycle == reached
     assert behind.header_cycle == pause + 1000
     assert [name for name, _, _ in result.events] == ["stale_record", "stale_record"]
-    assert result.events[0][1] == pause
+    assert result.events[0][1] == reached
     assert result.events[1][1] > result.events[0][1]
 
 
-def test_header_before_a_pause_waits_without_one():
-    # as above with no pause: nothing judges the waiting header, and the stream stops behind it
+def test_header_waits_until_the_position_passes_it_without_a_pause():
+    # as above with no pause: the position, stepping on from the last symbol in running
+    # traffic, passes the waiting header's tag, which is then discarded
     traffic = mc.Traffic("unit", LAYERS, 23)
     traffic.throwaway()
     for symbol in (1, 2, 3):
@@ -153,8 +155,8 @@ def test_header_before_a_pause_waits_without_one():
                        not_before=20000 if symbol >= 3 else 0)
     symbols = [SymbolStart(10000, mc.tag(1, 1)), SymbolStart(10100, mc.tag(1, 2))]
     result = exchange.analyse(traffic.xch, symbols, [], LAYERS)
-    assert result.records[2].expiry_cycle == np.inf
-    assert result.last_accept == np.inf
+    assert result.records[2].expiry_cycle == 10100 + 1 + exchange.position_cycles(mc.tag(1, 2), mc.tag(1, 3))
+    assert result.last_accept < np.inf
 
 
 @pytest.mark.parametrize("name", ["early_records", "early_records_long", "skipped_symbol", "skipped_slot",
@@ -191,7 +193,8 @@ def test_queued_records_fall_behind_one_symbol_apart():
     # the one before it, long before the traffic comes back
     _, result = mc.build("skipped_queue6", LAYERS)
     left = [record for record in result.records if record.symbol < 0]
-    assert np.diff([record.expiry_cycle for record in left]).tolist() == [STEP] * 5
+    assert np.diff([record.expiry_cycle for record in left]).tolist() == [
+        exchange.step_cycles(mc.tag(SLOT + 3, number)) for number in range(2, 7)]
     first = next(record for record in result.records if record.symbol >= 0 and record.header.tag ==
                  mc.tag(SLOT + 13, 2))
     assert left[-1].expiry_cycle < first.header_cycle

@@ -31,10 +31,12 @@ def test_clock_holds_the_case_at_each_pause():
 
 # Symbol 5 after idle cycles without a received beat, its record sent 20 cycles after the
 # last beat. A pause comes from 2^20 - 1 idle cycles on, when the record has been claimed.
-# The pause keeps the record and clears the estimates, so symbol 5 takes its record and
-# passes with no_estimate. Within the guard of that count the case is refused.
+# Within the guard of that count the case is refused. On either side of it symbol 5 comes
+# about 29 symbols after symbol 3, far later than the slot count allows: the input's position
+# passes tag {SLOT, 5} four steps after symbol 3, in running traffic as through a pause, so
+# the record is emptied or stale and the generator finds none.
 @pytest.mark.parametrize("idle, outcome", [
-    (LIMIT - exchange.PAUSE_GUARD - 1, "cancelled"),
+    (LIMIT - exchange.PAUSE_GUARD - 1, "behind"),
     (LIMIT - exchange.PAUSE_GUARD, "refused"),
     (LIMIT, "refused"),
     (LIMIT + exchange.PAUSE_GUARD, "refused"),
@@ -46,8 +48,6 @@ def test_pause_from_the_limit_count(idle, outcome):
             run(mc.pause_estimates(LAYERS, idle=idle))
         return
     if outcome == "behind":
-        # From the pause on, the input's position is 27 symbols past symbol 3 and past tag
-        # {SLOT, 5}, so the record sent after the pause is stale and the generator finds none.
         with pytest.raises(ValueError, match="no record"):
             mc.pause_estimates(LAYERS, idle=idle)
         return
