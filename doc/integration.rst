@@ -414,15 +414,12 @@ Known limitations
 * A record must be offered less than 3,750,000 cycles (7.5 slots at 1.0 GHz)
   before its symbol; an older one may be stale and its symbol late
   (doc/interface.rst, Timing of a record).
-* The traffic after a pause must keep to the free-running slot count, its
-  first symbol within three symbols early and two symbols late of the time its
-  tag gives (doc/interface.rst, Received lanes). A symbol that comes later, or
-  traffic that comes back with another slot count, finds its records emptied
-  and is late; at 100 ppm between ``clk`` and the traffic's timing that margin
-  lasts through pauses of about 0.7 s.
-* Without a pause, a record whose symbol the lanes skip stays until a later
-  symbol starts, and that symbol is late if its own record waited behind the
-  skipped one (doc/plan.rst, Grid slots). The block cannot tell a skipped
-  symbol from a late one within a gap shorter than a pause.
+* The traffic must keep to the free-running slot count, after a gap or a pause
+  alike, each symbol within three symbols early and two symbols late of the
+  time its tag gives from the symbol before it (doc/interface.rst, Received
+  lanes). A symbol that comes later, or traffic that comes back with another
+  slot count, finds its records emptied and is late; at 100 ppm between
+  ``clk`` and the traffic's timing that margin lasts through pauses of about
+  0.7 s.
 * Timing and power through the SRAM macros rest on their typical-only views at
   every corner and are estimates.

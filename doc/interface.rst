@@ -61,21 +61,24 @@ in practice every gap inside one is below 0.5 ms. The traffic after a pause
 starts a new slot, with a slot boundary at its first beat and no estimates
 until an on-time DMRS symbol of that slot.
 
-The slot count runs on through a pause, and the traffic after it must keep
-to it: with *n* the number of symbols from the tag of the last symbol before
-the pause to the tag of the first symbol after it (14 a slot, modulo 16
-slots), that symbol's first beat must come between (*n* − 3) × 35,714 and
-(*n* + 2) × 35,714 cycles after the first beat of the last symbol before the
-pause. The parser steps the input's position by that clock through the pause
-and empties every record whose tag it has passed (``doc/plan.rst``, Grid
-slots), so a symbol that comes more than two symbols after its time is late,
-and traffic that comes back with another slot count finds its records stale
-until its tags pass the position again. The position counts ``clk`` cycles,
-so an offset of ``clk`` from the traffic's timing moves it by that share of the
-pause: at 100 ppm the two symbols of margin last through a pause of about
-0.7 s. After a longer pause the first symbols may find their records stale
-and be late; the first symbol that starts ends the pause, and the records of
-the symbols after it are judged against it as usual.
+The slot count runs on through gaps and pauses alike, and the traffic must
+keep to it: with *n* the number of symbols from the tag of a symbol to the tag
+of the next symbol on the lanes (14 a slot, modulo 16 slots), the next
+symbol's first beat must come between (*n* − 3) × 35,714 and (*n* + 2) × 35,714
+cycles after the first beat of the symbol before it, whether a gap shorter than
+a pause or a pause lies between them. The parser steps the input's position by
+that clock, 14 symbols in exactly 500,000 cycles, from the first beat of each
+symbol, and empties every record whose tag it has passed (``doc/plan.rst``,
+Grid slots), so a symbol that comes more than two symbols after its time is
+late, and traffic that comes back with another slot count finds its records
+stale until its tags pass the position again. The position counts ``clk``
+cycles, so an offset of ``clk`` from the traffic's timing moves it by that
+share of the gap: at 100 ppm the two symbols of margin last through a pause of
+about 0.7 s, and with ``clk`` at exactly 1.0 GHz and the traffic on NR timing
+through a pause of any length. After a longer pause at an offset the first
+symbols may find their records stale and be late; the first symbol that
+starts ends the pause, and the records of the symbols after it are judged
+against it as usual.
 
 Sweeps cut short
 ----------------

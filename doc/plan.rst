@@ -341,26 +341,24 @@ and DMRS flag. A slot is empty, filling, ready or in use.
   becomes in use. Otherwise the symbol is late. Ready or filling slots whose
   tag is now behind the input are emptied, and a filling slot whose record
   later completes with such a tag is emptied at once.
-* From a pause until the next symbol, the parser judges records against the
-  input's position instead of the current symbol. The position starts two
-  symbols before the tag of each symbol that starts and steps one symbol, from
-  symbol 13 to symbol 0 of the next slot count, every 35,714 cycles (one symbol
-  at 1.0 GHz) after that symbol's first beat; the slot count is free-running,
-  so the traffic after a pause is due at its tags (doc/interface.rst, Received
-  lanes). A tag that is not after the position is behind the input: a header
-  is read and discarded, which sets ``stale_record``, a ready slot is emptied
-  at once and a filling one when its record completes, with no status bit.
-  Through a pause this rule empties every record whose symbol never comes,
-  however many such records are queued: each falls behind one symbol after
-  the one before it, two symbols after its symbol was due, so the records
-  behind it on the stream reach the grid slots in time for their own symbols.
-  At a pause the position is already at least 27 symbols past the last
-  symbol's tag, because the pause comes 2\ :sup:`20` − 1 cycles after the last
-  beat. After a core reset there
-  is no position until the first symbol. Without a pause nothing but a later
-  symbol empties a record whose symbol the lanes skip, since a gap shorter
-  than a pause may end with any symbol; that symbol is late if its own record
-  waited behind the skipped one.
+* From the first symbol after a core reset on, the parser also judges records
+  against the input's position, in running traffic and through a pause alike.
+  The position starts two symbols before the tag of each symbol that starts
+  and steps one symbol, from symbol 13 to symbol 0 of the next slot count,
+  after 35,714 cycles, or 35,715 from symbols 3, 6, 10 and 13, so that any 14
+  steps take 500,000 cycles, one slot of 0.5 ms at 1.0 GHz, counted from that
+  symbol's first beat; the slot count is free-running, so the traffic is due
+  at its tags (doc/interface.rst, Received lanes). A tag that is not after the
+  position is behind the input: a header is read and discarded, which sets
+  ``stale_record``, a ready slot is emptied at once and a filling one when its
+  record completes, with no status bit. This rule empties every record whose
+  symbol never comes, however many such records are queued and whether or not
+  a pause follows: each falls behind one symbol after the one before it, two
+  symbols after its symbol was due, so the records behind it on the stream
+  reach the grid slots in time for their own symbols. At a pause the position
+  is already at least 27 symbols past the last symbol's tag, because the pause
+  comes 2\ :sup:`20` − 1 cycles after the last beat. After a core reset there
+  is no position until the first symbol.
 * A slot in use is emptied when the output side sees a valid beat that no
   longer uses it.
 
