@@ -227,7 +227,7 @@ placed-sims:
 
 # Continuous integration: the README's test command
 CI_STEPS = model-test check-cell-list-bad bench-mutants bench-layers4 bench-random-start bench-pause mutant-position \
-	bench-clear-reset mutant-proofs place rtl-cone-proofs rtl-cone-proofs-bad early placed-sims
+	parser-position bench-clear-reset mutant-proofs place rtl-cone-proofs rtl-cone-proofs-bad early placed-sims
 
 bench-mutants:
 	$(SIGNOFF) run signoff/clic.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci

@@ -61,24 +61,26 @@ in practice every gap inside one is below 0.5 ms. The traffic after a pause
 starts a new slot, with a slot boundary at its first beat and no estimates
 until an on-time DMRS symbol of that slot.
 
-The slot count runs on through gaps and pauses alike, and the traffic must
-keep to it: with *n* the number of symbols from the tag of a symbol to the tag
-of the next symbol on the lanes (14 a slot, modulo 16 slots), the next
-symbol's first beat must come between (*n* − 3) × 35,714 and (*n* + 2) × 35,714
-cycles after the first beat of the symbol before it, whether a gap shorter than
-a pause or a pause lies between them. The parser steps the input's position by
-that clock, 14 symbols in exactly 500,000 cycles, from the first beat of each
-symbol, and empties every record whose tag it has passed (``doc/plan.rst``,
-Grid slots), so a symbol that comes more than two symbols after its time is
-late, and traffic that comes back with another slot count finds its records
-stale until its tags pass the position again. The position counts ``clk``
-cycles, so an offset of ``clk`` from the traffic's timing moves it by that
-share of the gap: at 100 ppm the two symbols of margin last through a pause of
-about 0.7 s, and with ``clk`` at exactly 1.0 GHz and the traffic on NR timing
-through a pause of any length. After a longer pause at an offset the first
-symbols may find their records stale and be late; the first symbol that
-starts ends the pause, and the records of the symbols after it are judged
-against it as usual.
+The slot count runs on through gaps and pauses alike, and the traffic must keep
+to it: with *n* the number of symbols from the tag of a symbol to the tag of
+the next symbol on the lanes (14 a slot, modulo 16 slots), the next symbol's
+first beat must come between *n* − 3 and *n* + 2 symbol times after the first
+beat of the symbol before it, whether a gap shorter than a pause or a pause
+lies between them, a symbol time being 500,000 / 14 cycles (a slot of 0.5 ms at
+1.0 GHz). The parser steps the input's position by that clock from the first
+beat of each symbol: a step takes 35,714 cycles, or 35,715 from symbols 3, 6,
+10 and 13, so that any 14 steps take exactly 500,000 cycles and any *k* steps
+are within one cycle of *k* symbol times. It empties every record whose tag the
+position has passed (``doc/plan.rst``, Grid slots), so a symbol that comes more
+than two symbols after its time is late, and traffic that comes back with
+another slot count finds its records stale until its tags pass the position
+again. The position counts ``clk`` cycles, so an offset of ``clk`` from the
+traffic's timing moves it by that share of the gap: at 100 ppm the two symbols
+of margin last through a pause of about 0.7 s, and with ``clk`` at exactly 1.0
+GHz and the traffic on NR timing through a pause of any length. After a longer
+pause at an offset the first symbols may find their records stale and be late;
+the first symbol that starts ends the pause, and the records of the symbols
+after it are judged against it as usual.
 
 Sweeps cut short
 ----------------
@@ -223,8 +225,8 @@ A record is dropped, and its symbol is late, when:
 * the number of coded-bit beats differs from the number the allocation needs.
 
 Every dropped record sets the ``record_error`` status bit. A record whose tag
-is not after the input's current symbol, or in a pause not after the input's
-position (``doc/plan.rst``, Grid slots), is read and discarded without further
+is not after the input's current symbol, or not after the input's position
+(``doc/plan.rst``, Grid slots), is read and discarded without further
 checks, and sets ``stale_record`` alone, never ``record_error``. The parser
 holds ``xch_tready`` low while it waits for an empty grid slot and while the
 regenerator's bit buffer is full, and high otherwise, except in reset.
@@ -232,23 +234,22 @@ regenerator's bit buffer is full, and high otherwise, except in reset.
 Timing of a record
 ------------------
 
-A symbol is on time when its record has been completely written to a grid
-slot before the symbol's first beat is accepted. With no gaps on the stream, a
+A symbol is on time when its record has been completely written to a grid slot
+before the symbol's first beat is accepted. With no gaps on the stream, a
 record takes a time *T* of 1,546 cycles plus one per run to regenerate. Each
 run of a DMRS symbol adds 66 + ⌈(``start_crb`` + first PRB) / 2⌉ cycles to
 advance its Gold sequence, less 12 for each empty PRB between the run and the
 previous run (from PRB 0 for the first run), and never less than 0. With the
 header accepted in cycle *H*, a first beat accepted in cycle *H* + *T* − 1 or
 later is on time. A full 770-beat record takes 1,547 cycles. A record may
-arrive as soon as a slot is empty, which is at the latest about 70 cycles
-after the previous symbol's first beat. Its header must be offered less than
+arrive as soon as a slot is empty, which is at the latest about 70 cycles after
+the previous symbol's first beat. Its header must be offered less than
 3,750,000 cycles (7.5 slots at 1.0 GHz) before its symbol's first beat: tags
-order records only up to eight slots apart, and through a pause the input's
-position, against which a record is judged, runs up to two symbols behind
-the slot count and the traffic after the pause may come up to three symbols
-early (Received lanes). A record whose symbol the lanes skip is emptied
-through a pause when the position passes its tag (``doc/plan.rst``, Grid
-slots).
+order records only up to eight slots apart, and the input's position, against
+which a record is judged, runs two symbols behind the slot count while the
+traffic may come up to three symbols early (Received lanes). A record whose
+symbol the lanes skip is emptied when the position passes its tag, in a gap
+shorter than a pause as through a pause (``doc/plan.rst``, Grid slots).
 
 Register ring
 =============

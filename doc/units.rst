@@ -136,13 +136,14 @@ signal                width  meaning
 ``slot_ready`` and the tags, so a record completes in time only if its last
 word was written before the cycle of ``sym_start``. On ``sym_start`` the grid
 store empties every ready slot whose tag is not after ``sym_tag``, except the
-claimed one, and a filling one when its record completes. From a pause until
-the next ``sym_start`` the grid store judges the slots and the waiting header
-in the same way against the input's position, which it keeps from
-``sym_start`` and ``sym_tag``: two symbols before the last symbol's tag,
-stepped one symbol every ``SYMBOL_CYCLES`` (35,714, in ``clic_pkg``) cycles
-after that symbol's first beat (``doc/plan.rst``, Grid slots). A pause is
-seen as ``cur_tag_valid`` low after a symbol since the last core reset.
+claimed one, and a filling one when its record completes. From the first
+``sym_start`` after a core reset on, in running traffic and through a pause
+alike, the grid store also judges the slots and the waiting header in the same
+way against the input's position, which it keeps from ``sym_start`` and
+``sym_tag``: two symbols before the last symbol's tag, stepped one symbol
+every ``SYMBOL_CYCLES`` (35,714, in ``clic_pkg``) cycles from that symbol's
+first beat, or ``SYMBOL_CYCLES`` + 1 from symbols 3, 6, 10 and 13, so that 14
+steps take ``SLOT_CYCLES`` (500,000) cycles (``doc/plan.rst``, Grid slots).
 
 Anchor bus
 ==========

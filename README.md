@@ -13,7 +13,7 @@ and registers are in [doc/interface.rst](doc/interface.rst), the RTL units in
 [doc/units.rst](doc/units.rst), the review of the plan in
 [doc/design_review.rst](doc/design_review.rst), and notes for the chip team in
 [doc/integration.rst](doc/integration.rst). The RTL was frozen at commit
-`80eb476` (doc/plan.rst, RTL freeze). It has changed six times since, each
+`80eb476` (doc/plan.rst, RTL freeze). It has changed seven times since, each
 time with bench runs that fail on the RTL before the change: the anchor store's
 fix for sweeps cut short by TLAST (`bff97d9`); `f344c4f`, which mends the set
 taken from the ring at power-up, the output side's set at close slot
@@ -26,7 +26,10 @@ it; `5517957`, which empties a record whose symbol the lanes never carry; and
 `ec7dadb`, which judges the records through a pause against the input's
 position, stepped from the last symbol by the free-running slot count, so that
 records queued for a slot that the lanes skip no longer keep the traffic's own
-records off the grid slots.
+records off the grid slots; and `b2a7565`, which judges them against that
+position in running traffic too, so that a skipped slot's records give way
+without a pause, and steps it 14 symbols in exactly 500,000 cycles, so that
+with `clk` at exactly 1.0 GHz no pause moves it off NR timing.
 
 ![routed layout of run swap, cells by unit with the power grid left out, drawn by make pictures-of](runs/swap-units.png)
 
@@ -121,11 +124,12 @@ which the router's memory grows past the machine's (runs/README.rst, router memo
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs the Python packages, then `make ci` |
-| `make ci` | model tests, the cell-list check on a bad netlist, `signoff run --only lock,design,bench,mutants,coverage`, the bench at four layers, the power-up run from 48 random start states, the runs with pauses and silences of three to sixteen slots (tests/cases_pause, and four of them at four layers), the bench run that catches sign-off's surviving mutant 101, the status clears at core resets, the mutant proofs, the flow through global placement with its checks (unconstrained endpoints, unmatched constraints, macros, supplies, floorplan and scan targets, the cell list), the cone proofs and their bad input, `signoff run --early` on the placed database, and the scan shift and reset simulations of the placed netlist with their bad inputs |
+| `make ci` | model tests, the cell-list check on a bad netlist, `signoff run --only lock,design,bench,mutants,coverage`, the bench at four layers, the power-up run from 48 random start states, the runs with pauses, silences of three to sixteen slots and skipped slots (tests/cases_pause, and five of them at four layers), the bench run that catches sign-off's surviving mutant 101, the parser's input position over whole slots, the status clears at core resets, the mutant proofs, the flow through global placement with its checks (unconstrained endpoints, unmatched constraints, macros, supplies, floorplan and scan targets, the cell list), the cone proofs and their bad input, `signoff run --early` on the placed database, and the scan shift and reset simulations of the placed netlist with their bad inputs |
 | `make bench` | the bench on the RTL through `signoff` |
-| `make bench-layers4` | the bench built by Verilator with `NUM_LAYERS` = 4 on the runs of `tests/cases_layers4/` (every modulation mix of 26 to 30 bits a subcarrier, each record timed to the interface's 1,547 cycles, and the four runs of skipped symbols and slots of `tests/cases_pause/`) |
+| `make bench-layers4` | the bench built by Verilator with `NUM_LAYERS` = 4 on the runs of `tests/cases_layers4/` (every modulation mix of 26 to 30 bits a subcarrier, each record timed to the interface's 1,547 cycles, and the five runs of skipped symbols and slots of `tests/cases_pause/`) |
 | `make bench-random-start` | the bench's power-up run with both resets at their minimum lengths, from 48 random start states (`tests/cases_random_start/`) |
-| `make bench-pause` | the bench's eight runs in which no beat is received for three to sixteen slots, with records sent early before a pause and records of symbols and slots that the lanes skip, queued three and six deep, each pause held by the testbench in place of millions of idle lines (`tests/cases_pause/`) |
+| `make bench-pause` | the bench's nine runs: eight in which no beat is received for three to sixteen slots, with records sent early before a pause and records of symbols and slots that the lanes skip, queued three and six deep, each pause held by the testbench in place of millions of idle lines, and `skipped_running`, the records of an SBFD slot that the lanes skip in a gap shorter than a pause (`tests/cases_pause/`) |
+| `make parser-position` | the exchange parser alone (`tb/parser_position_tb.sv`): 14 steps of the input position take exactly 500,000 cycles, the position repeats every slot, and each symbol's tag on NR timing is ahead of the position at its first beat and 30,000 cycles before it |
 | `make mutant-position` | the bench run `early_records` on a copy of the parser with sign-off's surviving mutant 101 (a stuck bit of the step count), which must fail; `MUTANT_MASK=16'h0000` shows the target failing on the unchanged parser |
 | `make bench-clear-reset` | the bench's run of forty status clears, each met by a core reset while its transfer is under way (`tests/cases_clear_reset/`), outside the signed-off bench, whose twelve runs are the most that sign-off allows |
 | `make cases` | regenerates `tests/cases/` from the reference model |
