@@ -68,19 +68,18 @@ first beat must come between *n* − 3 and *n* + 2 symbol times after the first
 beat of the symbol before it, whether a gap shorter than a pause or a pause
 lies between them, a symbol time being 500,000 / 14 cycles (a slot of 0.5 ms at
 1.0 GHz). The parser steps the input's position by that clock from the first
-beat of each symbol: a step takes 35,714 cycles, or 35,715 from symbols 3, 6,
-10 and 13, so that any 14 steps take exactly 500,000 cycles and any *k* steps
-are within one cycle of *k* symbol times. It empties every record whose tag the
-position has passed (``doc/plan.rst``, Grid slots), so a symbol that comes more
-than two symbols after its time is late, and traffic that comes back with
-another slot count finds its records stale until its tags pass the position
-again. The position counts ``clk`` cycles, so an offset of ``clk`` from the
-traffic's timing moves it by that share of the gap: at 100 ppm the two symbols
-of margin last through a pause of about 0.7 s, and with ``clk`` at exactly 1.0
-GHz and the traffic on NR timing through a pause of any length. After a longer
-pause at an offset the first symbols may find their records stale and be late;
-the first symbol that starts ends the pause, and the records of the symbols
-after it are judged against it as usual.
+beat of each symbol, any *k* steps within one cycle of *k* symbol times and any
+14 in exactly 500,000 cycles, and empties every record whose tag the position
+has passed (``doc/plan.rst``, Grid slots), so a symbol that comes more than two
+symbols after its time is late, and traffic that comes back with another slot
+count finds its records stale until its tags pass the position again. The
+position counts ``clk`` cycles, so an offset of ``clk`` from the traffic's
+timing moves it by that share of the gap: at 100 ppm the two symbols of margin
+last through a pause of about 0.7 s, and with ``clk`` at exactly 1.0 GHz and
+the traffic on NR timing through a pause of any length. After a longer pause at
+an offset the first symbols may find their records stale and be late; the first
+symbol that starts ends the pause, and the records of the symbols after it are
+judged against it as usual.
 
 Sweeps cut short
 ----------------

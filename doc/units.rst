@@ -140,10 +140,8 @@ claimed one, and a filling one when its record completes. From the first
 ``sym_start`` after a core reset on, in running traffic and through a pause
 alike, the grid store also judges the slots and the waiting header in the same
 way against the input's position, which it keeps from ``sym_start`` and
-``sym_tag``: two symbols before the last symbol's tag, stepped one symbol
-every ``SYMBOL_CYCLES`` (35,714, in ``clic_pkg``) cycles from that symbol's
-first beat, or ``SYMBOL_CYCLES`` + 1 from symbols 3, 6, 10 and 13, so that 14
-steps take ``SLOT_CYCLES`` (500,000) cycles (``doc/plan.rst``, Grid slots).
+``sym_tag`` and steps from that symbol's first beat by ``SYMBOL_CYCLES`` and
+``LONG_SYMBOLS`` of ``clic_pkg`` (``doc/plan.rst``, Grid slots).
 
 Anchor bus
 ==========
