@@ -1141,6 +1141,34 @@ def skipped_slot(layers, together=False):
 SBFD_SLOT_CYCLES = exchange.SLOT_CYCLES
 
 
+def queue_skipped_records(traffic, end, t0, offset, count):
+    """Queues the records of symbols 2 (DMRS) to count + 1 of slot count PAUSE_SLOT + offset, a
+    slot that the lanes skip, from cycle end on, each RECORD_LEAD cycles before its symbol would
+    begin in slots of SBFD_SLOT_CYCLES after t0, the first beat of symbol 2 of PAUSE_SLOT, whose
+    symbol 3 is the last on the lanes before the skipped slot. Returns the cycle of the last
+    offer.
+
+    The first record takes the free grid slot; the other stays in use by symbol 3 until the next
+    symbol. Each later header waits in the input buffer, and the records behind it on the
+    stream, until the record before it falls behind the input, which is when the input's
+    position, two symbols behind the slot count from the first beat of symbol 3, reaches that
+    record's tag. The bench holds the exchange idle through a hold, so the rest of each waiting
+    record is offered 2 * HOLD_GUARD cycles before that instant, and the next header once the
+    record is surely taken."""
+    skipped = PAUSE_SLOT + offset
+    symbol3 = t0 + SYMBOL_CYCLES
+    offer = hold_to(traffic, end, slot_time(t0, offset, 2, SBFD_SLOT_CYCLES) - RECORD_LEAD)
+    slot_record(traffic, tag(skipped, 2), offer)
+    for number in range(3, 2 + count):
+        queued = slot_time(t0, offset, number, SBFD_SLOT_CYCLES) - RECORD_LEAD
+        header = hold_to(traffic, offer + 1, max(queued, Clock(traffic.events).time(offer) + 1))
+        before = exchange.position_cycles(tag(PAUSE_SLOT, 3), tag(skipped, number - 1))
+        rest = hold_to(traffic, header + 2 * exchange.HOLD_GUARD, symbol3 + before - 2 * exchange.HOLD_GUARD)
+        slot_record(traffic, tag(skipped, number), header, split=(1, rest))
+        offer = rest
+    return offer
+
+
 def skipped_queue(layers, count=3, name="skipped_queue3"):
     """Slot count PAUSE_SLOT with symbol 3 one symbol after symbol 2, then no received beat for
     thirteen slots. The records of symbols 2 (DMRS) to count + 1 of slot count PAUSE_SLOT + 3 are
@@ -1152,25 +1180,7 @@ def skipped_queue(layers, count=3, name="skipped_queue3"):
     channel = Channel(traffic.rng, layers)
     end = before_pause(traffic, channel, timed=True)
     t0 = traffic.starts[0][0]
-    skipped = PAUSE_SLOT + 3
-
-    # The first record takes the free grid slot; the other stays in use by symbol 3 until the next
-    # symbol. Each later header waits in the input buffer, and the records behind it on the
-    # stream, until the record before it falls behind the input, which is when the input's
-    # position, two symbols behind the slot count from the first beat of symbol 3, reaches that
-    # record's tag. The bench holds the exchange idle through a hold, so the rest of each waiting
-    # record is offered 2 * HOLD_GUARD cycles before that instant, and the next header once the
-    # record is surely taken.
-    symbol3 = t0 + SYMBOL_CYCLES
-    offer = hold_to(traffic, end, slot_time(t0, 3, 2, SBFD_SLOT_CYCLES) - RECORD_LEAD)
-    slot_record(traffic, tag(skipped, 2), offer)
-    for number in range(3, 2 + count):
-        queued = slot_time(t0, 3, number, SBFD_SLOT_CYCLES) - RECORD_LEAD
-        header = hold_to(traffic, offer + 1, max(queued, Clock(traffic.events).time(offer) + 1))
-        before = exchange.position_cycles(tag(PAUSE_SLOT, 3), tag(skipped, number - 1))
-        rest = hold_to(traffic, header + 2 * exchange.HOLD_GUARD, symbol3 + before - 2 * exchange.HOLD_GUARD)
-        slot_record(traffic, tag(skipped, number), header, split=(1, rest))
-        offer = rest
+    offer = queue_skipped_records(traffic, end, t0, 3, count)
     symbols = [(offset, number) for offset in (13, 15, 17, 19) for number in (2, 3)] + [(19, 4)]
     timed_slots(traffic, channel, offer + 1, t0, symbols, SBFD_SLOT_CYCLES)
     traffic.finish()
@@ -1192,20 +1202,7 @@ def skipped_running(layers, count=2, name="skipped_running"):
     channel = Channel(traffic.rng, layers)
     end = before_pause(traffic, channel, timed=True)
     t0 = traffic.starts[0][0]
-    skipped = PAUSE_SLOT + 1
-
-    # As in skipped_queue: each later header waits until the record before it falls behind the
-    # input, and the rest of it is offered 2 * HOLD_GUARD cycles before that instant.
-    symbol3 = t0 + SYMBOL_CYCLES
-    offer = hold_to(traffic, end, slot_time(t0, 1, 2, SBFD_SLOT_CYCLES) - RECORD_LEAD)
-    slot_record(traffic, tag(skipped, 2), offer)
-    for number in range(3, 2 + count):
-        queued = slot_time(t0, 1, number, SBFD_SLOT_CYCLES) - RECORD_LEAD
-        header = hold_to(traffic, offer + 1, max(queued, Clock(traffic.events).time(offer) + 1))
-        before = exchange.position_cycles(tag(PAUSE_SLOT, 3), tag(skipped, number - 1))
-        rest = hold_to(traffic, header + 2 * exchange.HOLD_GUARD, symbol3 + before - 2 * exchange.HOLD_GUARD)
-        slot_record(traffic, tag(skipped, number), header, split=(1, rest))
-        offer = rest
+    offer = queue_skipped_records(traffic, end, t0, 1, count)
     symbols = [(offset, number) for offset in (2, 3) for number in (2, 3)]
     timed_slots(traffic, channel, offer + 1, t0, symbols, SBFD_SLOT_CYCLES)
     traffic.finish()
