@@ -55,7 +55,7 @@ constant 1   18        tied to 1 on the RTL side, listed in  RTL next state is 1
                        the points file                       and register state, and the netlist
                                                              has no flop for it
 constant 0   122       found by the script, tied to 0        the same proof, for each register
-merged       8         named after lane 0's flop, listed     pairs proved equal by induction
+merged       8         named after the kept flop, listed     pairs proved equal by induction
 never read   50        left free, listed as unpaired         the points pass with them free
 ============ ========= ===================================== ======================================
 
@@ -69,16 +69,17 @@ rows. The script finds them itself: every register of a point's cone that has
 no flop is tried for a constant next state, and those proved constant are tied
 to it.
 
-Both lanes take the same ``finish_present`` flags, so synthesis merged lane
-1's ``u_gate.present_c2``, ``present_t1``, ``present_t2`` and ``present_t3``
-into lane 0's flops, and lane 1's ``residual_positive_t5`` reads lane 0's
-``present_t3`` in the netlist. The points file lists the eight pairs. Each
-pair's next states are proved equal with the pairs before it identified, and
-``present_c2`` reads only the estimator's flags, so the pairs agree from the
-fourth clock edge on. The constants hold from the first edge. All 14 proofs
-therefore say that the next states agree once four clock edges have passed
-since power-up, before which the unreset pipeline holds no defined data
-anyway.
+Both lanes take the same ``finish_present`` flags, so synthesis merged the two
+lanes' ``u_gate.present_c2``, ``present_t1``, ``present_t2`` and
+``present_t3`` pairwise into one flop each, which carries one lane's name (in
+the synthesized netlist of the RTL of ``b2a7565``, lane 1's for all four), and
+the other lane's ``residual_positive_t5`` reads that flop in the netlist. The
+points file lists the eight pairs. Each pair's next states are proved equal
+with the pairs before it identified, and ``present_c2`` reads only the
+estimator's flags, so the pairs agree from the fourth clock edge on. The
+constants hold from the first edge. All 14 proofs therefore say that the next
+states agree once four clock edges have passed since power-up, before which
+the unreset pipeline holds no defined data anyway.
 
 The registers that are never read are the low six bits of each scaling's sum
 row (``u_gate.scaled_partial_c2[0..5]``, ``[76..81]``, ``[152..157]`` and
@@ -315,6 +316,18 @@ the estimator and ``entry_index[0][0]`` of the anchor store. The check's
 ``u_gate.excess_partial_t4[1]`` of both lanes among them. Two earlier starts
 of the same check were stopped after about three minutes, when the machine's
 memory in use passed 41 GB during another flow's detailed route.
+
+Synthesis of the RTL of ``b2a7565``
+===================================
+
+The parser's change of ``b2a7565`` gives a synthesized netlist of 132,084
+standard cells (SLVT 13.6%) in which the merged ``present_c2`` flops carry lane
+1's names, as ``present_t1`` to ``present_t3`` already did. With the points
+file as it was, ``make rtl-cone-proofs`` failed 2 of 40 on it, the ``same``
+points of ``present_t1[0]`` and ``[1]``, each with a counterexample, because
+lane 0's ``present_c2`` was no longer a flop. With the direction of the two
+``present_c2`` lines turned, it passed 40 of 40 in 343 s; nothing else in
+the points file changed.
 
 What was not checked
 ====================
