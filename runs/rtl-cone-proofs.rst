@@ -323,11 +323,19 @@ Synthesis of the RTL of ``b2a7565``
 The parser's change of ``b2a7565`` gives a synthesized netlist of 132,084
 standard cells (SLVT 13.6%) in which the merged ``present_c2`` flops carry lane
 1's names, as ``present_t1`` to ``present_t3`` already did. With the points
-file as it was, ``make rtl-cone-proofs`` failed 2 of 40 on it, the ``same``
+file as it is, ``make rtl-cone-proofs`` failed 2 of 40 on it, the ``same``
 points of ``present_t1[0]`` and ``[1]``, each with a counterexample, because
-lane 0's ``present_c2`` was no longer a flop. With the direction of the two
-``present_c2`` lines turned, it passed 40 of 40 in 343 s; nothing else in
-the points file changed.
+lane 0's ``present_c2``, the listed holder, was no longer a flop.
+
+The points file is an input of synthesis (``flow/synth.tcl`` keeps its
+``constant`` registers), so a change to it would synthesize and lay out the
+block again. ``scripts/rtl_cone_proofs.py`` therefore orients each ``same``
+pair itself: where the listed holder has no flop and the other register has
+one, it turns the pair and prints ``same pair turned``; any other pair stays
+as listed and fails without its flop, as before. On the netlist of
+``b2a7565`` it turned the two ``present_c2`` pairs and passed 40 of 40 in
+416 s; the proofs, ties and settling (four clock edges) are as before. The
+comment of the points file still describes the naming of the earlier netlists.
 
 What was not checked
 ====================

@@ -133,7 +133,8 @@ def split_index(name):
 
 
 def read_points(path):
-    """Points as (kind, name, argument): constant NAME VALUE, next NAME, same NAME HOLDER."""
+    """Points as (kind, name, argument): constant NAME VALUE, next NAME, same NAME HOLDER
+    (the holder as listed; orient_pairs() turns a pair to the flop that the netlist kept)."""
     points = []
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         fields = line.split("#")[0].split()
@@ -644,6 +645,16 @@ def find_constants(rtl, naming, candidates, out, timeout, jobs):
     return found
 
 
+def orient_pairs(points, flops):
+    """A merged pair holds whichever of its two registers synthesis kept as the flop. A pair
+    whose listed holder has no flop while the other register has one is turned, and said so;
+    any other pair stays as listed, and its proof fails if the netlist has no flop for it."""
+    for point in points:
+        if point.kind == "same" and point.argument not in flops and point.name in flops:
+            point.name, point.argument = point.argument, point.name
+            print(f"same pair turned: {point.argument} holds {point.name} in this netlist")
+
+
 class Point:
     def __init__(self, kind, name, argument):
         self.kind = kind
@@ -783,6 +794,7 @@ def run(args):
         netlist.write_text(text)
         print(f"broken netlist {netlist}: {change}")
     print(f"netlist {netlist}: {len(flops)} flops")
+    orient_pairs(points, flops)
 
     # Cones of both sides, extracted in parallel
     rtl_targets = {}
