@@ -72,7 +72,7 @@ to it.
 Both lanes take the same ``finish_present`` flags, so synthesis merged the two
 lanes' ``u_gate.present_c2``, ``present_t1``, ``present_t2`` and
 ``present_t3`` pairwise into one flop each, which carries one lane's name (in
-the synthesized netlist of the RTL of ``b2a7565``, lane 1's for all four), and
+the synthesized netlist of the RTL of ``adabc71``, lane 1's for all four), and
 the other lane's ``residual_positive_t5`` reads that flop in the netlist. The
 points file lists the eight pairs. Each pair's next states are proved equal
 with the pairs before it identified, and ``present_c2`` reads only the
@@ -317,15 +317,16 @@ the estimator and ``entry_index[0][0]`` of the anchor store. The check's
 of the same check were stopped after about three minutes, when the machine's
 memory in use passed 41 GB during another flow's detailed route.
 
-Synthesis of the RTL of ``b2a7565``
+Synthesis of the RTL of ``adabc71``
 ===================================
 
-The parser's change of ``b2a7565`` gives a synthesized netlist of 132,084
-standard cells (SLVT 13.6%) in which the merged ``present_c2`` flops carry lane
-1's names, as ``present_t1`` to ``present_t3`` already did. With the points
-file as it is, ``make rtl-cone-proofs`` failed 2 of 40 on it, the ``same``
-points of ``present_t1[0]`` and ``[1]``, each with a counterexample, because
-lane 0's ``present_c2``, the listed holder, was no longer a flop.
+The parser's change of ``4512e5c`` and ``adabc71`` gives a synthesized netlist
+of 132,084 standard cells (SLVT 13.6%) in which the merged ``present_c2``
+flops carry lane 1's names, as ``present_t1`` to ``present_t3`` already did.
+With the points file as it is, ``make rtl-cone-proofs`` failed 2 of 40 on it,
+the ``same`` points of ``present_t1[0]`` and ``[1]``, each with a
+counterexample, because lane 0's ``present_c2``, the listed holder, was no
+longer a flop.
 
 The points file is an input of synthesis (``flow/synth.tcl`` keeps its
 ``constant`` registers), so a change to it would synthesize and lay out the
@@ -333,7 +334,7 @@ block again. ``scripts/rtl_cone_proofs.py`` therefore orients each ``same``
 pair itself: where the listed holder has no flop and the other register has
 one, it turns the pair and prints ``same pair turned``; any other pair stays
 as listed and fails without its flop, as before. On the netlist of
-``b2a7565`` it turned the two ``present_c2`` pairs and passed 40 of 40 in
+``adabc71`` it turned the two ``present_c2`` pairs and passed 40 of 40 in
 416 s; the proofs, ties and settling (four clock edges) are as before. The
 comment of the points file still describes the naming of the earlier netlists.
 

@@ -26,10 +26,11 @@ it; `5517957`, which empties a record whose symbol the lanes never carry; and
 `ec7dadb`, which judges the records through a pause against the input's
 position, stepped from the last symbol by the free-running slot count, so that
 records queued for a slot that the lanes skip no longer keep the traffic's own
-records off the grid slots; and `b2a7565`, which judges them against that
-position in running traffic too, so that a skipped slot's records give way
-without a pause, and steps it 14 symbols in exactly 500,000 cycles, so that
-with `clk` at exactly 1.0 GHz no pause moves it off NR timing.
+records off the grid slots; and `4512e5c` with `adabc71`, which judge them
+against that position in running traffic too, so that a skipped slot's
+records give way without a pause, and step it 14 symbols in exactly 500,000
+cycles, so that with `clk` at exactly 1.0 GHz no pause moves it off NR
+timing.
 
 ![routed layout of run swap, cells by unit with the power grid left out, drawn by make pictures-of](runs/swap-units.png)
 
