@@ -372,9 +372,12 @@ Caveats of the views
 ====================
 
 * The views are those of run swap's final database (run ``eco3``), a layout
-  of the current RTL, ``ec7dadb``, which sign-off passed
-  (``runs/swap-run.rst``); ``make signoff`` wrote them and the port timing
-  table, and ``check-views`` passed on them.
+  of the RTL of ``ec7dadb``, which sign-off passed (``runs/swap-run.rst``);
+  ``make signoff`` wrote them and the port timing table, and ``check-views``
+  passed on them. They are not views of the current RTL, that of
+  ``adabc71``, whose change is inside the exchange parser and leaves the
+  ports as they are; its layout, run slot (``runs/slot-run.rst``), has not
+  finished, so no views of it exist.
 * The models have no derates. A top that times the block by its model must
   add its own 5% on the model's arcs, or it reads the block up to 71 ps easier
   than the block's own timing (table above).
@@ -404,9 +407,11 @@ Known limitations
 
 * The subband's CRB alignment and the lanes' rules above are the integrator's
   to keep; the block does not check the alignment.
-* Run swap, the last finished layout, is a layout of the current RTL and is
-  signed off (SIGNOFF PASS, ``runs/swap-run.rst``); ``signoff/pending`` holds
-  nothing for ``clic``. Setup at SS has 12.7 ps and hold at FF 5.7 ps, and the
+* Run swap, the last finished layout, is signed off (SIGNOFF PASS,
+  ``runs/swap-run.rst``) and is a layout of the RTL of ``ec7dadb``, not of
+  the current RTL of ``adabc71``, which has no finished or signed-off layout
+  (run slot, ``runs/slot-run.rst``). ``signoff/pending`` holds nothing for
+  ``clic``. In run swap setup at SS has 12.7 ps and hold at FF 5.7 ps, and the
   VDD drop is 0.2 mV under its limit.
   The block has 132,779 synthesized cells at two layers in run swap, against
   the requirements' estimate of about 50,000; doc/plan.rst, Size, records

@@ -836,8 +836,8 @@ The RTL is frozen at commit ``80eb476``. From there on, a change under
 test that asks for it. The first routed run (``base``) rests on the RTL of
 commit ``8387420``, which the freeze changes in the output control's
 ``anchor_late`` event and in the estimator's and canceller's pipeline stages.
-Six changes have been made since, each for bench runs that failed on the RTL
-before it. The first two were made for runs that failed on the frozen RTL.
+Seven changes have been made since, each for bench runs that failed on the
+RTL before it. The first two were made for runs that failed on the frozen RTL.
 Commit ``bff97d9`` fixes the anchor store for sweeps cut short by TLAST (run
 ``lanes``). Commit ``f344c4f`` mends four
 defects: the core took a set from the ring node before the node's own reset
@@ -863,4 +863,9 @@ bench-layers4``). Commit ``ec7dadb`` judges the records through a pause against
 the input's position (Grid slots), so that records queued for an SBFD slot that
 the lanes skip no longer keep the records of the traffic after the pause off
 the grid slots (runs ``skipped_queue3`` and ``skipped_queue6``, ``make
-bench-pause`` and ``make bench-layers4``).
+bench-pause`` and ``make bench-layers4``). Commits ``4512e5c`` and ``adabc71``
+judge them against that position in running traffic too, so that the records
+of a slot that the lanes skip give way without a pause (run
+``skipped_running``, ``make bench-pause`` and ``make bench-layers4``), and
+step the position 14 symbols in exactly 500,000 cycles (``make
+parser-position``).
