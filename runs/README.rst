@@ -114,6 +114,13 @@ swap            512e47a    2nd ECO round  +7.4      0         +5.95             
 swap            512e47a    2nd ECO route  +8.9      0         +4.7               0                    swap-run.rst
 swap            512e47a    closing swaps  +12.7     0         +5.0                                    swap-run.rst
 swap            512e47a    sign-off       +12.7     0         +5.7               0     135,451 cells  swap-run.rst
+slot            89f243f    global place   +20.3     n/a       n/a     n/a        n/a                  slot-run.rst
+slot            89f243f    global route   +10.13    0         +8.0    0                               slot-run.rst
+slot            89f243f    detail route                                          0                    slot-run.rst
+slot            89f243f    ECO repair     +12.4     0         +8.0                                    slot-run.rst
+slot            89f243f    2nd ECO round  +12.6     0         +5.1                                    slot-run.rst
+slot            89f243f    closing swaps  +10.2     0         +5.2                                    slot-run.rst
+slot            89f243f    sign-off       running                                                     slot-run.rst
 =============== ========== ============== ========= ========= ======= ========== ===== ============== ===================
 
 The area of a synthesis row is yosys's chip area with macros. The ``ntd`` row
@@ -195,6 +202,11 @@ extraction, setup only; its second-ECO-route and closing-swap rows give the
 closing swaps' timer before and after its swaps, and its sign-off row (SIGNOFF
 PASS) setup at SS, hold at FF, the router's violations and the final netlist's
 cell count.
+Run ``slot`` is ``make signoff`` of the RTL of ``adabc71`` in the checkout of
+``89f243f`` from an empty build folder (its second attempt; ``slot-run.rst``).
+Its ECO repair and second ECO round rows give the round's own timer after its
+repairs, its closing-swap row the swaps' timer after them; its sign-off had
+not ended when the record was written.
 Run scan is the tree stage alone with the chains restitched along the leaf
 groups (``flow/scan_order.tcl``, as committed with its record), on the placed
 database of the full run of ``1297ee7``.
@@ -244,4 +256,7 @@ all checks, make signoff     94fe2d2    fail in slack, from a clean checkout: se
                                         of 32,478 endpoints (swap-run.rst)
 all checks, make signoff     512e47a    SIGNOFF PASS on run swap, 29 passed, none failed
                                         or open (swap-run.rst)
+lock, design, bench,         eafd5d6    pass (local .ci/run, 15 of 15 steps); lines 97.6%,
+mutants, coverage                       branches 96.0%; mutants 29 of 30 and 18 of 20
+                                        (survivors 17, 95, 101)
 ============================ ========== =================================================

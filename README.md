@@ -35,10 +35,12 @@ timing.
 ![routed layout of run swap, cells by unit with the power grid left out, drawn by make pictures-of](runs/swap-units.png)
 
 Run `swap` (runs/swap-run.rst) is the last finished layout. It is a layout of
-the current RTL, that of `ec7dadb`, with the flow of `a0b6059`, and it is
-**signed off**: `make signoff` gave **SIGNOFF PASS** for `clic`, with 29
-checks passed and none failed or open, and the project's own checks pass on
-its final netlist. Setup at SS is +12.7 ps and hold at FF +5.7 ps on sign-off's
+the RTL of `ec7dadb`, before the parser's change of `4512e5c` and `adabc71`,
+with the flow of `a0b6059`, and it is **signed off**: `make signoff` gave
+**SIGNOFF PASS** for `clic`, with 29 checks passed and none failed or open, and
+the project's own checks pass on its final netlist. **The current RTL, that of
+`adabc71`, has no finished or signed-off layout**: its `make signoff`, run
+`slot` (runs/slot-run.rst), had reached sign-off, with 11 checks passed and the rest still running, when this was written; run swap's figures follow. Setup at SS is +12.7 ps and hold at FF +5.7 ps on sign-off's
 extraction. The run was made in three parts on one build folder, the first
 from the checkout of `94fe2d2` and the last from that of `512e47a` (equal flow
 files from the first ECO round's route on), so its elapsed time is not that
@@ -70,21 +72,22 @@ four `xch_tdata` inputs) and `rtl` open.
 
 Layout figures are from run swap unless the row names another run. Run swap
 was made from the checkouts of `94fe2d2` and `512e47a` (runs/swap-run.rst);
-its RTL is that of `ec7dadb`, which the commit column names, and its flow that
-of `a0b6059`. Timing and power through the SRAM macros rest on their
+its RTL is that of `ec7dadb`, which the commit column names, not the current
+RTL of `adabc71`, and its flow that of `a0b6059`. Timing and power through the SRAM macros rest on their
 typical-only views and are estimates.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| bench: one latency for every RE | spread 0, at most 72 cycles | `FIGURE latency_cycles` 71 on every RE, spread 0, on the RTL of `ec7dadb` (16 of 16 bench items), and through gatesim on run swap's synthesized and final netlists | swap (signoff `bench`, `gatesim`) | ec7dadb |
-| bench: throughput | 24,576 cycles per 32-antenna symbol | `FIGURE symbol_cycles` 24,576 on the RTL of `ec7dadb`, and through gatesim on run swap's netlists | swap (signoff `bench`, `gatesim`) | ec7dadb |
-| bench against the reference model | bit-exact | every run passes (16 of 16 items) on the RTL of `ec7dadb`, with the `frame` and `boundary` runs that fail on the RTL of `5ae5b6d` | CI of `73e3db8` (signoff `bench`) | 73e3db8 |
-| bench at four layers, and power-up from random start states | every run passes | `make bench-layers4`: `mixes`, `skipped_symbol`, `skipped_slot`, `skipped_queue3` and `skipped_queue6`, 0 errors; `make bench-random-start`: 48 of 48 seeds (on `5ae5b6d` `mixes` fails, and the power-up at 5 of 48 seeds) | CI of `73e3db8` | 73e3db8 |
-| bench: traffic after pauses and silences of three to sixteen slots | every symbol on time and cancelled with its own record and estimates; no estimates carried over | `make bench-pause`: 8 of 8 runs, 0 errors (`pause_records`, `pause_estimates`, `early_records`, `early_records_long`, `skipped_symbol`, `skipped_slot`, `skipped_queue3`, `skipped_queue6`); the queued-record runs fail on the RTL of `50ae0e6` at two and four layers (runs/queue-run.rst), the early-record runs on `c64e7c7`, the skipped ones on `b3c94c7`, `pause_*` on `412e2d6` (runs/life-run.rst, runs/pause-run.rst) | CI of `73e3db8` | 73e3db8 |
-| bench: status clears met by a core reset while under way | every status read after a reset holds the events that followed it | `make bench-clear-reset`: 40 of 40 reads give 0x03, BENCH PASS (on the RTL of `412e2d6`, 20 of 40 give 0x01) | CI of `73e3db8` | 73e3db8 |
+| bench: one latency for every RE | spread 0, at most 72 cycles | `FIGURE latency_cycles` 71 on every RE, spread 0, on the RTL of `adabc71` (16 of 16 bench items); through gatesim on run swap's synthesized and final netlists, of the RTL of `ec7dadb` | local `.ci/run` of `eafd5d6` (signoff `bench`); swap (`gatesim`) | eafd5d6 |
+| bench: throughput | 24,576 cycles per 32-antenna symbol | `FIGURE symbol_cycles` 24,576 on the RTL of `adabc71`; through gatesim on run swap's netlists, of the RTL of `ec7dadb` | local `.ci/run` of `eafd5d6` (signoff `bench`); swap (`gatesim`) | eafd5d6 |
+| bench against the reference model | bit-exact | every run passes (16 of 16 items) on the RTL of `adabc71`, with the `frame` and `boundary` runs that fail on the RTL of `5ae5b6d` | local `.ci/run` of `eafd5d6` (signoff `bench`) | eafd5d6 |
+| bench at four layers, and power-up from random start states | every run passes | `make bench-layers4`: `mixes`, `skipped_symbol`, `skipped_slot`, `skipped_queue3`, `skipped_queue6` and `skipped_running`, 0 errors; `make bench-random-start`: 48 of 48 seeds (on `5ae5b6d` `mixes` fails, and the power-up at 5 of 48 seeds) | local `.ci/run` of `eafd5d6` | eafd5d6 |
+| bench: traffic after pauses and silences of three to sixteen slots, and a skipped slot without a pause | every symbol on time and cancelled with its own record and estimates; no estimates carried over | `make bench-pause`: 9 of 9 runs, 0 errors (`pause_records`, `pause_estimates`, `early_records`, `early_records_long`, `skipped_symbol`, `skipped_slot`, `skipped_queue3`, `skipped_queue6`, `skipped_running`); `skipped_running` fails on the RTL of `15ecb30` at two and four layers (the next header waits behind the skipped slot's record), the queued-record runs on `50ae0e6` (runs/queue-run.rst), the early-record runs on `c64e7c7`, the skipped ones on `b3c94c7`, `pause_*` on `412e2d6` (runs/life-run.rst, runs/pause-run.rst) | local `.ci/run` of `eafd5d6` | eafd5d6 |
+| parser: the input position against NR timing | any 14 steps in exactly 500,000 cycles; each symbol's record still ready at its first beat after a pause of any length | `make parser-position`: POSITION PASS, 41 steps checked, 0 errors; on the parser of `15ecb30` it fails (14 steps take 499,996 cycles) | local `.ci/run` of `eafd5d6` | eafd5d6 |
+| bench: status clears met by a core reset while under way | every status read after a reset holds the events that followed it | `make bench-clear-reset`: 40 of 40 reads give 0x03, BENCH PASS (on the RTL of `412e2d6`, 20 of 40 give 0x01) | local `.ci/run` of `eafd5d6` | eafd5d6 |
 | gate-level bench on the synthesized and final netlists | every run from three random starts and all ones | 24 of 24 items pass on run swap's netlists | swap (signoff `gatesim`) | ec7dadb |
-| coverage | 90% of lines and branches | 97.6% of lines, 96.0% of branches on the RTL of `ec7dadb` (the pause and input-position branches are reached only by `make bench-pause`) | CI of `73e3db8` (signoff `coverage`) | 73e3db8 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 on the RTL of `ec7dadb`; survivors 17 and 95 change no output (95, the delay line's, proved equivalent by `make mutant-proofs`; 17 by argument only), and 101, a stuck bit of the parser's step count, is caught by `make mutant-position` (runs/mutants.rst) | CI of `73e3db8` (signoff `mutants`) | 73e3db8 |
+| coverage | 90% of lines and branches | 97.6% of lines, 96.0% of branches on the RTL of `adabc71` (the pause and input-position branches are reached only by `make bench-pause`) | local `.ci/run` of `eafd5d6` (signoff `coverage`) | eafd5d6 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 on the RTL of `adabc71`; survivors 17 and 95 change no output (95, the delay line's, proved equivalent by `make mutant-proofs`; 17 by argument only), and 101, bit 9 of the parser's step count stuck at 1, is caught by `make mutant-position` (runs/mutants.rst) | local `.ci/run` of `eafd5d6` (signoff `mutants`) | eafd5d6 |
 | synthesized size | about 50,000 cells (an estimate); corrected planned size 132,000 at two layers (doc/plan.rst, Size; signoff/clic.limits.toml) | 132,779 at two layers; size check passes (125,487 cells without buffers and ties, ceiling 150,000) | swap (signoff `size`) | ec7dadb |
 | approved cells, SLVT share | 0 outside, at most 25% | 0 outside; SLVT 18.5% at synthesis, 13.5% on the final netlist (135,451 cells) | swap (`check-final`) | ec7dadb |
 | outline | frozen die, 58,300 to 58,420 um2 | 190.94 x 305.64 um (58,359 um2, aspect 1.6007) | swap (signoff `goals`) | ec7dadb |
@@ -100,7 +103,7 @@ typical-only views and are estimates.
 | scan shift simulation | every chain reproduces its pattern | SCAN SHIFT PASS on the final netlist | swap (`scan-sim`) | ec7dadb |
 | four-state reset simulation | no control output unknown after reset | pass on the final netlist | swap (`xcheck-sim`) | ec7dadb |
 | clean `make signoff` | within six hours on this machine, no swap | **not met**: 6 h 33 min from an empty build folder to the final GDS and 7 h 34 min to the views, no swap, peak 42.1 GB (3 h 38 min for run pause, of `27209a9`); a repeat of `98e73ef` with the machine to itself from 1 h 47 min on repeated every figure of run life up to the first ECO round's repair and reached the routed database in 3 h 21 min, against run life's 3 h 24 min, so the CI runs that shared run life's machine are not the cause (runs/life-run.rst) | life (runs/life-run.rst) | 5517957 |
-| routed and signed off | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed; `rtl` passes 7 of 7 items (11 of 49,194 compare points rest on random cycles) | swap | ec7dadb |
+| routed and signed off | SIGNOFF PASS | run swap, of the RTL of `ec7dadb`: **SIGNOFF PASS**, 29 passed; `rtl` passes 7 of 7 items (11 of 49,194 compare points rest on random cycles). The current RTL of `adabc71`: **not signed off**, its run slot has not finished (runs/slot-run.rst) | swap; slot | ec7dadb; 89f243f |
 
 `signoff/pending` holds nothing for `clic`. What the flow still leaves to the
 ECO rounds is recorded in runs/join-run.rst and again in runs/life-run.rst:
