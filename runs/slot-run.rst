@@ -77,8 +77,9 @@ closing swaps                  09:28      setup +8.02 to +10.19 ps (1 swap), hol
                                           (2 swaps), no slew or capacitance miss
 final database, GDS            09:39
 sign-off                       running   started about 09:41; at 09:52 lock, size, placement,
-                                          structure, grid, bench, design, equiv, coverage, frozen and
-                                          crossings had passed, the rest still running
+                                          structure, grid, bench, design, equiv, coverage, frozen,
+                                          crossings, macros, parasitics and electrical had passed,
+                                          none had failed, the rest still running
 ============================== ========== ==================================================================
 
 Every timing, cell and violation figure of attempt 2 that attempt 1 also reached is the same, to the last

@@ -40,7 +40,7 @@ with the flow of `a0b6059`, and it is **signed off**: `make signoff` gave
 **SIGNOFF PASS** for `clic`, with 29 checks passed and none failed or open, and
 the project's own checks pass on its final netlist. **The current RTL, that of
 `adabc71`, has no finished or signed-off layout**: its `make signoff`, run
-`slot` (runs/slot-run.rst), had reached sign-off, with 11 checks passed and the rest still running, when this was written; run swap's figures follow. Setup at SS is +12.7 ps and hold at FF +5.7 ps on sign-off's
+`slot` (runs/slot-run.rst), had reached sign-off, with 14 checks passed, none failed and the rest still running, when this was written; run swap's figures follow. Setup at SS is +12.7 ps and hold at FF +5.7 ps on sign-off's
 extraction. The run was made in three parts on one build folder, the first
 from the checkout of `94fe2d2` and the last from that of `512e47a` (equal flow
 files from the first ECO round's route on), so its elapsed time is not that
